@@ -1,0 +1,415 @@
+Interface specification
+=======================
+
+The hash-probe engine (top module ``hpe``) takes batches of 64-bit keys from the slice's mesh stop, hashes each key to a bucket in one of the slice's four banks, follows the bucket chain, and returns 64-bit match records packed eight to a 512-bit line. This document gives what is seen at every port and register, and is complete enough to verify the block from. Bit 0 is the least significant bit of every field.
+
+Clocks and ports
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - engine clock, 1.35 GHz (period 0.7407 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - ring reset, active low
+   * - ``bankN_req_valid``, ``bankN_req_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - bucket read request handshake, N = 0 to 3
+   * - ``bankN_req_index``
+     - out
+     - 14
+     - core_clk
+     - set-and-way index of the bucket in bank N
+   * - ``bankN_req_tag``
+     - out
+     - 8
+     - core_clk
+     - request tag, returned with the line
+   * - ``bankN_rsp_valid``
+     - in
+     - 1
+     - core_clk
+     - a line returns this cycle (no backpressure)
+   * - ``bankN_rsp_tag``, ``bankN_rsp_data``
+     - in
+     - 8, 512
+     - core_clk
+     - tag of the request and the bucket line
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - command beat handshake
+   * - ``cmd_data``
+     - in
+     - 272
+     - core_clk
+     - command beat
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - result line handshake
+   * - ``res_data``
+     - out
+     - 512
+     - core_clk
+     - result line of eight records
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 9, 9
+     - ring_clk
+     - register ring flits
+   * - ``iso_en``
+     - in
+     - 1
+     - asynchronous
+     - isolation request from the power controller
+   * - ``pwr_good``
+     - in
+     - 1
+     - asynchronous
+     - the switched rail is up
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - scan shift enable, test mode (both 0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18, 18
+     - shift
+     - scan chains 0 to 15 (switched domain, ``core_clk``) and 16 to 17 (always-on domain, ``ring_clk``)
+
+A transfer on a valid/ready pair takes place at a rising edge at which both are high. ``cmd_ready``, ``res_valid``, ``bankN_req_valid`` and every other output are driven from registers. ``bankN_req_ready`` and ``res_ready`` may change in any cycle and are not required to wait for valid.
+
+Command beats
+-------------
+
+A batch is a sequence of command beats ended by a beat with the last bit set. A beat carries four keys and a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``cmd_data``
+     - field
+   * - 255:0
+     - key 0 in 63:0, key 1 in 127:64, key 2 in 191:128, key 3 in 255:192
+   * - 263:256
+     - batch id
+   * - 267:264
+     - key-valid mask, bit i for key i
+   * - 268
+     - last beat of the batch
+   * - 269
+     - operation: 0 lookup, 1 join
+   * - 271:270
+     - reserved, ignored
+
+The operation and the batch id of a batch are those of its first beat; the fields of later beats are ignored. Keys whose mask bit is 0 are ignored. The batch position of a key is its number among the valid keys of its batch, counted from 0 in beat order and, within a beat, from key 0 to key 3. A batch holds at most 256 beats: the 256th beat ends the batch whether or not its last bit is set. A beat with an empty mask is legal, so a batch can hold no key at all. Batch ids need not be unique; records carry the id as given.
+
+``cmd_ready`` is low while either core reset is asserted, until the configuration has been loaded after that reset, during a memory BIST, while both key batch buffers are busy, and before the first beat of a batch while four batches are open. A batch is open from its first beat until its batch-end record has entered the packer.
+
+Hash and bucket index
+---------------------
+
+Each key is hashed with the H3-class hash of "Design of Special Function Units in Modern Microprocessors", section 5.3.2. Hash bit j (j = 0 to 15) is the XOR of the key bits selected by the 64-bit column j of the hash matrix: ``h[j] = ^(key & HASH_COL[j])``.
+
+The bank is ``h[15:14]`` modulo the number of lanes (with four lanes, ``h[15:14]`` itself). The bucket index is ``(TABLE_BASE + (h[13:0] & TABLE_MASK))`` modulo 2\ :sup:`14`.
+
+Bucket line
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of a bank line
+     - field
+   * - 447:0
+     - keys 0 to 6, key k in 64k+63:64k
+   * - 454:448
+     - valid bits, bit k for key k
+   * - 455
+     - next valid
+   * - 469:456
+     - next-bucket index, in the same bank
+   * - 511:470
+     - ignored
+
+A chain never leaves its bank: the next-bucket index is an index in the bank that returned the line. Tables must be laid out so; the engine has no way to follow a chain into another bank.
+
+Probes
+------
+
+Each valid key starts one probe. The probe reads the first bucket, compares the key against the seven keys of the line at once ("Design of Special Function Units in Modern Microprocessors", section 5.3.3), and forms the match mask (bit k set where key k is valid and equal to the probe key).
+
+- A lookup ends at the first bucket whose match mask is not zero (a hit), or at a bucket whose next-valid bit is 0 (a miss). It gives exactly one record: the record of the last bucket read.
+- A join gives one record for each bucket whose match mask is not zero, and ends at a bucket whose next-valid bit is 0.
+- The chain-depth limit ``DEPTH_LIMIT`` (1 to 127, default 64; 0 is taken as 1) bounds the buckets that one probe reads. When the probe reads its ``DEPTH_LIMIT``-th bucket and would otherwise go on, it ends there with the depth-limit flag set in the record of that bucket. That record is given even when its match mask is 0, so a join cut off by the limit always ends with a flagged record. A probe whose chain ends exactly at the limit ends normally.
+
+So a lookup gives one record, and a join gives zero or more, with at most one record for each bucket read.
+
+The records of different probes, and of different lanes, can appear in any order. The records of one join appear in chain order.
+
+Match records
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - probe record (type 1)
+     - batch-end record (type 2)
+   * - 63:62
+     - type 1
+     - type 2
+   * - 61
+     - operation
+     - 0
+   * - 60
+     - hit: match mask not zero
+     - 0
+   * - 59
+     - depth-limit flag
+     - 0
+   * - 58:51
+     - batch id
+     - batch id
+   * - 50:41
+     - batch position of the key
+     - 50:40: number of valid keys in the batch (0 to 1,024)
+   * - 40:34
+     - match mask
+     - 39:29: number of probes of the batch ended by the depth limit
+   * - 33:32
+     - bank
+     - 0
+   * - 31:18
+     - index of the bucket that the record describes
+     - 0
+   * - 17:11
+     - chain depth of that bucket (the first bucket is 1)
+     - 0
+   * - 10:0
+     - 0
+     - 0
+
+A record of type 0 is empty padding, and is all zeros.
+
+Result lines
+------------
+
+A result line holds records 0 to 7, record r in bits 64r+63:64r, filled from record 0 upwards. After the last probe of a batch has given all of its records, the batch-end record of that batch follows them, and the line that holds it is sent at once, with empty records after it. Batch-end records appear in the order in which the batches were accepted. A line can hold records of several batches. Records are never lost or duplicated, however long ``res_ready`` stays low: the lanes issue a request only while there is room in the result buffer for every record that the requests in flight and the open batches can still give.
+
+Bank requests and returns
+-------------------------
+
+Each bank is served by its own probe lane, which offers at most one request a cycle. The tag is ``{epoch[1:0], slot[5:0]}``, where slot names one of the lane's 64 outstanding probes. Every request must be answered by exactly one line with its tag, after any latency and in any order. A request is held on the pins, unchanged, until it is taken.
+
+A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. A lane does not issue in an epoch whose count is not zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
+
+Ordering cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two probes on one bucket
+     - both read the bucket, independently; each gives its own records
+   * - a chain step and a new probe on one bank in one cycle
+     - the chain step is issued first; the new probe waits in the lane
+   * - records of several lanes in one cycle
+     - all enter the packer in that cycle, in lane order, then the batch-end record if any; the order within a line is otherwise free
+   * - a return for a freed slot or an older epoch
+     - dropped, counted as a stale return (status counter 4); no record
+   * - a ring write to a configuration register during a load
+     - refused with the error flag; the register keeps its value
+   * - a command beat and a memory BIST start
+     - a BIST start is refused while the engine is not idle; while BIST runs, ``cmd_ready`` is low
+   * - a commit request during a load
+     - the commit is served after the load ends
+
+Latency and throughput
+----------------------
+
+Without contention, a chain step leaves on ``bankN_req_valid`` at most six cycles (five by design) after its line arrived: the edge that samples ``bankN_rsp_valid`` is arrival, and the edge at which ``bankN_req_valid`` and ``bankN_req_ready`` are both high is leaving. With every bank returning a line each cycle and results always accepted, the engine compares four lines a cycle.
+
+Register ring
+-------------
+
+The ring carries flits of 9 bits on ``ring_clk``: bit 8 is valid, bits 7:0 a byte. A packet is ten valid flits on consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flit
+     - request
+     - response
+   * - 0
+     - 7:6 kind (0 read, 1 write), 5:0 hop count
+     - 7:6 = 2, 5:0 = 0
+   * - 1
+     - register address
+     - bit 0 error flag, 7:1 = 0
+   * - 2 to 9
+     - write data, byte 0 first (reads: ignored)
+     - register value, byte 0 first
+
+Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged.
+
+A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing.
+
+Registers
+---------
+
+All registers are 64 bits and live in the always-on domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset value
+     - fields
+   * - 0x00 to 0x0F
+     - ``HASH_COL[j]``
+     - read, write
+     - 0
+     - column j of the hash matrix
+   * - 0x10
+     - ``TABLE``
+     - read, write
+     - mask 0x3FFF, base 0, limit 64
+     - 13:0 ``TABLE_MASK``, 29:16 ``TABLE_BASE``, 38:32 ``DEPTH_LIMIT``
+   * - 0x11
+     - ``POWER``
+     - read, write
+     - 16
+     - 15:0 ring cycles from ``pwr_good`` to the release of the core reset
+   * - 0x12
+     - ``COMMIT``
+     - write starts a commit; read
+     - 0
+     - read: 0 commit pending, 1 load in progress
+   * - 0x13
+     - ``STATUS_SEL``
+     - write starts a status read; read
+     - 0
+     - 2:0 counter number
+   * - 0x14
+     - ``STATUS_DATA``
+     - read
+     - 0
+     - the counter last fetched
+   * - 0x15
+     - ``BIST_CTRL``
+     - write 1 to bit 0 starts BIST
+     - 0
+     - read: 0 BIST running
+   * - 0x16
+     - ``BIST_RESULT``
+     - read
+     - 0
+     - one fail bit for each macro (see BIST), 32 done, 33 refused or aborted
+   * - 0x17
+     - ``SEQ``
+     - read
+     - 0
+     - 0 synchronized ``pwr_good``, 1 synchronized ``iso_en``, 2 core reset held, 3 ports clamped, 4 core ready
+   * - 0x18
+     - ``SCRATCH``
+     - read, write
+     - 0
+     - no effect
+
+Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low; a ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
+
+Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. Keys accepted before the commit request use the old matrix and keys accepted after it the new one, so software commits between batches. A write to a configuration register while a load is in progress is refused.
+
+Status counters, read by writing their number to ``STATUS_SEL`` and then reading ``STATUS_DATA``. The read has the error flag until the fetch is done, and always while the switched domain is off or isolated. Counters are 64 bits, cleared by either core reset, and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - counter
+   * - 0
+     - probes ended
+   * - 1
+     - probe records given
+   * - 2
+     - result lines sent
+   * - 3
+     - batch-end records given
+   * - 4
+     - stale returns dropped
+   * - 5
+     - probes ended by the depth limit
+   * - 6
+     - command beats accepted
+   * - 7
+     - bit 0 engine idle, bits 11:8 open batches
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it leaves
+   * - power-on (the sequencer, after ``pwr_good`` rises)
+     - everything in the switched domain, the epochs and their counts too
+     -
+   * - ``core_rst_n`` alone
+     - every probe, queue, batch, record, line and counter; ``cmd_ready``, ``res_valid`` and every ``bankN_req_valid`` go low within two cycles and stay low; returns are dropped
+     - the tag epochs and their in-flight counts, the always-on domain
+   * - ``ring_rst_n`` alone
+     - the ring stop, packets in flight through it, ``STATUS_SEL``, ``STATUS_DATA``, ``SCRATCH``, the BIST and status handshakes (a BIST in progress completes in the engine, and its result is dropped)
+     - with the rail up: the configuration registers, the commit handshake and the sequencer, so a running engine is not disturbed
+
+A reset of one domain never starts an action in the other. Status, BIST and configuration handshakes are four-phase, with request and acknowledge both 0 when idle. The requesting side raises its request; the serving side acts and raises its acknowledge; the request falls, and then the acknowledge. After a reset, the serving side acts on a request only once it has seen that request low, so a request left high across a reset of the serving side is answered without action (a BIST start so answered reads back as aborted). The requesting side drops any request in progress at its own reset, and ignores an acknowledge that it is not waiting for.
+
+After the release of ``core_rst_n`` the first beat may be accepted in the first cycle in which ``cmd_ready`` is high, and it is hashed with the configured matrix.
+
+Power sequence
+--------------
+
+Power-down: the power controller raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
+
+Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer waits ``POWER`` ring cycles, releases the power-on reset, waits until the engine has loaded its configuration, and then releases the clamps on the ports. Commands are accepted only after that. The ring works throughout, and reads of status while the domain is off complete with the error flag.
+
+In ``test_mode`` the sequencer's clamps are released, and only ``iso_en`` clamps.
+
+BIST
+----
+
+A write of 1 to ``BIST_CTRL`` bit 0 starts a march test of all 20 macros at speed on ``core_clk``, if the engine is idle. The test takes about 3,000 core cycles. ``BIST_RESULT`` then holds one fail bit for each macro: bits 7:0 the key batch memories, bits 8 + 2L and 9 + 2L the key and state register files of lane L, bits 16 to 19 the result memories, with bit 32 set when done, and bit 33 when the start was refused or aborted. The memories' contents are lost.
