@@ -190,7 +190,7 @@ module hpe
       .ret_data      (ret_data)
     );
 
-    hpe_probe_lane u_lane (
+    hpe_probe_lane #(.LANE(lane)) u_lane (
       .clk           (core_clk),
       .rst_n         (rst_n),
       .por_n         (por_n),
@@ -235,8 +235,339 @@ module hpe
     assign sw_req_tag[bank] = '0;
   end
 
-  // front end: commands, key batches, hash lanes, dispatch (see the front-end section)
-  // back end: packer and result buffer (see the back-end section)
-  // always-on domain, status and memory bist (see the always-on section)
+  // front end
+  localparam int COLUMN_DEPTH = 6;
+
+  logic                           sw_cmd_ready;
+  logic                           commit_busy;
+  logic                           keys_drained;
+  logic [HASH_W-1:0][63:0]        hash_columns;
+  logic [INDEX_W-1:0]             table_mask;
+  logic [INDEX_W-1:0]             table_base;
+
+  // crossing to the packer
+  logic                           bend_valid;
+  logic [63:0]                    bend_word;
+  logic [OPEN_BATCHES-1:0][7:0]   batch_ids;
+  logic [2:0]                     open_batches;
+  logic                           batch_permit;
+  logic                           front_idle;
+
+  // command register to key batch memories
+  logic                           write_valid;
+  logic                           write_group;
+  logic                           write_first;
+  logic                           write_close;
+  logic [BSLOT_W-1:0]             write_batch;
+  logic                           write_op;
+  logic [KEYCOUNT_W-1:0]          write_count;
+  logic [3:0]                     write_enable;
+  logic [3:0][7:0]                write_address;
+  logic [3:0][63:0]               write_key;
+  logic                           load_quiet;
+  logic [1:0]                     group_release;
+
+  // key batch to hash lanes to dispatch
+  logic [3:0]                     read_valid;
+  logic [3:0][63:0]               read_key;
+  logic [3:0][POS_W-1:0]          read_position;
+  logic [BSLOT_W-1:0]             read_batch;
+  logic                           read_op;
+  logic [3:0]                     hashed_valid;
+  logic [3:0][63:0]               hashed_key;
+  logic [3:0][1:0]                hashed_bank;
+  logic [3:0][INDEX_W-1:0]        hashed_index;
+  logic [3:0][POS_W-1:0]          hashed_position;
+  logic [3:0][BSLOT_W-1:0]        hashed_batch;
+  logic [3:0]                     hashed_op;
+  logic [3:0]                     hash_lane_busy;
+  logic [3:0]                     column_pop;
+
+  assign bend_pulse = bend_valid;
+
+  hpe_cfg_shadow u_cfg_shadow (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .cfg_load_active(cfg_load_active),
+    .cfg_word_req   (cfg_word_req),
+    .cfg_word_index (cfg_word_index),
+    .cfg_word_ack   (cfg_word_ack),
+    .cfg_word_data  (cfg_word_data),
+    .commit_req     (commit_req),
+    .commit_ack     (commit_ack),
+    .commit_busy    (commit_busy),
+    .keys_drained   (keys_drained),
+    .cfg_ready      (cfg_ready),
+    .hash_columns   (hash_columns),
+    .table_mask     (table_mask),
+    .table_base     (table_base),
+    .depth_limit    (cfg_depth_limit)
+  );
+
+  hpe_cmd_in #(
+    .LANES(LANES)
+  ) u_cmd_in (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .cmd_valid    (cmd_valid),
+    .cmd_data     (cmd_data),
+    .cmd_ready    (sw_cmd_ready),
+    .cfg_ready    (cmd_cfg_ready),
+    .commit_busy  (commit_busy),
+    .bist_busy    (bist_busy),
+    .write_valid  (write_valid),
+    .write_group  (write_group),
+    .write_first  (write_first),
+    .write_close  (write_close),
+    .write_batch  (write_batch),
+    .write_op     (write_op),
+    .write_count  (write_count),
+    .write_enable (write_enable),
+    .write_address(write_address),
+    .write_key    (write_key),
+    .load_quiet   (load_quiet),
+    .group_release(group_release),
+    .done_valid   (done_valid),
+    .done_batch   (done_batch),
+    .done_limit   (done_limit),
+    .bend_valid   (bend_valid),
+    .bend_word    (bend_word),
+    .batch_ids    (batch_ids),
+    .open_batches (open_batches),
+    .batch_permit (batch_permit),
+    .beat_pulse   (beat_pulse),
+    .front_idle   (front_idle)
+  );
+
+  hpe_key_batch #(
+    .COLUMN_DEPTH(COLUMN_DEPTH)
+  ) u_key_batch (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .write_valid  (write_valid),
+    .write_group  (write_group),
+    .write_first  (write_first),
+    .write_close  (write_close),
+    .write_batch  (write_batch),
+    .write_op     (write_op),
+    .write_count  (write_count),
+    .write_enable (write_enable),
+    .write_address(write_address),
+    .write_key    (write_key),
+    .load_quiet   (load_quiet),
+    .group_release(group_release),
+    .read_valid   (read_valid),
+    .read_key     (read_key),
+    .read_position(read_position),
+    .read_batch   (read_batch),
+    .read_op      (read_op),
+    .hash_busy    (|hash_lane_busy),
+    .column_pop   (column_pop),
+    .keys_drained (keys_drained),
+    .bist_ctl     (bist_ctl),
+    .bist_fail    (bist_fail[7:0])
+  );
+
+  for (genvar column = 0; column < 4; column++) begin : g_hash_lane
+    hpe_hash_lane #(
+      .LANES(LANES)
+    ) u_hash_lane (
+      .clk            (core_clk),
+      .rst_n          (rst_n),
+      .hash_columns   (hash_columns),
+      .table_mask     (table_mask),
+      .table_base     (table_base),
+      .key_valid      (read_valid[column]),
+      .key            (read_key[column]),
+      .key_position   (read_position[column]),
+      .key_batch      (read_batch),
+      .key_op         (read_op),
+      .hashed_valid   (hashed_valid[column]),
+      .hashed_key     (hashed_key[column]),
+      .hashed_bank    (hashed_bank[column]),
+      .hashed_index   (hashed_index[column]),
+      .hashed_position(hashed_position[column]),
+      .hashed_batch   (hashed_batch[column]),
+      .hashed_op      (hashed_op[column]),
+      .busy           (hash_lane_busy[column])
+    );
+  end
+
+  hpe_dispatch #(
+    .LANES       (LANES),
+    .COLUMN_DEPTH(COLUMN_DEPTH)
+  ) u_dispatch (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .hashed_valid   (hashed_valid),
+    .hashed_key     (hashed_key),
+    .hashed_bank    (hashed_bank),
+    .hashed_index   (hashed_index),
+    .hashed_position(hashed_position),
+    .hashed_batch   (hashed_batch),
+    .hashed_op      (hashed_op),
+    .column_pop     (column_pop),
+    .probe_valid    (probe_valid),
+    .probe_key      (probe_key),
+    .probe_index    (probe_index),
+    .probe_op       (probe_op),
+    .probe_batch    (probe_batch),
+    .probe_pos      (probe_pos),
+    .probe_pop      (probe_pop)
+  );
+
+  // back end
+  logic [1:0]              line_valid;
+  logic [1:0][LINE_W-1:0]  line_data;
+  logic [7:0]              free_lines;
+  logic                    back_idle;
+
+  hpe_packer #(
+    .LANES(LANES)
+  ) u_packer (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .rec_valid     (rec_valid),
+    .rec_batch     (rec_batch),
+    .rec_word      (rec_word),
+    .bend_valid    (bend_valid),
+    .bend_word     (bend_word),
+    .batch_ids     (batch_ids),
+    .issue_pulse   (issue_pulse),
+    .complete_pulse(complete_pulse),
+    .open_batches  (open_batches),
+    .free_lines    (free_lines),
+    .issue_permit  (issue_permit),
+    .batch_permit  (batch_permit),
+    .line_valid    (line_valid),
+    .line_data     (line_data),
+    .idle          (back_idle)
+  );
+
+  hpe_result_buf u_result_buf (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .line_valid(line_valid),
+    .line_data (line_data),
+    .free_lines(free_lines),
+    .res_valid (sw_res_valid),
+    .res_data  (sw_res_data),
+    .res_ready (res_ready),
+    .line_pulse(line_pulse),
+    .bist_ctl  (bist_ctl),
+    .bist_fail (bist_fail[8 + 2 * LANES +: 4])
+  );
+
+  // engine idle for status and bist
+  assign engine_idle = front_idle & back_idle & (&lane_idle);
+
+  // status and bist crossings
+  logic                    status_req;
+  logic [STATUS_SEL_W-1:0] status_sel;
+  logic                    status_ack;
+  logic [63:0]             status_data;
+  logic                    bist_req;
+  logic                    bist_ack;
+  logic [21:0]             bist_result;
+
+  // port release after a power-up
+  logic                    ports_open;
+  logic                    ports_open_core;
+  logic                    cmd_cfg_ready;
+
+  hpe_sync u_ports_open_sync (
+    .clk(core_clk),
+    .d  (ports_open),
+    .q  (ports_open_core)
+  );
+
+  // hpe_cmd_in takes this as its cfg_ready, so that no beat is taken behind a closed clamp
+  assign cmd_cfg_ready = cfg_ready & ports_open_core;
+
+  // switched-domain outputs ahead of their clamps
+  logic                    sw_res_valid;
+  logic [511:0]            sw_res_data;
+  logic [15:0]             sw_scan_out;
+
+  // the switched chains are stitched after placement
+  assign sw_scan_out = '0;
+
+  hpe_ao u_ao (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .iso_en         (iso_en),
+    .pwr_good       (pwr_good),
+    .ring_in        (ring_in),
+    .ring_out       (ring_out),
+    .por_request_n  (por_request_n),
+    .ports_open     (ports_open),
+    .core_ready     (cfg_ready),
+    .cfg_load_active(cfg_load_active),
+    .cfg_word_req   (cfg_word_req),
+    .cfg_word_index (cfg_word_index),
+    .cfg_word_ack   (cfg_word_ack),
+    .cfg_word_data  (cfg_word_data),
+    .commit_req     (commit_req),
+    .commit_ack     (commit_ack),
+    .status_req     (status_req),
+    .status_sel     (status_sel),
+    .status_ack     (status_ack),
+    .status_data    (status_data),
+    .bist_req       (bist_req),
+    .bist_ack       (bist_ack),
+    .bist_result    (bist_result),
+    .sw_req_valid   (sw_req_valid),
+    .sw_req_index   (sw_req_index),
+    .sw_req_tag     (sw_req_tag),
+    .iso_req_valid  (iso_req_valid),
+    .iso_req_index  (iso_req_index),
+    .iso_req_tag    (iso_req_tag),
+    .sw_cmd_ready   (sw_cmd_ready),
+    .cmd_ready      (cmd_ready),
+    .sw_res_valid   (sw_res_valid),
+    .sw_res_data    (sw_res_data),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .sw_scan_out    (sw_scan_out),
+    .scan_out       (scan_out)
+  );
+
+  hpe_status #(
+    .LANES(LANES)
+  ) u_status (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .done_valid  (done_valid),
+    .done_limit  (done_limit),
+    .rec_valid   (rec_valid),
+    .stale_pulse (stale_pulse),
+    .line_pulse  (line_pulse),
+    .bend_pulse  (bend_pulse),
+    .beat_pulse  (beat_pulse),
+    .engine_idle (engine_idle),
+    .open_batches(open_batches),
+    .status_req  (status_req),
+    .status_sel  (status_sel),
+    .status_ack  (status_ack),
+    .status_data (status_data)
+  );
+
+  hpe_mbist #(
+    .MACRO_COUNT(MACRO_COUNT)
+  ) u_mbist (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .engine_idle(engine_idle),
+    .bist_req   (bist_req),
+    .bist_ack   (bist_ack),
+    .bist_result(bist_result),
+    .bist_busy  (bist_busy),
+    .bist_ctl   (bist_ctl),
+    .bist_fail  (bist_fail)
+  );
 
 endmodule
