@@ -132,7 +132,7 @@ A batch is a sequence of command beats ended by a beat with the last bit set. A 
 
 The operation and the batch id of a batch are those of its first beat; the fields of later beats are ignored. Keys whose mask bit is 0 are ignored. The batch position of a key is its number among the valid keys of its batch, counted from 0 in beat order and, within a beat, from key 0 to key 3. A batch holds at most 256 beats: the 256th beat ends the batch whether or not its last bit is set. A beat with an empty mask is legal, so a batch can hold no key at all. Batch ids need not be unique; records carry the id as given.
 
-``cmd_ready`` is low while either core reset is asserted, until the configuration has been loaded after that reset, during a memory BIST, while both key batch buffers are busy, and before the first beat of a batch while four batches are open. A batch is open from its first beat until its batch-end record has entered the packer.
+``cmd_ready`` is low while either core reset is asserted, until the configuration has been loaded after that reset, from a commit request until its load is done, during a memory BIST, while both key batch buffers are busy, and before the first beat of a batch while four batches are open or while the result buffer has no room for the eight records that a new batch can add (see Result lines). A batch is open from its first beat until its batch-end record has entered the packer.
 
 Hash and bucket index
 ---------------------
@@ -230,7 +230,7 @@ Bank requests and returns
 
 Each bank is served by its own probe lane, which offers at most one request a cycle. The tag is ``{epoch[1:0], slot[5:0]}``, where slot names one of the lane's 64 outstanding probes. Every request must be answered by exactly one line with its tag, after any latency and in any order. A request is held on the pins, unchanged, until it is taken.
 
-A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. A lane does not issue in an epoch whose count is not zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
+A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. After a core reset ends, a lane issues nothing until the count of the new epoch, left from requests of four resets earlier, has fallen to zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
 
 Ordering cases
 --------------
@@ -281,7 +281,7 @@ The ring carries flits of 9 bits on ``ring_clk``: bit 8 is valid, bits 7:0 a byt
      - write data, byte 0 first (reads: ignored)
      - register value, byte 0 first
 
-Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged.
+Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. The stop takes flits from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset.
 
 A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing.
 
@@ -349,7 +349,7 @@ All registers are 64 bits and live in the always-on domain.
      - 0
      - no effect
 
-Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low; a ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
+Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up; a ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 
 Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. Keys accepted before the commit request use the old matrix and keys accepted after it the new one, so software commits between batches. A write to a configuration register while a load is in progress is refused.
 
@@ -396,14 +396,14 @@ Resets
      - the ring stop, packets in flight through it, ``STATUS_SEL``, ``STATUS_DATA``, ``SCRATCH``, the BIST and status handshakes (a BIST in progress completes in the engine, and its result is dropped)
      - with the rail up: the configuration registers, the commit handshake and the sequencer, so a running engine is not disturbed
 
-A reset of one domain never starts an action in the other. Status, BIST and configuration handshakes are four-phase, with request and acknowledge both 0 when idle. The requesting side raises its request; the serving side acts and raises its acknowledge; the request falls, and then the acknowledge. After a reset, the serving side acts on a request only once it has seen that request low, so a request left high across a reset of the serving side is answered without action (a BIST start so answered reads back as aborted). The requesting side drops any request in progress at its own reset, and ignores an acknowledge that it is not waiting for.
+Each reset, ``pwr_good`` and ``iso_en`` must stay at a level for at least three cycles of the clock that samples it (``core_clk`` for ``core_rst_n``, ``ring_clk`` for the others), because every edge is synchronized. A reset of one domain never starts an action in the other. Status, BIST and configuration handshakes are four-phase, with request and acknowledge both 0 when idle. The requesting side raises its request; the serving side acts and raises its acknowledge; the request falls, and then the acknowledge. After a reset, the serving side acts on a request only once it has seen that request low, so a request left high across a reset of the serving side is answered without action (a BIST start so answered reads back as aborted). The requesting side drops any request in progress at its own reset, and ignores an acknowledge that it is not waiting for.
 
 After the release of ``core_rst_n`` the first beat may be accepted in the first cycle in which ``cmd_ready`` is high, and it is hashed with the configured matrix.
 
 Power sequence
 --------------
 
-Power-down: the power controller raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
+Power-down: the engine must be idle, with no request at the banks (status counter 7 reads idle). No command is offered from then on. The power controller then raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
 
 Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer waits ``POWER`` ring cycles, releases the power-on reset, waits until the engine has loaded its configuration, and then releases the clamps on the ports. Commands are accepted only after that. The ring works throughout, and reads of status while the domain is off complete with the error flag.
 

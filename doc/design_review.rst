@@ -1,0 +1,76 @@
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. No fix eases a requirement.
+
+High marks a case that loses or corrupts data or hangs the engine in ordinary use. Medium marks one that needs an unusual sequence of events or misses a target. Bench runs are named by the testbench's run names, and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - With the ready inputs registered like every other input, a request taken at E5 is driven again in the next cycle and the bank takes it twice. Withdrawing valid after each offer halves throughput. With ``bank1_req_ready`` low for eight cycles, chain steps from returns that keep arriving have nowhere to wait and are lost. Used directly, the ready input misses timing to a lane 220 um away by about 25 ps.
+     - high
+     - ``bankN_req_ready`` and ``res_ready`` drive only a two-entry skid buffer at their pins, and the lanes and packer see a registered space flag. Each slot has a pending-request register, from which the arbiter issues, chain steps first.
+     - ``stalls`` (no duplicate tag, no lost record, model match), ``workload`` (one request a cycle per bank), route (port timing of ``*_ready`` at SS)
+   * - R2
+     - With ``res_ready`` low, the room count took one record per request and left out batch-end records, the padding of flushed lines and a separate depth-limit record. Two one-key batches flush two half-empty lines and the next batch's 14 records overflow the buffer by 6. A join stopped by the depth limit on a matching bucket gives two records for one request.
+     - high
+     - The depth limit is a flag in the last record. A request issues, and a batch opens, only while 8 x free lines >= outstanding requests + records in the packer + 8 x open batches. At most four batches are open.
+     - ``resfull`` (long ``res_ready`` stalls with many one-key batches and long joins, and a depth-limit end with a match in the last bucket)
+   * - R3
+     - ``core_rst_n`` pulses in mid-traffic and a batch is accepted in the first cycle after. The shadow configuration was reset with the core, so every key is hashed with the reset matrix.
+     - high
+     - Every release of a core reset reloads the shadow through the commit crossing, and ``cmd_ready`` stays low until the load is done.
+     - ``corereset`` (command in the first cycle that ``cmd_ready`` allows, results match the model)
+   * - R4
+     - A ring reset between a synchronized commit and the core's copy changes the always-on registers under the copy. The reset ``pwr_good`` synchronizer makes the sequencer see the domain off and reset a running core.
+     - medium
+     - The configuration registers, the commit handshake and the sequencer are cleared by a ring reset only while the synchronized ``pwr_good`` is low, and the ``pwr_good`` synchronizer has no reset.
+     - ``ringreset`` (ring reset in mid-traffic and during a commit, probes continue and match the model, ring access in the first ring cycle after the reset)
+   * - R5
+     - A busy bank holds a request tagged epoch 0, slot 5. Four short core resets bring the epoch back to 0, slot 5 is reused, and the old line is compared against the new key.
+     - medium
+     - Each lane keeps an in-flight count for each epoch through core resets and does not issue in an epoch that still has requests in flight.
+     - ``corereset`` (four core resets inside one long bank latency, late returns dropped and counted, results match the model)
+   * - R6
+     - South of the keep-out, a band of 165 um by 101.5 um had to hold 12,300 um2 of macros (74%) with lane 3, the hash lanes, the shadow, the packer and the output register.
+     - medium
+     - The key batch memories move to the north centre, with their writes and reads pipelined off the chain loop. The configuration loads 64 bits a word.
+     - floorplan and place (macro placement, utilization per region, congestion map, layout picture)
+   * - R7
+     - A first synthesis of 125,000 cells stays under the ceiling of the limits, but sign-off fits only about 110,000 synthesized cells in one level.
+     - medium
+     - The ceiling stays at twice the estimate. Above about 105,000 synthesized cells, ``LANES`` is reduced, as the requirements allow.
+     - synthesis (cell count, with the setting of ``LANES`` that follows from it)
+   * - R8
+     - Keys hashed at random fall on four different banks in only 9.4% of beats. A dispatch switch that writes each lane queue once a cycle then gives about 1.9 to 2.6 probes a cycle, and a run with balanced keys hides it.
+     - medium
+     - Lane queues take up to four keys a cycle and hold 16. The balanced run measures peak capacity, and a random-key run reports its own figure.
+     - ``random`` (``FIGURE random_lines_per_cycle``)
+   * - R9
+     - A throughput floor of 3.8 lines a cycle lets 13 cycles a batch be lost, and the power run then stands for only 95% of the peak.
+     - medium
+     - The floor is raised to 3.9 lines a cycle.
+     - ``workload`` (goal ``bench_lines_per_cycle`` in sign-off)
+   * - C1
+     - With toggle handshakes, a reset of one side changes its level and the other side reads it as a new request. A core reset alone started memory BIST in a working engine and destroyed its memory contents.
+     - high
+     - Four-phase level handshakes with both sides idle at 0. The serving side acts only on a request that it has seen low since its own reset.
+     - ``bist`` (BIST not restarted by a core reset, a power cycle or a ring reset)
+   * - C2
+     - Returns dropped during a core reset were not counted down, so the in-flight count of their epoch stayed set and the lane hung when that epoch came round again four resets later.
+     - high
+     - Requests are counted at acceptance at the pins, and returns are counted down in reset too.
+     - ``corereset``
+   * - C3
+     - A join cut off by the chain-depth limit on a bucket without a match gave no record for that bucket, so it could not be told from a complete join.
+     - medium
+     - A probe ended by the depth limit always gives a record of its last bucket, with the flag set, even when its match mask is 0.
+     - ``mix``
