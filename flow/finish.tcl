@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design $RESULTS_DIR/route.odb
+
+# fillers in each threshold flavour, since the implant of a row follows its cells
+set fillers {}
+foreach vt $VT_FLAVORS {
+  foreach cell $FILL_CELLS {
+    lappend fillers $cell$vt
+  }
+}
+filler_placement $fillers
+connect_supplies
+check_placement
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage finish
+
+write_db $RESULTS_DIR/finish.odb
+write_def $RESULTS_DIR/finish.def
+write_verilog $RESULTS_DIR/finish.v
+
+# views for the GDS merge: the cells' GDS where the platform has it
+set out [open $RESULTS_DIR/finish_views.txt w]
+foreach lef [concat [list $TECH_LEF] $SC_LEFS $MACRO_LEFS] {
+  puts $out "lef $lef"
+}
+foreach vt $VT_FLAVORS {
+  puts $out "gds $PLATFORM_DIR/gds/asap7sc7p5t_28_${vt}_220121a.gds"
+}
+foreach macro $MACRO_MASTERS {
+  if {[file exists $PLATFORM_DIR/gds/$macro.gds]} {
+    puts $out "gds $PLATFORM_DIR/gds/$macro.gds"
+  }
+}
+close $out

@@ -1,0 +1,85 @@
+# platform
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set PLACE_SITE asap7sc7p5t
+set VT_FLAVORS {R L SL}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
+set MACRO_MASTERS {fakeram_256x64 fakeregfile_64x64 fakeram7_64x256}
+
+# floorplan
+set CORE_UTILIZATION 58
+set CORE_ASPECT_RATIO 1.5
+set CORE_MARGIN 2.16
+set KEEPOUT_SIZE 15.0
+set KEEPOUT_FROM_EAST 0.3333
+set KEEPOUT_LAYERS {M1 M2 M3 M4}
+set AO_REGION PD_AO
+set AO_INSTANCES {^u_ao[./]}
+set AO_HEIGHT 15.0
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+set MACRO_ROWS_HALO 1.08
+
+# macro placement
+set MACRO_CHANNEL 14.04
+set MACRO_SPACING 1.08
+set KEY_BATCH_PATTERN {^u_key_batch[./]}
+set RESULT_PATTERN {^u_result_buf[./]}
+set LANE_PATTERN {^g_lane\\?\[([0-9])\\?\][./]}
+set RESULT_ABOVE_STRIP 2.7
+set LANE_RF_FROM_EDGE 20.0
+
+# pins
+set PIN_LAYERS_SIDE {M4 M6}
+set PIN_LAYERS_SOUTH {M3 M5}
+set PIN_CORNER_AVOIDANCE 1.0
+set SOUTH_COMMAND_END 0.42
+set SOUTH_RESULT_START 0.56
+
+# routing layers
+# M1 carries cell pins and rails only
+set MIN_ROUTING_LAYER M2
+set MIN_CLK_ROUTING_LAYER M4
+set MAX_ROUTING_LAYER M7
+set MAX_SUPPLY_LAYER M9
+
+# power grid
+set RAIL_WIDTH 0.018
+set M5_STRAP {0.12 0.072 5.4 0.3}
+set M6_STRAP {0.288 0.096 5.4 0.513}
+set M7_STRAP {0.544 0.544 10.8 1.0}
+set M8_STRAP {1.6 1.6 12.5 2.0}
+set M9_STRAP {1.6 1.6 12.5 2.0}
+set CUT_PITCH_M6_M7 0.078
+set CUT_PITCH_M8_M9 0.114
+set M8_RESISTANCE 8.4e-3
+set M9_RESISTANCE 8.9e-3
+set BUMP_PITCH 50.0
+set BUMP_PAD 16.0
+
+# scan
+set SCAN_CHAINS_SW 16
+set SCAN_CHAINS_AO 2
+set SCAN_CLOCK_SW core_clk
+set SCAN_CLOCK_AO ring_clk
+set SYNC_FIRST_STAGE {[./]meta\M}
+
+# placement
+set PLACE_DENSITY 0.66
+set SETUP_SLACK_MARGIN 0.0
+set GRT_LAYER_ADJUSTMENT 0.25
+
+# clock tree
+set CTS_BUF_LIST {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set CTS_ROOT_BUF BUFx12_ASAP7_75t_R
+set CTS_CLOCK_LAYER M5
+set MACRO_CLOCK_PINS {^(clk|rclk|wclk)$}
+set HOLD_SLACK_MARGIN 10
+
+# routing
+set DETAILED_ROUTE_END_ITERATION 64
+set FILL_CELLS {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_}
+
+# run-time overrides
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
