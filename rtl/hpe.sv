@@ -151,6 +151,25 @@ module hpe
   logic                          bist_busy;
   logic                          engine_idle;
 
+  // status and bist crossings
+  logic                          status_req;
+  logic [STATUS_SEL_W-1:0]       status_sel;
+  logic                          status_ack;
+  logic [63:0]                   status_data;
+  logic                          bist_req;
+  logic                          bist_ack;
+  logic [21:0]                   bist_result;
+
+  // port release after a power-up
+  logic                          ports_open;
+  logic                          ports_open_core;
+  logic                          cmd_cfg_ready;
+
+  // switched-domain outputs ahead of their clamps
+  logic                          sw_res_valid;
+  logic [511:0]                  sw_res_data;
+  logic [15:0]                   sw_scan_out;
+
   // status events
   logic                          beat_pulse;
   logic                          bend_pulse;
@@ -464,19 +483,7 @@ module hpe
   // engine idle for status and bist
   assign engine_idle = front_idle & back_idle & (&lane_idle);
 
-  // status and bist crossings
-  logic                    status_req;
-  logic [STATUS_SEL_W-1:0] status_sel;
-  logic                    status_ack;
-  logic [63:0]             status_data;
-  logic                    bist_req;
-  logic                    bist_ack;
-  logic [21:0]             bist_result;
 
-  // port release after a power-up
-  logic                    ports_open;
-  logic                    ports_open_core;
-  logic                    cmd_cfg_ready;
 
   hpe_sync u_ports_open_sync (
     .clk(core_clk),
@@ -487,10 +494,6 @@ module hpe
   // hpe_cmd_in takes this as its cfg_ready, so that no beat is taken behind a closed clamp
   assign cmd_cfg_ready = cfg_ready & ports_open_core;
 
-  // switched-domain outputs ahead of their clamps
-  logic                    sw_res_valid;
-  logic [511:0]            sw_res_data;
-  logic [15:0]             sw_scan_out;
 
   // the switched chains are stitched after placement
   assign sw_scan_out = '0;
