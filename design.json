@@ -52,6 +52,10 @@
     "top": "hpe_tb",
     "files": [
       "tb/hpe_ref_model.sv",
+      "tb/hpe_scoreboard.sv",
+      "tb/hpe_bank_model.sv",
+      "tb/hpe_ring_txn.sv",
+      "tb/hpe_bench.sv",
       "tb/hpe_tb.sv"
     ],
     "inc": [],
@@ -59,7 +63,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=chain",
+      "+test=mix",
+      "+test=stalls",
+      "+test=resfull",
+      "+test=corereset",
+      "+test=ringreset",
+      "+test=power",
+      "+test=bist",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -251,7 +251,7 @@ Ordering cases
    * - a ring write to a configuration register during a load
      - refused with the error flag; the register keeps its value
    * - a command beat and a memory BIST start
-     - a BIST start is refused while the engine is not idle; while BIST runs, ``cmd_ready`` is low
+     - the start reaches the engine a few core cycles after the ring write; a beat taken before then makes the engine busy, and the start is refused; once BIST runs, ``cmd_ready`` is low until it ends
    * - a commit request during a load
      - the commit is served after the load ends
 

@@ -197,3 +197,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# the steady window of the peak workload gives the activity for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
