@@ -44,6 +44,7 @@ module hpe_cfg_shadow
   logic              commit_armed;
   logic              commit_load;
   logic [1:0]        drain_wait;
+  logic [5:0]        reset_hold;
   logic [HASH_W-1:0] column_load;
   logic              table_load;
   logic [HASH_W-1:0] column_clk;
@@ -58,8 +59,9 @@ module hpe_cfg_shadow
   );
 
   // load sequence
-  // After a reset the word acknowledge may still be high from a load that the reset cut short,
-  // so each request is raised only once the acknowledge has been seen low.
+  // a reset can cut a word handshake short, so the request is held low for 64 cycles (about
+  // twelve ring cycles) until the ring side has seen it fall, and is raised only once the
+  // acknowledge is seen low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= REQUEST;
@@ -71,6 +73,7 @@ module hpe_cfg_shadow
       commit_armed <= 1'b0;
       commit_load <= 1'b0;
       drain_wait <= '0;
+      reset_hold <= '0;
       column_load <= '0;
       table_load <= 1'b0;
       cfg_ready <= 1'b0;
@@ -103,7 +106,9 @@ module hpe_cfg_shadow
         end
         REQUEST: begin
           cfg_load_active <= 1'b1;
-          if (!ack_seen) begin
+          if (reset_hold != '1) begin
+            reset_hold <= reset_hold + 1'b1;
+          end else if (!ack_seen) begin
             state <= WAIT_ACK;
             cfg_word_req <= 1'b1;
           end

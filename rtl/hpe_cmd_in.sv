@@ -84,6 +84,7 @@ module hpe_cmd_in
   // batch slots
   logic [OPEN_BATCHES-1:0]                 slot_open;
   logic [OPEN_BATCHES-1:0]                 slot_closed;
+  logic [OPEN_BATCHES-1:0]                 slot_complete;
   logic [OPEN_BATCHES-1:0][KEYCOUNT_W-1:0] slot_keys;
   logic [OPEN_BATCHES-1:0][KEYCOUNT_W-1:0] slot_ended;
   logic [OPEN_BATCHES-1:0][KEYCOUNT_W-1:0] slot_limited;
@@ -95,9 +96,8 @@ module hpe_cmd_in
   logic [REC_W-1:0]                        bend_next;
 
   // probe ends from the lanes
-  logic [LANES-1:0]              done_valid_q;
-  logic [LANES-1:0][BSLOT_W-1:0] done_batch_q;
-  logic [LANES-1:0]              done_limit_q;
+  logic [OPEN_BATCHES-1:0][LANES-1:0] ended_hit;
+  logic [OPEN_BATCHES-1:0][LANES-1:0] limited_hit;
 
   assign beat_in = cmd_valid & ready_q;
   assign ends_in = cmd_data[CMD_LAST_BIT] | pin_full;
@@ -106,8 +106,9 @@ module hpe_cmd_in
   assign cmd_ready = ready_q & rst_n;
 
   // ready for the next edge
-  // The beat on the pins this edge may end its batch, so it is looked at directly. A new batch
-  // is refused for two cycles after one opens, until open_batches and batch_permit have caught up.
+  // the beat on the pins this edge may end its batch, so it is looked at directly
+  // a new batch is refused for two cycles after one opens, until open_batches and batch_permit
+  // have caught up with it
   assign next_group = ~batch_group;
   assign group_free = ~group_busy[next_group] | group_release[next_group];
   assign new_batch_ok = ~(beat_valid & beat_first) & ~opened & (open_count < 3'(OPEN_BATCHES)) & group_free & batch_permit;
@@ -255,18 +256,19 @@ module hpe_cmd_in
     end
   end
 
-  // probe ends, registered at the edge of the unit
+  // probe ends, decoded by batch slot on entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid_q <= '0;
+      ended_hit <= '0;
+      limited_hit <= '0;
     end else begin
-      done_valid_q <= done_valid;
+      for (int slot = 0; slot < OPEN_BATCHES; slot++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          ended_hit[slot][lane] <= done_valid[lane] & (done_batch[lane] == BSLOT_W'(slot));
+          limited_hit[slot][lane] <= done_valid[lane] & done_limit[lane] & (done_batch[lane] == BSLOT_W'(slot));
+        end
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    done_batch_q <= done_batch;
-    done_limit_q <= done_limit;
   end
 
   always_comb begin
@@ -274,16 +276,16 @@ module hpe_cmd_in
       ended_step[slot] = '0;
       limited_step[slot] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (done_valid_q[lane] && done_batch_q[lane] == BSLOT_W'(slot)) begin
-          ended_step[slot] = ended_step[slot] + 3'd1;
-          limited_step[slot] = limited_step[slot] + 3'(done_limit_q[lane]);
-        end
+        ended_step[slot] = ended_step[slot] + 3'(ended_hit[slot][lane]);
+        limited_step[slot] = limited_step[slot] + 3'(limited_hit[slot][lane]);
       end
     end
   end
 
   // batch slots
-  assign retire = slot_open[retire_slot] & slot_closed[retire_slot] & (slot_ended[retire_slot] == slot_keys[retire_slot]);
+  // a slot is marked complete a cycle after its counts meet, so that retiring is a one-bit mux
+  // the mark cannot go stale, because a closed slot keeps its counts until it retires
+  assign retire = slot_complete[retire_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,8 +296,10 @@ module hpe_cmd_in
       slot_limited <= '0;
       retire_slot <= '0;
       open_count <= '0;
+      slot_complete <= '0;
     end else begin
       for (int slot = 0; slot < OPEN_BATCHES; slot++) begin
+        slot_complete[slot] <= slot_open[slot] & slot_closed[slot] & (slot_ended[slot] == slot_keys[slot]) & ~(retire && retire_slot == BSLOT_W'(slot));
         slot_ended[slot] <= slot_ended[slot] + KEYCOUNT_W'(ended_step[slot]);
         slot_limited[slot] <= slot_limited[slot] + KEYCOUNT_W'(limited_step[slot]);
         if (beat_valid && beat_first && alloc_slot == BSLOT_W'(slot)) begin

@@ -58,9 +58,12 @@ module hpe_key_batch
   logic                                read_group;
 
   // reader
-  logic [KEYCOUNT_W-1:0]         read_from;
-  logic [KEYCOUNT_W-1:0]         read_to;
-  logic                          same_row;
+  logic [GROUPS-1:0]             row_match;
+  logic [GROUPS-1:0]             pending;
+  logic [GROUPS-1:0][COLUMNS-1:0] plan_columns;
+  logic [GROUPS-1:0][KEYCOUNT_W-1:0] plan_next;
+  logic [GROUPS-1:0]             plan_last;
+  logic [GROUPS-1:0]             plan_ready;
   logic [COLUMNS-1:0]            read_columns;
   logic [KEYCOUNT_W-1:0]         read_next;
   logic                          readable;
@@ -116,31 +119,38 @@ module hpe_key_batch
   end
 
   // reader: up to four keys a cycle, never past a row boundary
-  // Keys of an unclosed batch are read only while the command side is quiet, which is how a
-  // commit in the middle of a batch drains, because a group cannot be read and written in one cycle.
-  assign read_from = group_read[read_group];
-  assign read_to = group_count[read_group];
-  assign same_row = read_from[KEYCOUNT_W-1:2] == read_to[KEYCOUNT_W-1:2];
-  assign readable = group_busy[read_group] & (group_closed[read_group] | (load_quiet & ~store_valid)) & (read_from != read_to);
+  // keys of an unclosed batch are read only while the command side is quiet, because a group
+  // cannot be read and written in one cycle, and this is how a commit in mid-batch drains
+  // both groups are evaluated side by side, and read_group only chooses the results
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      row_match[group] = group_read[group][KEYCOUNT_W-1:2] == group_count[group][KEYCOUNT_W-1:2];
+      for (int column = 0; column < COLUMNS; column++) begin
+        plan_columns[group][column] = (2'(column) >= group_read[group][1:0]) & (~row_match[group] | (2'(column) < group_count[group][1:0]));
+      end
+      if (row_match[group]) begin
+        plan_next[group] = group_count[group];
+      end else begin
+        plan_next[group] = {group_read[group][KEYCOUNT_W-1:2] + 9'd1, 2'b00};
+      end
+      plan_last[group] = row_match[group] | ((group_count[group][1:0] == 2'd0) & (group_count[group][KEYCOUNT_W-1:2] == group_read[group][KEYCOUNT_W-1:2] + 9'd1));
+      plan_ready[group] = group_busy[group] & (group_closed[group] | (load_quiet & ~store_valid)) & pending[group];
+    end
+  end
 
+  assign readable = plan_ready[read_group];
+  assign read_columns = plan_columns[read_group];
+  assign read_next = plan_next[read_group];
+
+  // every column must have a credit, even one that this read leaves out, to keep issue short
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      read_columns[column] = (2'(column) >= read_from[1:0]) & (~same_row | (2'(column) < read_to[1:0]));
-      credit_ok[column] = ~read_columns[column] | (credit[column] != '0) | column_pop[column];
+      credit_ok[column] = (credit[column] != '0) | column_pop[column];
     end
   end
 
   assign issue = readable & (&credit_ok);
-
-  always_comb begin
-    if (same_row) begin
-      read_next = read_to;
-    end else begin
-      read_next = {read_from[KEYCOUNT_W-1:2] + 9'd1, 2'b00};
-    end
-  end
-
-  assign finished = group_busy[read_group] & group_closed[read_group] & (issue ? (read_next == read_to) : (read_from == read_to));
+  assign finished = group_busy[read_group] & group_closed[read_group] & (issue ? plan_last[read_group] : ~pending[read_group]);
 
   // group state
   always_ff @(posedge clk) begin
@@ -149,6 +159,7 @@ module hpe_key_batch
       group_closed <= '0;
       group_count <= '0;
       group_read <= '0;
+      pending <= '0;
       read_group <= 1'b0;
       group_release <= '0;
     end else begin
@@ -160,13 +171,16 @@ module hpe_key_batch
             group_busy[group] <= 1'b1;
             group_closed[group] <= store_close;
             group_read[group] <= '0;
+            pending[group] <= store_count != '0;
           end else begin
             group_closed[group] <= group_closed[group] | store_close;
+            pending[group] <= store_count != group_read[group];
           end
         end
         if (read_group == 1'(group)) begin
           if (issue) begin
             group_read[group] <= read_next;
+            pending[group] <= ~plan_last[group];
           end
           if (finished) begin
             group_busy[group] <= 1'b0;
@@ -217,7 +231,7 @@ module hpe_key_batch
   always_ff @(posedge clk) begin
     if (issue) begin
       address_group <= read_group;
-      address_row <= read_from[9:2];
+      address_row <= group_read[read_group][9:2];
       address_columns <= read_columns;
       address_batch <= group_batch[read_group];
       address_op <= group_op[read_group];
