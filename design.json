@@ -73,7 +73,8 @@
       "+test=ringreset",
       "+test=power",
       "+test=bist",
-      "+test=ring"
+      "+test=ring",
+      "+test=bistfault +macro_fault"
     ]
   },
   "spec": "doc/spec.rst",

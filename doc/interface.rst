@@ -412,4 +412,4 @@ In ``test_mode`` the sequencer's clamps are released, and only ``iso_en`` clamps
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` bit 0 starts a march test of all 20 macros at speed on ``core_clk``, if the engine is idle. The test takes about 3,000 core cycles. ``BIST_RESULT`` then holds one fail bit for each macro: bits 7:0 the key batch memories, bits 8 + 2L and 9 + 2L the key and state register files of lane L, bits 16 to 19 the result memories, with bit 32 set when done, and bit 33 when the start was refused or aborted. The memories' contents are lost.
+A write of 1 to ``BIST_CTRL`` bit 0 starts a march test of all 20 macros at speed on ``core_clk``, if the engine is idle. The test takes about 3,000 core cycles. ``BIST_RESULT`` then holds one fail bit for each macro: bits 7:0 the key batch memories, bits 8 + 2L and 9 + 2L the key and state register files of lane L, bits 16 to 19 the result memories, with bit 32 set when done, and bit 33 when the start was refused or aborted. The memories' contents are lost. A start written while BIST runs does nothing.

@@ -10,12 +10,19 @@ module fakeram_256x64 (
   logic [63:0] mem [0:255];
 
   // a disabled cycle leaves the output unknown, as the macro does
+  // a bench run can read bit 0 stuck at 1, to show that memory BIST finds it
+  logic fault;
+
+  initial begin
+    fault = $test$plusargs("macro_fault");
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | 64'(fault);
     end else begin
       rd_out <= 'x;
     end

@@ -12,6 +12,13 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [0:63];
 
+  // a bench run can read bit 0 stuck at 1, to show that memory BIST finds it
+  logic fault;
+
+  initial begin
+    fault = $test$plusargs("macro_fault");
+  end
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
@@ -21,7 +28,7 @@ module fakeregfile_64x64 (
   // a read of the word written at the same edge gets the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | 64'(fault);
     end else begin
       rdata_out <= 'x;
     end

@@ -502,6 +502,9 @@ module hpe_tb;
     measure_window(600, 2048, figure, start_ns, end_ns);
     wait_quiet(20000);
     $display("FIGURE lines_per_cycle %0.3f", figure);
+    if (figure < 3.9) begin
+      bench.fail($sformatf("%0.3f lines a cycle at the peak workload, below 3.9", figure));
+    end
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", end_ns);
     check_status();
@@ -1122,6 +1125,9 @@ module hpe_tb;
     // A beat taken before the start reaches the engine makes it refuse the start, so the
     // batch is offered only once BIST must have claimed the engine.
     ring_cycles(4);
+
+    // a second start while the first runs does nothing
+    reg_access(1'b1, REG_BIST_CTRL, 64'd1, error, value);
     for (int i = 0; i < 40; i++) begin
       keys.push_back(bench.pick_key(stored, 80));
     end
@@ -1143,7 +1149,27 @@ module hpe_tb;
       end
     end
     expect_bist_result(64'h1_0000_0000, 1'b0, "after a passing run");
+    bist_idle_reads(40, "a passing run");
     wait_quiet(20000);
+  endtask
+
+  // every macro model reads one data bit stuck at 1, so each wrapper must report its macro
+  task automatic test_bistfault();
+    hpe_config cfg;
+    bit error;
+    bit [63:0] value;
+    longint first_start;
+    longint last_start;
+    longint last_end;
+    int reads;
+    cfg = bench.random_config(14'h03ff, 32);
+    start_up(cfg);
+    reg_access(1'b1, REG_BIST_CTRL, 64'd1, error, value);
+    if (error) begin
+      bench.fail("write of BIST_CTRL refused");
+    end
+    poll_bist(first_start, last_start, last_end, reads);
+    expect_bist_result(64'h1_0000_0000 | 64'(20'hf_ffff), 1'b0, "with a fault in every macro");
   endtask
 
   // BIST_RESULT as expected, or flagged with data 0 where it has no fresh data
@@ -1421,6 +1447,7 @@ module hpe_tb;
       "ringreset": test_ringreset();
       "power": test_power();
       "bist": test_bist();
+      "bistfault": test_bistfault();
       "ring": test_ring();
       default: bench.fail($sformatf("unknown run %s", bench.test_name));
     endcase
