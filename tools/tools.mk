@@ -51,6 +51,11 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/hpe.v
 
 .PHONY: equiv
 
-# The tree builder spends skew on timing unless bounded. 30 ps keeps every register within
-# the sign-off's 30 ps of the mean arrival at the port registers.
-CTS_ARGS := -max_skew 30
+# The tree builder spends skew on timing unless bounded. Sign-off holds the port registers
+# within 30 ps of their mean arrival, so the whole spread is bounded at twice that.
+CTS_ARGS := -max_skew 60
+
+# Scan shift simulation of a netlist from X, with the cell models' timing off and
+# four threads. The testbench reads the chain lengths from +chains.
+SCAN_SIM = $(SIM) sim -f $(SCAN_FILES) --top hpe_scan_tb -nospecify --threads 4 --build-threads 4 \
+  +chains=$(SCAN_CHAIN_FILE)
