@@ -95,3 +95,62 @@ check_floorplan: $(RESULTS_DIR)/place.odb
 
 clean_stages:
 	rm -rf $(addprefix $(RESULTS_DIR)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .def,$(STAGES)) stamps)
+
+# continuous integration: the sources and the bench, the flow at full size as far
+# as it reaches, the constraints on the placed layout, and the floorplan targets
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench,mutants
+CI_DIR := build/ci
+
+ci:
+	$(SIGNOFF) run signoff/hpe.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	$(MAKE) place
+	$(SIGNOFF) run signoff/hpe.toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early
+	$(MAKE) check_floorplan
+
+.PHONY: ci
+
+# scan and clamp checks on the final netlist
+DFT_DIR := build/dft
+DFT_NETLIST ?= $(RESULTS_DIR)/finish.v
+DFT_DEF ?= $(RESULTS_DIR)/finish.def
+DFT_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
+DFT_UPF ?= upf/hpe.upf
+DFT_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  fakeram_256x64.lib fakeregfile_64x64.lib fakeram7_64x256.lib)
+MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+SCAN_FILES = $(DFT_DIR)/scan/files.f
+SCAN_CHAIN_FILE = $(DFT_CHAINS)
+
+# shift through every chain, from X, with the kit's cell models
+scan_check: $(DFT_NETLIST) $(DFT_CHAINS) tests/scan/hpe_scan_tb.sv
+	@mkdir -p $(DFT_DIR)/scan
+	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(DFT_NETLIST) \
+	  --extra $(MACRO_MODELS) --out $(DFT_DIR)/scan/cells.v
+	printf '%s\n' $(DFT_DIR)/scan/cells.v $(MACRO_MODELS) $(DFT_NETLIST) tests/scan/hpe_scan_tb.sv > $(SCAN_FILES)
+	@start=$$(date +%s); timeout 1200 $(SCAN_SIM) > $(DFT_DIR)/scan/shift.log 2>&1; status=$$?; \
+	  grep -v -i warning $(DFT_DIR)/scan/shift.log | tail -n 30; \
+	  echo "scan_check: $$(( $$(date +%s) - start )) s, log in $(DFT_DIR)/scan/shift.log"; \
+	  test $$status -eq 0 && grep -q '^scan shift PASS' $(DFT_DIR)/scan/shift.log
+
+# every net that leaves the switched domain passes a clamp
+clamp_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_UPF)
+	@mkdir -p $(DFT_DIR)
+	@$(PYTHON) -B scripts/check_clamps.py --netlist $(DFT_NETLIST) --upf $(DFT_UPF) --def $(DFT_DEF) \
+	  --liberty $(DFT_LIBERTY) > $(DFT_DIR)/clamps.rpt; status=$$?; \
+	  cat $(DFT_DIR)/clamps.rpt; exit $$status
+
+# chains against the netlist, the placement regions and the scan targets
+scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
+	@mkdir -p $(DFT_DIR)
+	@$(PYTHON) -B scripts/check_scan.py --chains $(DFT_CHAINS) --netlist $(DFT_NETLIST) --def $(DFT_DEF) \
+	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
+	  cat $(DFT_DIR)/scan_plan.rpt; exit $$status
+
+# faulty copies of the final netlist and chain file, on which the checks above must fail
+dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)
+	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --out $(DFT_DIR)/bad
+
+.PHONY: scan_check clamp_check scan_plan_check dft_bad_inputs
