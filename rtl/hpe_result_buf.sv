@@ -175,11 +175,25 @@ module hpe_result_buf
   assign line_pulse = take_q;
 
   // free lines, counting every line up to the pins as used
+  // The sums are formed ahead of the write bits, which come late from the packer.
+  logic [7:0] free_more;
+  logic [7:0] free_less;
+  logic [7:0] free_less_two;
+
+  assign free_more = free_lines + 8'd1;
+  assign free_less = free_lines - 8'd1;
+  assign free_less_two = free_lines - 8'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_lines <= 8'(RESULT_LINES);
     end else begin
-      free_lines <= free_lines - 8'(line_valid[0]) - 8'(line_valid[1]) + 8'(take_q);
+      case ({take_q, line_valid})
+        3'b100: free_lines <= free_more;
+        3'b000, 3'b101, 3'b110: free_lines <= free_lines;
+        3'b001, 3'b010, 3'b111: free_lines <= free_less;
+        default: free_lines <= free_less_two;
+      endcase
     end
   end
 
