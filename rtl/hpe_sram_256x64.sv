@@ -14,6 +14,8 @@ module hpe_sram_256x64
   logic [BIST_W-1:0] bist_q;
   logic              bist_read_q;
   logic              bist_expect_q;
+  logic              bist_check_q;
+  logic [3:0]        bist_mismatch_q;
   logic              macro_ce;
   logic              macro_we;
   logic [7:0]        macro_addr;
@@ -47,13 +49,18 @@ module hpe_sram_256x64
     .rd_out (rdata)
   );
 
-  // read compare
+  // read compare, in 16-bit slices registered ahead of the sticky flag, so that
+  // the macro output sees one short compare and no wide reduction
   always_ff @(posedge clk) begin
     bist_read_q <= bist_q[BIST_EN] & bist_q[BIST_RE];
     bist_expect_q <= bist_q[BIST_EXPECT];
+    bist_check_q <= bist_read_q;
+    for (int slice = 0; slice < 4; slice++) begin
+      bist_mismatch_q[slice] <= rdata[16 * slice +: 16] != {16{bist_expect_q}};
+    end
     if (bist_q[BIST_CLEAR]) begin
       bist_fail <= 1'b0;
-    end else if (bist_read_q && (rdata != {64{bist_expect_q}})) begin
+    end else if (bist_check_q && (|bist_mismatch_q)) begin
       bist_fail <= 1'b1;
     end
   end
