@@ -96,19 +96,36 @@ check_floorplan: $(RESULTS_DIR)/place.odb
 clean_stages:
 	rm -rf $(addprefix $(RESULTS_DIR)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .def,$(STAGES)) stamps)
 
-# continuous integration: the sources and the bench, the flow at full size as far
-# as it reaches, the constraints on the placed layout, and the floorplan targets
+# continuous integration: the sources, bench, mutants and coverage, the flow at full
+# size through detailed routing, the constraints on the placed layout, equivalence of
+# the final netlist with the RTL, and the project's own layout and netlist checks
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR := build/ci
 
 ci:
 	$(SIGNOFF) run signoff/hpe.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
-	$(MAKE) place
+	$(MAKE) finish
 	$(SIGNOFF) run signoff/hpe.toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early
-	$(MAKE) check_floorplan
+	$(PYTHON) scripts/check_flow.py --report $(REPORTS_DIR)/finish.rpt --route-log $(LOG_DIR)/route.log \
+	  --drc-report $(REPORTS_DIR)/route_drc.rpt --pending signoff/pending
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/finish.v
+	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
+	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
+	scripts/listed.sh scan_check $(MAKE) scan_check
+	scripts/listed.sh clamp_check $(MAKE) clamp_check
 
 .PHONY: ci
+
+# the whole sign-off of the finished layout, then the project's own checks
+signoff: finish
+	$(SIGNOFF) run signoff/hpe.toml
+	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
+	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
+	scripts/listed.sh scan_check $(MAKE) scan_check
+	scripts/listed.sh clamp_check $(MAKE) clamp_check
+
+.PHONY: signoff
 
 # scan and clamp checks on the final netlist
 DFT_DIR := build/dft

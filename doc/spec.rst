@@ -387,7 +387,7 @@ Clamps are ``hpe_clamp`` instances in ``u_ao`` on ``VDD_AO``. They force 0 on ev
 Scan
 ----
 
-The design is fully scanned. There are 16 chains in ``PD_SW`` on ``core_clk`` and 2 in ``PD_AO`` on ``ring_clk``, about 750 flops each. Every chain stays in one domain and on one clock. The chains are stitched by location after the first global placement, and no chain ends on the first stage of a synchronizer. Clock gates take ``test_mode`` as their test enable, so every flop is clocked during shift. The macros are not on the chains and are tested by BIST. A project script simulates a shift through every chain.
+The design is fully scanned. There are 16 chains in ``PD_SW`` on ``core_clk`` and 2 in ``PD_AO`` on ``ring_clk``, with the flops of each domain shared evenly among its chains. The plan's figure of about 750 flops a chain assumed some 13,000 flops; the synthesized design has about 29,700, so the switched chains hold about 1,740 flops each and the always-on chains about 750 (run 06 and the scan plan check). Every chain stays in one domain and on one clock. The chains are stitched by location after the first global placement, and no chain ends on the first stage of a synchronizer. Clock gates take ``test_mode`` as their test enable, so every flop is clocked during shift. The macros are not on the chains and are tested by BIST. A project script simulates a shift through every chain.
 
 Floorplan
 ---------

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/hpe/synth/hpe.v"
-def = "build/hpe/final.def"
-gds = "build/hpe/final.gds"
+def = "build/hpe/finish.def"
+gds = "build/hpe/finish.gds"
 
 [[mode]]
 name = "func"
