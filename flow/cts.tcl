@@ -3,78 +3,71 @@ load_design $RESULTS_DIR/place.odb
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# the tree builder would give the memories a tree of their own, clocked well ahead of the
-# registers: their clock pins leave the net now and join the register tree afterwards
-set macro_clocks {}
+# Each memory clock pin (25 fF) gets a buffer of its own beside it, ahead of the tree. The
+# tree then balances the buffer's branch with the registers, where a memory pin hung on a
+# register leaf loaded that leaf and arrived late.
+set master [[ord::get_db] findMaster $MACRO_CLOCK_BUFFER]
+set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![regexp $MACRO_CLOCK_PINS [[$iterm getMTerm] getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![regexp $MACRO_CLOCK_PINS $pin]} {
       continue
     }
-    set registers {}
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && ![[[$load getInst] getMaster] isBlock]
-          && [regexp {^SDFH} [[[$load getInst] getMaster] getName]]} {
-        lappend registers [$load getInst]
-      }
-    }
-    if {[llength $registers] == 0} {
-      error "[$inst getName]/[[$iterm getMTerm] getName]: no register shares its clock net [$net getName]"
-    }
-    lappend macro_clocks [list $iterm $registers]
+    set name "[$inst getName].${pin}_buffer"
+    set buffer [odb::dbInst_create $block $master $name]
+    set pin_net [odb::dbNet_create $block "[$inst getName].${pin}_clock"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
     $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm Y] connect $pin_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - [$master getWidth] - round($MACRO_ROWS_HALO * $dbu)}]
+    } else {
+      set x [expr {[$box xMax] + round($MACRO_ROWS_HALO * $dbu)}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $pin_net setDoNotTouch 1
+    incr macro_buffers
   }
 }
-puts "cts: [llength $macro_clocks] memory clock pins held off the tree"
+keep_domains
+detailed_placement
+puts "cts: $macro_buffers memory clock pins behind buffers of their own"
 
 clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST -sink_clustering_enable {*}$::env(CTS_ARGS)
 
-# each memory clock pin joins the nearest leaf of the registers that shared its net
-foreach entry $macro_clocks {
-  lassign $entry iterm registers
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach register $registers {
-    set leaf [[$register findITerm CLK] getNet]
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-  }
-  $iterm connect $best
-}
-
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 keep_domains
 detailed_placement
 estimate_parasitics -placement
+read_constraints_behind_tree
 report_clock_skew -setup -corner slow > $REPORTS_DIR/cts_skew.rpt
 report_clock_skew -hold -corner fast >> $REPORTS_DIR/cts_skew.rpt
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+# hold repair may use the kit's delay cells, which the general list bars
+unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+set_dont_use $HOLD_CELLS
 keep_domains
 detailed_placement
 check_placement
 connect_supplies
 
 estimate_parasitics -placement
+read_constraints_behind_tree
 report_stage cts
 write_db $RESULTS_DIR/cts.odb
 write_def $RESULTS_DIR/cts.def

@@ -12,11 +12,11 @@ filler_placement $fillers
 connect_supplies
 check_placement
 
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+# the timer takes the extraction only through a parasitics file
+write_spef $RESULTS_DIR/finish.spef
+read_spef $RESULTS_DIR/finish.spef
+read_constraints_behind_tree
 report_stage finish
 
 write_db $RESULTS_DIR/finish.odb

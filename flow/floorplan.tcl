@@ -12,7 +12,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# core size from the synthesized netlist
+# scan flops in place of plain ones, so that placement, repair and the core size see them
+source $FLOW_DIR/scan_insert.tcl
+
+# core size from the netlist with its scan flops
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,9 +49,6 @@ initialize_floorplan -site $PLACE_SITE \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
 
-# scan flops in place of plain ones, so that placement and repair see them
-source $FLOW_DIR/scan_insert.tcl
-
 # always-on strip along the south edge
 # an even number of rows puts a VSS rail on the boundary, which both domains share
 set ao_rows [expr {2 * round($AO_HEIGHT / $row_height / 2)}]
@@ -72,13 +72,40 @@ if {$ao_count == 0} {
 }
 puts "floorplan: $ao_count instances in $AO_REGION, strip of $ao_rows rows"
 
+# skid buffers of the bank ports beside their request pins, just above the strip
+# The ready inputs leave 333 ps inside the block, less the derate on the clock tree, so the
+# output register and spare entry of each bank sit at its pins. The lane's path to them has
+# a whole cycle for the distance.
+lassign $REQUEST_BOX box_width box_height
+set box_y0 [expr {round(($ao_y1 + $row_height) * $dbu)}]
+set box_y1 [expr {round(($ao_y1 + $row_height + $box_height) * $dbu)}]
+foreach side {west east} x0 [list $core_x0 [expr {$core_x1 - $box_width}]] {
+  set region [odb::dbRegion_create $block request_$side]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] $box_y0 [expr {round(($x0 + $box_width) * $dbu)}] $box_y1
+  set request_group($side) [odb::dbGroup_create $region request_$side]
+}
+set request_count 0
+foreach inst [$block getInsts] {
+  if {[regexp $REQUEST_PATTERN [$inst getName] -> lane]} {
+    $request_group([expr {$lane < 2 ? "west" : "east"}]) addInst $inst
+    incr request_count
+  }
+}
+if {$request_count == 0} {
+  error "no instance matches $REQUEST_PATTERN for the request boxes"
+}
+puts "floorplan: $request_count bank port request registers beside their pins"
+
 # keep-out for the thermal sensor and droop detector
 set keepout_x [expr {$core_x1 - $core_width * $KEEPOUT_FROM_EAST}]
 set keepout_y [expr {$core_y0 + $core_height / 2.0}]
 set half [expr {$KEEPOUT_SIZE / 2.0}]
+# The south edge is raised off its row boundary by half a rail and the M1 spacing. On the
+# boundary the grid would trim the rail that the row below shares, and leave its cells unfed.
+set rail_clearance [expr {$RAIL_WIDTH / 2.0 + double([[[$block getTech] findLayer M1] getSpacing]) / $dbu}]
 set keepout [list \
   [expr {round(($keepout_x - $half - $core_x0) / $site_width) * $site_width + $core_x0}] \
-  [expr {round(($keepout_y - $half - $core_y0) / $row_height) * $row_height + $core_y0}]]
+  [expr {round(($keepout_y - $half - $core_y0) / $row_height) * $row_height + $core_y0 + $rail_clearance}]]
 lappend keepout [expr {[lindex $keepout 0] + $KEEPOUT_SIZE}] [expr {[lindex $keepout 1] + $KEEPOUT_SIZE}]
 set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keepout_dbu

@@ -74,6 +74,48 @@ if {$bridges == 0} {
   error "no ground strap of $AO_REGION lines up with one of the core"
 }
 puts "pdn: $bridges ground bridges between $AO_REGION and the core"
+
+# The rail on the row boundary below the keep-out belongs to the cut row above it, so the
+# grid stops it at the keep-out. It is drawn across again, clear of the blockages, to feed
+# the whole row below.
+lassign $keepout_dbu ko_x0 ko_y0 ko_x1 ko_y1
+set rail_bridges 0
+foreach net_name {VDD_SW VSS} {
+  set net [$block findNet $net_name]
+  set bridge_wire NULL
+  foreach layer {M1 M2} {
+    set west {}
+    set east {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer
+            || [$box yMax] >= $ko_y0 || [$box yMin] < $ko_y0 - round($row_height * $dbu)} {
+          continue
+        }
+        if {[$box xMax] <= $ko_x0} {
+          lappend west $box
+        } elseif {[$box xMin] >= $ko_x1} {
+          lappend east $box
+        }
+      }
+    }
+    foreach low $west {
+      foreach high $east {
+        if {[$low yMin] == [$high yMin] && [$low yMax] == [$high yMax]} {
+          if {$bridge_wire eq "NULL"} {
+            set bridge_wire [odb::dbSWire_create $net ROUTED]
+          }
+          odb::dbSBox_create $bridge_wire [$low getTechLayer] [$low xMax] [$low yMin] [$high xMin] [$low yMax] FOLLOWPIN
+          incr rail_bridges
+        }
+      }
+    }
+  }
+}
+if {$rail_bridges == 0} {
+  error "no rail below the keep-out to draw across it"
+}
+puts "pdn: $rail_bridges rails drawn across below the keep-out"
 foreach net {VDD_SW VDD_AO VSS} {
   check_power_grid -net $net
 }

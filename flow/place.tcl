@@ -9,9 +9,12 @@ source $FLOW_DIR/scan_stitch.tcl
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY
+
+# a buffer at every port but the clocks; those behind the output clamps join the strip
+buffer_ports
 keep_domains
 estimate_parasitics -placement
-repair_design
+repair_electrical
 keep_domains
 detailed_placement
 

@@ -61,6 +61,30 @@ proc load_design {{stage_db ""}} {
   set_dont_use $DONT_USE_CELLS
 }
 
+# Port budgets count from the mean clock arrival at the registers, which the constraints
+# take from the timing as it stands. Behind the tree they are read again whenever the
+# wires change, so that their reference register stays at the mean.
+proc read_constraints_behind_tree {} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# The constraints hold scan_en and test_mode constant in every mode, which hides the slew
+# of their trees from repair, though sign-off checks it. The electrical repair runs with
+# them free, and the constraints are read again after it.
+proc repair_electrical {args} {
+  global CASE_PORTS
+  unset_case_analysis [get_ports $CASE_PORTS]
+  repair_design {*}$args
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_constraints_behind_tree
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
+}
+
 proc report_stage {stage} {
   global REPORTS_DIR
   set report $REPORTS_DIR/$stage.rpt
@@ -107,12 +131,16 @@ proc connect_supplies {} {
       }
     }
     incr count($power)
+    # a cell kept from repair still needs its supply pins
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       switch [$iterm getSigType] {
         POWER { $iterm connect $supply($power) }
         GROUND { $iterm connect $supply(VSS) }
       }
     }
+    $inst setDoNotTouch $kept
   }
   puts "supplies: $count(VDD_SW) instances on VDD_SW, $count(VDD_AO) on VDD_AO"
 }
@@ -183,10 +211,29 @@ proc to_always_on {inst group} {
 }
 
 proc keep_domains {} {
-  global AO_REGION
+  global AO_REGION AO_INSTANCES
   set block [ord::get_db_block]
   set group [$block findGroup $AO_REGION]
   set strip [lindex [[$block findRegion $AO_REGION] getBoundaries] 0]
+
+  # Repair can put a buffer for a clamp's input into the strip's group, which would take a
+  # switched signal into the always-on domain ahead of its clamp. Such a buffer leaves the
+  # group and the instance path of u_ao, and is moved out of the strip below.
+  set released 0
+  foreach inst [$group getInsts] {
+    if {![is_buffer $inst] || [from_always_on [buffer_input $inst] $group]} {
+      continue
+    }
+    $group removeInst $inst
+    if {[regsub $AO_INSTANCES [$inst getName] "" name]} {
+      while {[$block findInst $name] ne "NULL"} {
+        append name _sw
+      }
+      $inst rename $name
+    }
+    incr released
+  }
+
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL" && [is_buffer $inst]
@@ -211,5 +258,5 @@ proc keep_domains {} {
       incr moved
     }
   }
-  puts "domains: $adopted buffers joined $AO_REGION, $moved cells moved to their side of its edge"
+  puts "domains: $released buffers left $AO_REGION, $adopted joined it, $moved cells moved to their side of its edge"
 }

@@ -99,17 +99,62 @@ def write_wrappers(models, path):
 
 
 def read_netlist(path, top):
-    """Instances of the top module: name, master and the pins that are connected."""
+    """Ports of the top module with their bits, and its instances: name, master and the net
+    bits on each connected pin."""
     tokens = TOKEN.findall(strip_comments(open(path).read()))
     position = 0
-    while position < len(tokens) and not (tokens[position] == "module" and tokens[position + 1] == top):
+    while position < len(tokens) - 1 and not (tokens[position] == "module" and tokens[position + 1] == top):
         position += 1
-    if position == len(tokens):
+    if position >= len(tokens) - 1:
         raise ViewError("%s: no module %s" % (path, top))
     while tokens[position] != ";":
         position += 1
     position += 1
+    ranges = {}
+    ports = {}
     instances = {}
+
+    def bits(name, low=None, high=None):
+        if low is None:
+            if name not in ranges:
+                raise ViewError("%s: %s is not declared" % (path, name))
+            if ranges[name] is None:
+                return [name]
+            low, high = ranges[name]
+        return ["%s[%d]" % (name, index) for index in range(min(low, high), max(low, high) + 1)]
+
+    def expression(position):
+        word = tokens[position]
+        if word == "{":
+            found = []
+            position += 1
+            while True:
+                part, position = expression(position)
+                found.extend(part)
+                if tokens[position] == "}":
+                    return found, position + 1
+                if tokens[position] != ",":
+                    raise ViewError("%s: concatenation not understood at '%s'"
+                                    % (path, " ".join(tokens[position:position + 6])))
+                position += 1
+        if re.match(r"^\d", word):
+            return [], position + 1
+        if not re.match(r"^(\\\S+|[A-Za-z_][\w$]*)$", word):
+            raise ViewError("%s: net not understood at '%s'" % (path, " ".join(tokens[position:position + 6])))
+        name = word[1:] if word.startswith("\\") else word
+        if tokens[position + 1] != "[":
+            return bits(name), position + 1
+        high = int(tokens[position + 2])
+        if tokens[position + 3] == ":":
+            low = int(tokens[position + 4])
+            position += 6
+        else:
+            low = high
+            position += 4
+        if tokens[position - 1] != "]":
+            raise ViewError("%s: select of %s not understood" % (path, name))
+        return bits(name, low, high), position
+
     while True:
         if position >= len(tokens):
             raise ViewError("%s: module %s has no end" % (path, top))
@@ -117,7 +162,25 @@ def read_netlist(path, top):
         if word == "endmodule":
             break
         if word in ("input", "output", "inout", "wire"):
-            while tokens[position] != ";":
+            position += 1
+            span = None
+            if tokens[position] == "[":
+                if tokens[position + 2] != ":" or tokens[position + 4] != "]":
+                    raise ViewError("%s: range not understood at '%s'" % (path, " ".join(tokens[position:position + 6])))
+                span = (int(tokens[position + 1]), int(tokens[position + 3]))
+                position += 5
+            while True:
+                name = tokens[position]
+                name = name[1:] if name.startswith("\\") else name
+                ranges[name] = span
+                if word != "wire":
+                    ports[name] = word
+                position += 1
+                if tokens[position] == ";":
+                    break
+                if tokens[position] != ",":
+                    raise ViewError("%s: declaration not understood at '%s'"
+                                    % (path, " ".join(tokens[position:position + 6])))
                 position += 1
             position += 1
             continue
@@ -128,20 +191,18 @@ def read_netlist(path, top):
             raise ViewError("%s: statement not understood at '%s'" % (path, " ".join(tokens[position:position + 6])))
         name = name[1:] if name.startswith("\\") else name
         position += 3
-        pins = []
+        pins = {}
         while tokens[position] != ")":
             if tokens[position] != "." or tokens[position + 2] != "(":
                 raise ViewError("%s: connection of %s not understood at '%s'"
                                 % (path, name, " ".join(tokens[position:position + 6])))
             pin = tokens[position + 1]
             position += 3
-            depth = 1
-            empty = tokens[position] == ")"
-            while depth:
-                depth += {"(": 1, ")": -1}.get(tokens[position], 0)
-                position += 1
-            if not empty:
-                pins.append(pin)
+            if tokens[position] != ")":
+                pins[pin], position = expression(position)
+                if tokens[position] != ")":
+                    raise ViewError("%s: pin %s of %s not closed" % (path, pin, name))
+            position += 1
             if tokens[position] == ",":
                 position += 1
         if tokens[position + 1] != ";":
@@ -152,7 +213,8 @@ def read_netlist(path, top):
         instances[name] = (master, pins)
     if not instances:
         raise ViewError("%s: module %s holds no instance" % (path, top))
-    return instances
+    port_bits = dict((bit, direction) for port, direction in ports.items() for bit in bits(port))
+    return port_bits, instances
 
 
 def def_section(text, keyword, path):
@@ -214,7 +276,7 @@ def reference(name, member=""):
     return "dut.\\%s %s" % (name, member)
 
 
-def write_switched(instances, models, macros, placed, always_on, path, module):
+def write_switched(ports, instances, models, macros, placed, always_on, path, module, every_output):
     netlist_names = set(instances)
     layout_names = set(placed)
     if netlist_names - layout_names:
@@ -224,34 +286,50 @@ def write_switched(instances, models, macros, placed, always_on, path, module):
         raise ViewError("%d layout instances are missing from the netlist, e.g. %s"
                         % (len(layout_names - netlist_names), sorted(layout_names - netlist_names)[0]))
 
-    forced = []
-    notifiers = []
-    arrays = []
-    switched_cells = 0
+    # direction of every connected pin, and the net bits that leave the switched domain:
+    # those with a load in the always-on domain or on an output port
+    outputs = {}
+    on_ports = set(bit for bit, direction in ports.items() if direction != "input")
+    leaving = set(on_ports)
     for name in sorted(instances):
         master, pins = instances[name]
         if placed[name][0] != master:
             raise ViewError("instance %s is %s in the netlist and %s in the layout" % (name, master, placed[name][0]))
-        if name in always_on:
-            continue
         if master in macros:
-            switched_cells += 1
-            for output in macros[master]["outputs"]:
-                forced.append(reference(name, "." + output))
-            for array in macros[master]["arrays"]:
-                arrays.append(reference(name, "." + array))
-            continue
-        model, scope = cell_model(models, master)
-        if model is None:
-            raise ViewError("instance %s: no model of %s" % (name, master))
-        unknown = [pin for pin in pins if pin not in model["direction"]]
-        if unknown:
-            raise ViewError("instance %s: %s has no pin %s" % (name, master, unknown[0]))
-        outputs = [pin for pin in pins if model["direction"][pin] != "input"]
-        if not model["ports"]:
+            driving = [pin for pin in pins if pin in macros[master]["outputs"]]
+        else:
+            model, scope = cell_model(models, master)
+            if model is None:
+                raise ViewError("instance %s: no model of %s" % (name, master))
+            unknown = [pin for pin in pins if pin not in model["direction"]]
+            if unknown:
+                raise ViewError("instance %s: %s has no pin %s" % (name, master, unknown[0]))
+            driving = [pin for pin in pins if model["direction"][pin] != "input"]
+        outputs[name] = driving
+        if name in always_on:
+            for pin, net_bits in pins.items():
+                if pin not in driving:
+                    leaving.update(net_bits)
+
+    forced = []
+    notifiers = []
+    arrays = []
+    switched_cells = 0
+    unclamped = 0
+    for name in sorted(instances):
+        master, pins = instances[name]
+        if name in always_on or not pins:
             continue
         switched_cells += 1
-        forced.extend(reference(name, "." + pin) for pin in outputs)
+        for pin in outputs[name]:
+            if every_output or leaving.intersection(pins[pin]):
+                forced.append(reference(name, "." + pin))
+            if on_ports.intersection(pins[pin]):
+                unclamped += 1
+        if master in macros:
+            arrays.extend(reference(name, "." + array) for array in macros[master]["arrays"])
+            continue
+        model, scope = cell_model(models, master)
         if model["state"]:
             notifiers.append(reference(name, "." + scope + "notifier"))
     if not forced or not notifiers or not arrays:
@@ -259,8 +337,9 @@ def write_switched(instances, models, macros, placed, always_on, path, module):
 
     with open(path, "w") as out:
         out.write("// generated by scripts/gate_views.py from the final netlist and layout\n")
-        out.write("// %d switched cells and memories: %d outputs, %d state cells, %d memory arrays\n\n"
-                  % (switched_cells, len(forced), len(notifiers), len(arrays)))
+        out.write("// %d switched cells and memories: %d outputs %s, %d state cells, %d memory arrays\n\n"
+                  % (switched_cells, len(forced), "in all" if every_output else "leaving the domain",
+                     len(notifiers), len(arrays)))
         out.write("module %s;\n\n" % module)
         out.write("  localparam int OUTPUTS = %d;\n" % len(forced))
         out.write("  localparam int STATE_CELLS = %d;\n" % len(notifiers))
@@ -277,7 +356,7 @@ def write_switched(instances, models, macros, placed, always_on, path, module):
         out.writelines("    %s= '{default: 'x};\n" % target for target in arrays)
         out.write("  endtask\n\n")
         out.write("endmodule\n")
-    return switched_cells, len(forced), len(notifiers), len(arrays)
+    return switched_cells, len(forced), len(notifiers), len(arrays), unclamped
 
 
 def main():
@@ -291,6 +370,8 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[], help="memory models")
     parser.add_argument("--switched", help="write the switched domain's outputs and state here")
     parser.add_argument("--module", default="hpe_switched_cells")
+    parser.add_argument("--every-output", action="store_true",
+                        help="force every switched output, not only those that leave the domain")
     arguments = parser.parse_args()
 
     models = read_models(arguments.models)
@@ -300,16 +381,18 @@ def main():
         if not (arguments.netlist and arguments.def_path and arguments.macros):
             raise ViewError("--switched needs --netlist, --def and --macros")
         macros = read_macros(arguments.macros)
-        instances = read_netlist(arguments.netlist, arguments.top)
+        ports, instances = read_netlist(arguments.netlist, arguments.top)
         placed, always_on, members = read_supplies(arguments.def_path, arguments.region)
-        counts = write_switched(instances, models, macros, placed, always_on, arguments.switched, arguments.module)
+        counts = write_switched(ports, instances, models, macros, placed, always_on, arguments.switched,
+                                arguments.module, arguments.every_output)
         logic = set(name for name, (master, pins) in instances.items() if pins)
         named = set(name for name in logic if re.match(r"^u_ao[./]", name))
         print("netlist: %d connected instances, %d on the always-on rail (%d in group %s)"
               % (len(logic), len(logic & always_on), len(members), arguments.region))
         print("always-on rail outside u_ao: %d instances; u_ao on the switched rail: %d"
               % (len(logic & always_on - named), len(named - always_on)))
-        print("switched: %d cells and memories, %d outputs forced, %d state cells, %d memory arrays" % counts)
+        print("switched: %d cells and memories, %d outputs forced, %d state cells, %d memory arrays" % counts[:4])
+        print("switched outputs driving an output port directly: %d" % counts[4])
 
 
 if __name__ == "__main__":

@@ -1,0 +1,11 @@
+run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells,utilization %,notes
+01_keepout_rail,2026-12-21,8b9d403,floorplan (failed),,,,,,16202.3,,57.88,first netlist (93435 cells); PSM-0069 on a tap below the keep-out; rail drawn across and core sized with scan flops
+02_first_place,2026-12-21,8b9d403,place,16.2,0,-6.6,68 edges over adjusted capacity (0 over tracks),,17495.8,108317,60.35,netlist of 94563 cells; ideal clocks; SLVT 7.57%
+03_cts_first,2026-12-21,8b9d403,cts (failed),-36.3,-1692.8,,,,,,,max_skew 30; 14694 hold buffers at 10 ps margin; ODB-0369 in connect_supplies on the memory clock buffers
+04_cts_port_paths,2026-12-21,8b9d403,cts,-34.0,-1454.5,0.0,,,19482,,64,85 ends from bankN_req_ready; 13351 hold buffers at 2 ps margin; latency 510-537 ps
+05_cts_request_boxes,2026-12-21,9663c4f,cts,3.5,0,4.0,,,18528.0,117014,62.35,request registers beside their pins; max_skew 60 (latency 438-462 ps); 7051 hold cells; SLVT 5.36%
+06_route_finish,2026-12-21,9663c4f,finish,17.9,0,5.5,78 edges over adjusted capacity (0 over tracks),0,18759.0,120349,62.79,extracted RC; 0 antenna faults; 3338 more hold cells at route; SLVT 5.34%; GDS written
+07_port_buffers,2026-12-21,84e0b07,finish,-9.7,-12.3,1.4,85 edges over adjusted capacity (0 over tracks),0,,,,buffer_ports at 2150 inputs and 633 outputs; ready paths lost 25 ps; extracted timing
+08_route_margin,2026-12-21,84e0b07,finish,5.3,0,0.3,77 edges over adjusted capacity (0 over tracks),0,18909.9,122264,63.09,sign-off slack failed hold at FF by 6.5 ps on 20 return registers; port buffers pass; SLVT 6.99%
+09_constraints_behind_tree,2026-12-21,84e0b07,finish,14.4,0,5.2,90 edges over adjusted capacity (0 over tracks),0,18883.1,122476,63.03,sign-off slack pass (+18.3 / +4.5 ps); 10 pins over slew by up to 5.4 ps; clamp check 117 faults; SLVT 6.33%
+10_new_netlist,2026-12-21,218d20f,finish,15.5,0,4.6,67 edges over adjusted capacity (0 over tracks),0,18798.9,119162,63.18,netlist of 92543 cells; sign-off slack pass (+19.1 / +4.6 ps); 52 pins over slew on the scan_en and test_mode trees; clamp check pass; SLVT 4.86%
