@@ -18,7 +18,7 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - With the ready inputs registered like every other input, a request taken at E5 is driven again in the next cycle and the bank takes it twice. Withdrawing valid after each offer halves throughput. With ``bank1_req_ready`` low for eight cycles, chain steps from returns that keep arriving have nowhere to wait and are lost. Used directly, the ready input misses timing to a lane 220 um away by about 25 ps.
      - high
      - ``bankN_req_ready`` and ``res_ready`` drive only a two-entry skid buffer at their pins, and the lanes and packer see a registered space flag. Each slot has a pending-request register, from which the arbiter issues, chain steps first.
-     - ``stalls`` (no duplicate tag, no lost record, model match), ``workload`` (one request a cycle per bank), route (port timing of ``*_ready`` at SS)
+     - ``stalls`` (no duplicate tag, no lost record, model match), ``workload`` (one request a cycle per bank), run 10 (port timing of ``*_ready`` at SS, +19.1 ps worst setup slack)
    * - R2
      - With ``res_ready`` low, the room count took one record per request and left out batch-end records, the padding of flushed lines and a separate depth-limit record. Two one-key batches flush two half-empty lines and the next batch's 14 records overflow the buffer by 6. A join stopped by the depth limit on a matching bucket gives two records for one request.
      - high
@@ -33,7 +33,7 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - A ring reset between a synchronized commit and the core's copy changes the always-on registers under the copy. The reset ``pwr_good`` synchronizer makes the sequencer see the domain off and reset a running core.
      - medium
      - The configuration registers, the commit handshake and the sequencer are cleared by a ring reset only while the synchronized ``pwr_good`` is low, and the ``pwr_good`` synchronizer has no reset.
-     - ``ringreset`` (ring reset in mid-traffic and during a commit, probes continue and match the model, ring access in the first ring cycle after the reset)
+     - ``ringreset`` (ring reset in mid-traffic and during a commit, probes continue and match the model, ring access in the first ring cycle in which the stop takes flits, the third edge after the release)
    * - R5
      - A busy bank holds a request tagged epoch 0, slot 5. Four short core resets bring the epoch back to 0, slot 5 is reused, and the old line is compared against the new key.
      - medium
@@ -43,12 +43,12 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - South of the keep-out, a band of 165 um by 101.5 um had to hold 12,300 um2 of macros (74%) with lane 3, the hash lanes, the shadow, the packer and the output register.
      - medium
      - The key batch memories move to the north centre, with their writes and reads pipelined off the chain loop. The configuration loads 64 bits a word.
-     - floorplan and place (macro placement, utilization per region, congestion map, layout picture)
+     - runs 02 and 10 (macro placement, 57.9% at the floorplan, no global-route overflow over the tracks, layout picture)
    * - R7
      - A first synthesis of 125,000 cells stays under the ceiling of the limits, but sign-off fits only about 110,000 synthesized cells in one level.
      - medium
      - The ceiling stays at twice the estimate. Above about 105,000 synthesized cells, ``LANES`` is reduced, as the requirements allow.
-     - synthesis (cell count, with the setting of ``LANES`` that follows from it)
+     - run 00 (first synthesis: 94,563 cells, so ``LANES`` stays at 4)
    * - R8
      - Keys hashed at random fall on four different banks in only 9.4% of beats. A dispatch switch that writes each lane queue once a cycle then gives about 1.9 to 2.6 probes a cycle, and a run with balanced keys hides it.
      - medium

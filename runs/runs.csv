@@ -1,4 +1,5 @@
 run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells,utilization %,notes
+00_first_synthesis,2026-12-21,f4bb0b4,synthesis,,,,,,27512.1,94563,,first synthesis at LANES=4; 29369 registers; LANES kept at 4 (below 105000)
 01_keepout_rail,2026-12-21,8b9d403,floorplan (failed),,,,,,16202.3,,57.88,first netlist (93435 cells); PSM-0069 on a tap below the keep-out; rail drawn across and core sized with scan flops
 02_first_place,2026-12-21,8b9d403,place,16.2,0,-6.6,68 edges over adjusted capacity (0 over tracks),,17495.8,108317,60.35,netlist of 94563 cells; ideal clocks; SLVT 7.57%
 03_cts_first,2026-12-21,8b9d403,cts (failed),-36.3,-1692.8,,,,,,,max_skew 30; 14694 hold buffers at 10 ps margin; ODB-0369 in connect_supplies on the memory clock buffers
@@ -9,3 +10,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 08_route_margin,2026-12-21,84e0b07,finish,5.3,0,0.3,77 edges over adjusted capacity (0 over tracks),0,18909.9,122264,63.09,sign-off slack failed hold at FF by 6.5 ps on 20 return registers; port buffers pass; SLVT 6.99%
 09_constraints_behind_tree,2026-12-21,84e0b07,finish,14.4,0,5.2,90 edges over adjusted capacity (0 over tracks),0,18883.1,122476,63.03,sign-off slack pass (+18.3 / +4.5 ps); 10 pins over slew by up to 5.4 ps; clamp check 117 faults; SLVT 6.33%
 10_new_netlist,2026-12-21,218d20f,finish,15.5,0,4.6,67 edges over adjusted capacity (0 over tracks),0,18798.9,119162,63.18,netlist of 92543 cells; sign-off slack pass (+19.1 / +4.6 ps); 52 pins over slew on the scan_en and test_mode trees; clamp check pass; SLVT 4.86%
+11_case_ports_free,2026-12-21,288a912,finish,16.4,0,4.6,48 edges over adjusted capacity (0 over tracks),0,18824.1,119724,63.23,sign-off slack (+25.8 / +4.3 ps) electrical and parasitics pass; clamp check pass; SLVT 5.79%

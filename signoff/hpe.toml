@@ -1,10 +1,16 @@
-include = "signoff/hpe.limits.toml"
+include = ["signoff/hpe.limits.toml", "signoff/hpe.bumps.toml"]
 design = "design.json"
+# the layout holds about 120,000 cells, near the most that this machine can judge in one level
+patience = 2
+
+# the layout's build folder; signoff run ... -D layout=FOLDER judges a copy
+[vars]
+layout = "build/hpe"
 
 [files]
-synth = "build/hpe/synth/hpe.v"
-def = "build/hpe/finish.def"
-gds = "build/hpe/finish.gds"
+synth = "$layout/synth/hpe.v"
+def = "$layout/finish.def"
+gds = "$layout/finish.gds"
 
 [[mode]]
 name = "func"
@@ -203,3 +209,8 @@ model = ["macros/fakeram7_64x256.sv"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the bump array is written by the floorplan stage and committed here
+[[rebuilt]]
+committed = "signoff/hpe.bumps.toml"
+built = "$layout/power_sources.toml"
