@@ -94,12 +94,6 @@ from = ["ring_rst_n"]
 modes = ["func", "bist"]
 reason = "ring reset into u_ao/u_ring_reset_sync, which synchronizes both edges because no scan flop has an asynchronous reset"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers shift like any other flop of their chain"
-
 # sequencer controls, ring to core
 [[crossing]]
 scheme = "synchroniser"
@@ -191,6 +185,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and drives scan_out with zeros through the clamps"
+
+# reserved fields that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["bank*_rsp_data[470]", "bank*_rsp_data[471]", "bank*_rsp_data[472]",
+  "bank*_rsp_data[473]", "bank*_rsp_data[474]", "bank*_rsp_data[475]", "bank*_rsp_data[476]",
+  "bank*_rsp_data[477]", "bank*_rsp_data[478]", "bank*_rsp_data[479]", "bank*_rsp_data[480]",
+  "bank*_rsp_data[481]", "bank*_rsp_data[482]", "bank*_rsp_data[483]", "bank*_rsp_data[484]",
+  "bank*_rsp_data[485]", "bank*_rsp_data[486]", "bank*_rsp_data[487]", "bank*_rsp_data[488]",
+  "bank*_rsp_data[489]", "bank*_rsp_data[490]", "bank*_rsp_data[491]", "bank*_rsp_data[492]",
+  "bank*_rsp_data[493]", "bank*_rsp_data[494]", "bank*_rsp_data[495]", "bank*_rsp_data[496]",
+  "bank*_rsp_data[497]", "bank*_rsp_data[498]", "bank*_rsp_data[499]", "bank*_rsp_data[500]",
+  "bank*_rsp_data[501]", "bank*_rsp_data[502]", "bank*_rsp_data[503]", "bank*_rsp_data[504]",
+  "bank*_rsp_data[505]", "bank*_rsp_data[506]", "bank*_rsp_data[507]", "bank*_rsp_data[508]",
+  "bank*_rsp_data[509]", "bank*_rsp_data[510]", "bank*_rsp_data[511]", "cmd_data[270]",
+  "cmd_data[271]"]
+reason = "bits 511:470 of a bucket line and 271:270 of a command beat are reserved and ignored (doc/interface.rst, Bucket line and Command beats)"
 
 [[macro]]
 name = "fakeram_256x64"
