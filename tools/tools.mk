@@ -59,3 +59,10 @@ CTS_ARGS := -max_skew 60
 # four threads. The testbench reads the chain lengths from +chains.
 SCAN_SIM = $(SIM) sim -f $(SCAN_FILES) --top hpe_scan_tb -nospecify --threads 4 --build-threads 4 \
   +chains=$(SCAN_CHAIN_FILE)
+
+# Four-state run of a netlist with the kit's cell models, timing off and four threads, as
+# $(call gate_sim,TOP,FILES AND PLUSARGS,LOG). A time-out fails like any other error. Files
+# without a timescale get 10 fs, so that the bench's half period of 0.37035 ns is exact.
+GATE_SIM_SECONDS ?= 900
+gate_sim = timeout $(GATE_SIM_SECONDS) $(SIM) sim --top $(1) -nospecify --threads 4 --build-threads 4 \
+  --timescale 1ns/10fs $(2) > $(3) 2>&1
