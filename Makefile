@@ -83,6 +83,10 @@ $(foreach stage,$(filter-out floorplan,$(STAGES)),$(eval $(STAMP_DIR)/$(stage).h
 place_post = PICTURE_DEF=$(RESULTS_DIR)/place.def PICTURE_FILE=$(RESULTS_DIR)/place.png QT_QPA_PLATFORM=offscreen \
   $(PICTURE) -no_splash -gui flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
+# layout picture of the routed design
+route_post = PICTURE_DEF=$(RESULTS_DIR)/route.def PICTURE_FILE=$(RESULTS_DIR)/route.png QT_QPA_PLATFORM=offscreen \
+  $(PICTURE) -no_splash -gui flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
@@ -114,6 +118,8 @@ ci:
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
 	scripts/listed.sh scan_check $(MAKE) scan_check
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
+	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
+	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 
 .PHONY: ci
 
@@ -124,6 +130,9 @@ signoff: finish
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
 	scripts/listed.sh scan_check $(MAKE) scan_check
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
+	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
+	scripts/listed.sh xcheck $(MAKE) xcheck
+	scripts/listed.sh offcheck $(MAKE) offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400
 
 .PHONY: signoff
 
@@ -171,3 +180,62 @@ dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)
 	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --out $(DFT_DIR)/bad
 
 .PHONY: scan_check clamp_check scan_plan_check dft_bad_inputs
+
+# four-state runs of the final netlist: control outputs after each reset, and the domain off
+GATES_DIR ?= build/gates
+GATE_NETLIST ?= $(RESULTS_DIR)/finish.v
+GATE_DEF ?= $(RESULTS_DIR)/finish.def
+GATE_VIEW_ARGS ?=
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+XCHECK_RUNS := ring corereset ringreset
+
+# the bench comes ahead of the cell models, whose 10 ps precision would round its clocks
+GATE_BENCH = $(BENCH_FILES) tests/gates/hpe_gate_monitor.sv
+GATE_DESIGN = $(MACRO_MODELS) $(GATES_DIR)/cells.v $(GATE_NETLIST)
+
+$(GATES_DIR)/cells.v: $(GATE_NETLIST) scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) -B scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(GATE_NETLIST) \
+	  --extra $(MACRO_MODELS) --out $@
+
+# idle and then batches after the power-on start-up, then a core reset and a ring reset
+# alone in mid-traffic
+xcheck: $(GATES_DIR)/cells.v $(GATE_NETLIST)
+	@test -n "$(BENCH_FILES)" || { echo "xcheck: no bench files in design.json"; exit 1; }
+	@for run in $(XCHECK_RUNS); do \
+	  log=$(GATES_DIR)/xcheck_$$run.log; \
+	  case $$run in ring) limits=+min_idle=300;; *) limits=;; esac; \
+	  start=$$(date +%s); \
+	  $(call gate_sim,hpe_tb,$(GATE_BENCH) $(GATE_DESIGN) +test=$$run $$limits,$$log); \
+	  status=$$?; \
+	  echo "xcheck $$run: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  grep -h '^gate monitor:\|^note:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^GATE CHECK PASS' $$log; then \
+	    grep -h -m 20 'ERROR\|FAIL' $$log; echo "xcheck $$run: FAIL"; exit 1; \
+	  fi; \
+	done
+
+# power run with the switched domain forced off while pwr_good is low: the start-up and two
+# power cycles, the second with a status fetch asked for while off
+offcheck: $(GATES_DIR)/cells.v $(GATE_NETLIST) $(GATE_DEF)
+	@test -n "$(BENCH_FILES)" || { echo "offcheck: no bench files in design.json"; exit 1; }
+	$(PYTHON) -B scripts/gate_views.py --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(MACRO_MODELS) \
+	  --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/hpe_switched_cells.sv $(GATE_VIEW_ARGS)
+	@log=$(GATES_DIR)/offcheck_power.log; start=$$(date +%s); \
+	  $(call gate_sim,hpe_tb,$(GATE_BENCH) tests/gates/hpe_power_off.sv tests/gates/hpe_off_status.sv \
+	    $(GATES_DIR)/hpe_switched_cells.sv $(GATE_DESIGN) +test=power +min_intervals=3,$$log); \
+	  status=$$?; \
+	  echo "offcheck power: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  grep -h '^gate monitor:\|^domain off:\|^note:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^GATE CHECK PASS' $$log \
+	      || ! grep -q '^DOMAIN OFF PASS' $$log || ! grep -q '^STATUS WHILE OFF DONE' $$log; then \
+	    grep -h -m 20 'ERROR\|FAIL' $$log; echo "offcheck power: FAIL"; exit 1; \
+	  fi
+
+.PHONY: xcheck offcheck
+
+# faulty copies of the final netlist and layout, on which xcheck and offcheck must fail
+gate_bad_inputs: $(GATE_NETLIST) $(GATE_DEF)
+	$(PYTHON) -B scripts/gate_bad_inputs.py --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/bad
+
+.PHONY: gate_bad_inputs

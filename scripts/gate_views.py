@@ -1,19 +1,16 @@
 #!/usr/bin/env python3
-"""Simulation views of the final netlist: cell models for every threshold flavour, and the
-switched domain's outputs and state for the domain-off run."""
+"""The switched domain of a flat netlist, for the simulation with the domain off: the pins that
+are forced unknown while the rail is off, the state that is lost, and the flop outputs that must
+come back unknown."""
 
 import argparse
+import os
 import re
 import sys
 
-# the kit models cover RVT only; the other flavours wrap them under this instance name
-BASE = "base"
-FLAVOUR = re.compile(r"^(\S+_ASAP7_75t)_(R|L|SL)$")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
-
-
-class ViewError(Exception):
-    pass
+import gate_netlist
+from cell_models import MODEL_FILES
+from gate_netlist import CheckError
 
 
 def strip_comments(text):
@@ -21,328 +18,197 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def read_models(paths):
-    """Ports by direction of every RVT cell, and whether it holds state through a notifier."""
+def read_models(kit):
+    """Pin directions of the kit's RVT cells, and which of them hold state behind a notifier."""
     primitives = {}
     bodies = []
-    for path in paths:
-        text = strip_comments(open(path).read())
+    for name in MODEL_FILES:
+        with open(os.path.join(kit, name)) as handle:
+            text = strip_comments(handle.read())
         for match in re.finditer(r"^\s*primitive\s+(\w+)\s*\((.*?)\)\s*;(.*?)^\s*endprimitive", text, re.M | re.S):
             output = match.group(2).split(",")[0].strip()
             primitives[match.group(1)] = re.search(r"\breg\s+%s\b" % re.escape(output), match.group(3)) is not None
         bodies.extend(re.finditer(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)^\s*endmodule", text, re.M | re.S))
-    models = {}
+    library = {}
     for match in bodies:
         name, body = match.group(1), match.group(3)
         ports = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
-        direction = {}
+        pins = {}
         for declaration in re.finditer(r"^\s*(input|output|inout)\s+([^;]+);", body, re.M):
             for port in declaration.group(2).split(","):
-                direction[port.strip()] = declaration.group(1)
-        missing = [port for port in ports if port not in direction]
-        if missing:
-            raise ViewError("model %s: no direction for %s" % (name, ", ".join(missing)))
-        sequential = any(primitives.get(word, False) for word in re.findall(r"^\s*(\w+)\s*\(", body, re.M))
-        notifier = re.search(r"\breg\s+notifier\s*;", body) is not None
-        if sequential and not notifier:
-            raise ViewError("model %s holds state without a notifier" % name)
-        models[name] = {"ports": ports, "direction": direction, "state": sequential}
-    if not models:
-        raise ViewError("no cell models read")
-    return models
+                pins[port.strip()] = declaration.group(1)
+        if set(ports) != set(pins):
+            raise CheckError("model %s: ports and declarations differ" % name)
+        state = any(primitives.get(word, False) for word in re.findall(r"^\s*(\w+)\s*\(", body, re.M))
+        if state and not re.search(r"\breg\s+notifier\s*;", body):
+            raise CheckError("model %s holds state without a notifier" % name)
+        library[name] = {"pins": pins, "state": state}
+    if len(library) < 150:
+        raise CheckError("only %d cell models in %s" % (len(library), kit))
+    return library
 
 
 def read_macros(paths):
-    """Output variables and storage arrays of the memory models."""
+    """Ports and storage arrays of the memory models."""
     macros = {}
     for path in paths:
-        text = strip_comments(open(path).read())
+        with open(path) as handle:
+            text = strip_comments(handle.read())
         for match in re.finditer(r"^\s*module\s+(\w+)\s*\((.*?)\)\s*;(.*?)^\s*endmodule", text, re.M | re.S):
-            outputs = re.findall(r"\boutput\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", match.group(2))
+            pins = dict((port, direction) for direction, port in
+                        re.findall(r"\b(input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", match.group(2)))
             arrays = re.findall(r"^\s*logic\s*\[[^\]]*\]\s*(\w+)\s*\[[^\]]*\]\s*;", match.group(3), re.M)
-            if not outputs or not arrays:
-                raise ViewError("%s: memory model %s without outputs or storage" % (path, match.group(1)))
-            macros[match.group(1)] = {"outputs": outputs, "arrays": arrays}
+            if "output" not in pins.values() or not arrays:
+                raise CheckError("%s: memory model %s without outputs or storage" % (path, match.group(1)))
+            macros[match.group(1)] = {"pins": pins, "state": False, "arrays": arrays}
+    if not macros:
+        raise CheckError("no memory models read")
     return macros
 
 
-def cell_model(models, master):
-    """The RVT model behind a master, and the path from an instance to the model's scope."""
-    if master in models:
-        return models[master], ""
-    match = FLAVOUR.match(master)
-    if match and match.group(1) + "_R" in models:
-        return models[match.group(1) + "_R"], BASE + "."
-    return None, None
-
-
-def write_wrappers(models, path):
-    with open(path, "w") as out:
-        out.write("// generated by scripts/gate_views.py from the kit's RVT models\n\n")
-        for name in sorted(models):
-            match = FLAVOUR.match(name)
-            if not match or match.group(2) != "R":
-                continue
-            model = models[name]
-            for flavour in ("L", "SL"):
-                wrapper = "%s_%s" % (match.group(1), flavour)
-                if wrapper in models:
-                    continue
-                if not model["ports"]:
-                    out.write("module %s;\nendmodule\n\n" % wrapper)
-                    continue
-                out.write("module %s (%s);\n" % (wrapper, ", ".join(model["ports"])))
-                for port in model["ports"]:
-                    out.write("  %s %s;\n" % (model["direction"][port], port))
-                connections = ", ".join(".%s(%s)" % (port, port) for port in model["ports"])
-                out.write("  %s %s (%s);\nendmodule\n\n" % (name, BASE, connections))
-
-
-def read_netlist(path, top):
-    """Ports of the top module with their bits, and its instances: name, master and the net
-    bits on each connected pin."""
-    tokens = TOKEN.findall(strip_comments(open(path).read()))
-    position = 0
-    while position < len(tokens) - 1 and not (tokens[position] == "module" and tokens[position + 1] == top):
-        position += 1
-    if position >= len(tokens) - 1:
-        raise ViewError("%s: no module %s" % (path, top))
-    while tokens[position] != ";":
-        position += 1
-    position += 1
-    ranges = {}
-    ports = {}
-    instances = {}
-
-    def bits(name, low=None, high=None):
-        if low is None:
-            if name not in ranges:
-                raise ViewError("%s: %s is not declared" % (path, name))
-            if ranges[name] is None:
-                return [name]
-            low, high = ranges[name]
-        return ["%s[%d]" % (name, index) for index in range(min(low, high), max(low, high) + 1)]
-
-    def expression(position):
-        word = tokens[position]
-        if word == "{":
-            found = []
-            position += 1
-            while True:
-                part, position = expression(position)
-                found.extend(part)
-                if tokens[position] == "}":
-                    return found, position + 1
-                if tokens[position] != ",":
-                    raise ViewError("%s: concatenation not understood at '%s'"
-                                    % (path, " ".join(tokens[position:position + 6])))
-                position += 1
-        if re.match(r"^\d", word):
-            return [], position + 1
-        if not re.match(r"^(\\\S+|[A-Za-z_][\w$]*)$", word):
-            raise ViewError("%s: net not understood at '%s'" % (path, " ".join(tokens[position:position + 6])))
-        name = word[1:] if word.startswith("\\") else word
-        if tokens[position + 1] != "[":
-            return bits(name), position + 1
-        high = int(tokens[position + 2])
-        if tokens[position + 3] == ":":
-            low = int(tokens[position + 4])
-            position += 6
-        else:
-            low = high
-            position += 4
-        if tokens[position - 1] != "]":
-            raise ViewError("%s: select of %s not understood" % (path, name))
-        return bits(name, low, high), position
-
-    while True:
-        if position >= len(tokens):
-            raise ViewError("%s: module %s has no end" % (path, top))
-        word = tokens[position]
-        if word == "endmodule":
-            break
-        if word in ("input", "output", "inout", "wire"):
-            position += 1
-            span = None
-            if tokens[position] == "[":
-                if tokens[position + 2] != ":" or tokens[position + 4] != "]":
-                    raise ViewError("%s: range not understood at '%s'" % (path, " ".join(tokens[position:position + 6])))
-                span = (int(tokens[position + 1]), int(tokens[position + 3]))
-                position += 5
-            while True:
-                name = tokens[position]
-                name = name[1:] if name.startswith("\\") else name
-                ranges[name] = span
-                if word != "wire":
-                    ports[name] = word
-                position += 1
-                if tokens[position] == ";":
-                    break
-                if tokens[position] != ",":
-                    raise ViewError("%s: declaration not understood at '%s'"
-                                    % (path, " ".join(tokens[position:position + 6])))
-                position += 1
-            position += 1
-            continue
-        master = word
-        name = tokens[position + 1]
-        if not re.match(r"^(\\\S+|[A-Za-z_][\w$]*)$", master) or not re.match(r"^(\\\S+|[A-Za-z_][\w$]*)$", name) \
-                or tokens[position + 2] != "(":
-            raise ViewError("%s: statement not understood at '%s'" % (path, " ".join(tokens[position:position + 6])))
-        name = name[1:] if name.startswith("\\") else name
-        position += 3
-        pins = {}
-        while tokens[position] != ")":
-            if tokens[position] != "." or tokens[position + 2] != "(":
-                raise ViewError("%s: connection of %s not understood at '%s'"
-                                % (path, name, " ".join(tokens[position:position + 6])))
-            pin = tokens[position + 1]
-            position += 3
-            if tokens[position] != ")":
-                pins[pin], position = expression(position)
-                if tokens[position] != ")":
-                    raise ViewError("%s: pin %s of %s not closed" % (path, pin, name))
-            position += 1
-            if tokens[position] == ",":
-                position += 1
-        if tokens[position + 1] != ";":
-            raise ViewError("%s: instance %s not closed" % (path, name))
-        position += 2
-        if name in instances:
-            raise ViewError("%s: instance %s twice" % (path, name))
-        instances[name] = (master, pins)
-    if not instances:
-        raise ViewError("%s: module %s holds no instance" % (path, top))
-    port_bits = dict((bit, direction) for port, direction in ports.items() for bit in bits(port))
-    return port_bits, instances
-
-
-def def_section(text, keyword, path):
-    match = re.search(r"^\s*%s\s+(\d+)\s*;(.*?)^\s*END\s+%s\s*$" % (keyword, keyword), text, re.M | re.S)
-    if not match:
-        raise ViewError("%s: no %s section" % (path, keyword))
-    items = [item.strip() for item in match.group(2).split(";") if item.strip()]
-    if len(items) != int(match.group(1)):
-        raise ViewError("%s: %s declares %s, holds %d" % (path, keyword, match.group(1), len(items)))
-    return items
-
-
 def read_supplies(path, region_name):
-    """Instances on the always-on rail, as the layout connects them: members of the region's
-    group, and standard cells placed wholly within the region's rows."""
-    text = open(path).read()
+    """Instances on the always-on rail as the layout connects them: members of the region's
+    group, and standard cells placed wholly within the region's rows. Also the master of
+    every component."""
+    with open(path) as handle:
+        text = handle.read()
     rows = sorted(set(int(y) for y in re.findall(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)", text, re.M)))
     if len(rows) < 2:
-        raise ViewError("%s: no rows" % path)
+        raise CheckError("%s: no rows" % path)
     row_height = rows[1] - rows[0]
-    box = None
-    for item in def_section(text, "REGIONS", path):
-        match = re.match(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)(.*)$", item, re.S)
-        if not match:
-            raise ViewError("%s: region not understood: %s" % (path, item[:80]))
-        if match.group(1) == region_name:
-            if "(" in match.group(6):
-                raise ViewError("%s: region %s has more than one box" % (path, region_name))
-            box = [int(value) for value in match.group(2, 3, 4, 5)]
-    if box is None:
-        raise ViewError("%s: no region %s" % (path, region_name))
-    members = None
-    for item in def_section(text, "GROUPS", path):
-        words = item.replace("\\", "").split()
-        if words[:2] == ["-", region_name]:
-            members = set(words[2:words.index("+")] if "+" in words else words[2:])
+    region = re.search(r"^\s*-\s+%s\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\+[^;]*)?;"
+                       % re.escape(region_name), text, re.M)
+    if not region:
+        raise CheckError("%s: no region %s of one box" % (path, region_name))
+    bottom, top = int(region.group(2)), int(region.group(4))
+    members = gate_netlist.read_def_groups(path).get(region_name)
     if not members:
-        raise ViewError("%s: group %s is missing or empty" % (path, region_name))
-    placed = {}
-    for item in def_section(text, "COMPONENTS", path):
-        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)$", item, re.S)
-        if not match:
-            raise ViewError("%s: component not understood: %s" % (path, item[:80]))
-        location = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(3))
-        if not location:
-            raise ViewError("%s: component %s is not placed" % (path, match.group(1)))
-        placed[match.group(1).replace("\\", "")] = (match.group(2), int(location.group(2)))
-    unknown = members - set(placed)
-    if unknown:
-        raise ViewError("%s: group %s names %d instances that are not components" % (path, region_name, len(unknown)))
+        raise CheckError("%s: group %s is missing or empty" % (path, region_name))
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CheckError("%s: no COMPONENTS section" % path)
+    masters = {}
     always_on = set(members)
-    for name, (master, y) in placed.items():
-        if FLAVOUR.match(master) and y >= box[1] and y + row_height <= box[3]:
+    for item in section.group(2).split(";"):
+        if not item.strip():
+            continue
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item, re.S)
+        if not match:
+            raise CheckError("%s: component not understood: %s" % (path, item.strip()[:80]))
+        name = match.group(1).replace("\\", "")
+        masters[name] = match.group(2)
+        y = int(match.group(4))
+        if match.group(2).endswith(("_R", "_L", "_SL")) and y >= bottom and y + row_height <= top:
             always_on.add(name)
-    return placed, always_on, members
+    if len(masters) != int(section.group(1)):
+        raise CheckError("%s: COMPONENTS declares %s, holds %d" % (path, section.group(1), len(masters)))
+    if not members <= set(masters):
+        raise CheckError("%s: group %s names instances that are not components" % (path, region_name))
+    return masters, always_on, members
 
 
 def reference(name, member=""):
     return "dut.\\%s %s" % (name, member)
 
 
-def write_switched(ports, instances, models, macros, placed, always_on, path, module, every_output):
-    netlist_names = set(instances)
-    layout_names = set(placed)
-    if netlist_names - layout_names:
-        raise ViewError("%d netlist instances are missing from the layout, e.g. %s"
-                        % (len(netlist_names - layout_names), sorted(netlist_names - layout_names)[0]))
-    if layout_names - netlist_names:
-        raise ViewError("%d layout instances are missing from the netlist, e.g. %s"
-                        % (len(layout_names - netlist_names), sorted(layout_names - netlist_names)[0]))
+def net_reference(netlist, net):
+    match = re.match(r"^(\w+)\[(\d+)\]$", net)
+    if net in netlist.ports and match:
+        return "dut.%s[%s]" % match.groups()
+    return reference(net)
 
-    # direction of every connected pin, and the net bits that leave the switched domain:
-    # those with a load in the always-on domain or on an output port
-    outputs = {}
-    on_ports = set(bit for bit, direction in ports.items() if direction != "input")
-    leaving = set(on_ports)
-    for name in sorted(instances):
-        master, pins = instances[name]
-        if placed[name][0] != master:
-            raise ViewError("instance %s is %s in the netlist and %s in the layout" % (name, master, placed[name][0]))
-        if master in macros:
-            driving = [pin for pin in pins if pin in macros[master]["outputs"]]
-        else:
-            model, scope = cell_model(models, master)
-            if model is None:
-                raise ViewError("instance %s: no model of %s" % (name, master))
-            unknown = [pin for pin in pins if pin not in model["direction"]]
-            if unknown:
-                raise ViewError("instance %s: %s has no pin %s" % (name, master, unknown[0]))
-            driving = [pin for pin in pins if model["direction"][pin] != "input"]
-        outputs[name] = driving
-        if name in always_on:
-            for pin, net_bits in pins.items():
-                if pin not in driving:
-                    leaving.update(net_bits)
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--macros", nargs="+", required=True, help="memory models")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="layout, for the supply of each instance")
+    parser.add_argument("--region", default="PD_AO", help="region and group of the always-on cells")
+    parser.add_argument("--module", default="hpe_switched_cells")
+    parser.add_argument("--every-output", action="store_true",
+                        help="force every switched output, not only those that leave the domain")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    models = read_models(args.kit)
+    macros = read_macros(args.macros)
+    library = dict(models)
+    library.update(macros)
+
+    # the reader takes a bracketed name for a port bit or an escaped scalar
+    with open(args.netlist) as handle:
+        if re.search(r"^\s*wire\s*\[", handle.read(), re.M):
+            raise CheckError("%s: vector wires are not read" % args.netlist)
+    netlist = gate_netlist.Netlist(args.netlist, library)
+    masters, always_on, members = read_supplies(args.def_path, args.region)
+    missing = set(netlist.instances) ^ set(masters)
+    if missing:
+        raise CheckError("%d instances are in only one of the netlist and the layout, such as %s"
+                         % (len(missing), sorted(missing)[0]))
+    for name, (master, pins) in netlist.instances.items():
+        if masters[name] != master:
+            raise CheckError("instance %s is %s in the netlist and %s in the layout" % (name, master, masters[name]))
+
+    def switched(name):
+        return name != "port" and name not in always_on
+
+    def model(master):
+        return library[gate_netlist.base_cell(master)]
+
+    # nets that leave the switched domain reach a port or an always-on cell
+    leaving = set(net for net, loads in netlist.loads.items()
+                  if any(not switched(instance) for instance, pin in loads) and switched(netlist.drivers.get(net, ("port",))[0]))
+    on_ports = set(net for net, loads in netlist.loads.items()
+                   if any(instance == "port" for instance, pin in loads) and switched(netlist.drivers.get(net, ("port",))[0]))
 
     forced = []
     notifiers = []
     arrays = []
-    switched_cells = 0
-    unclamped = 0
-    for name in sorted(instances):
-        master, pins = instances[name]
-        if name in always_on or not pins:
+    observed = []
+    cells = 0
+    state_cells = 0
+    for name in sorted(netlist.instances):
+        master, pins = netlist.instances[name]
+        if not switched(name) or not pins:
             continue
-        switched_cells += 1
-        for pin in outputs[name]:
-            if every_output or leaving.intersection(pins[pin]):
-                forced.append(reference(name, "." + pin))
-            if on_ports.intersection(pins[pin]):
-                unclamped += 1
+        cells += 1
+        outputs = sorted(pin for pin in pins if netlist.direction(master, pin) == "output")
         if master in macros:
+            forced.extend(reference(name, "." + port) for port in sorted(set(re.sub(r"\[\d+\]$", "", pin) for pin in outputs)))
             arrays.extend(reference(name, "." + array) for array in macros[master]["arrays"])
             continue
-        model, scope = cell_model(models, master)
-        if model["state"]:
-            notifiers.append(reference(name, "." + scope + "notifier"))
-    if not forced or not notifiers or not arrays:
-        raise ViewError("switched domain without outputs, flops or memories")
+        forced.extend(reference(name, "." + pin) for pin in outputs if args.every_output or pins[pin] in leaving)
+        if not model(master)["state"]:
+            continue
 
-    with open(path, "w") as out:
-        out.write("// generated by scripts/gate_views.py from the final netlist and layout\n")
-        out.write("// %d switched cells and memories: %d outputs %s, %d state cells, %d memory arrays\n\n"
-                  % (switched_cells, len(forced), "in all" if every_output else "leaving the domain",
-                     len(notifiers), len(arrays)))
-        out.write("module %s;\n\n" % module)
-        out.write("  localparam int OUTPUTS = %d;\n" % len(forced))
-        out.write("  localparam int STATE_CELLS = %d;\n" % len(notifiers))
+        # A switched flop or clock gate latch loses its state at the first clock edge that
+        # finds its data unknown, so its data input (or both scan inputs, or its enable) is
+        # forced too where a switched cell drives it. That costs far less than a reference
+        # into the cell, which the rest get: their notifier is toggled.
+        state_cells += 1
+        reachable = set(pin for pin, net in pins.items()
+                        if netlist.direction(master, pin) == "input" and switched(netlist.drivers.get(net, ("port",))[0]))
+        for group in (["ENA"], ["D"], ["SE", "SI"]):
+            if reachable.issuperset(group):
+                forced.extend(reference(name, "." + pin) for pin in group)
+                break
+        else:
+            notifiers.append(reference(name, ".notifier"))
+            continue
+        # a clock gate's output is low while its clock is, so only flop outputs are checked
+        if group != ["ENA"]:
+            observed.extend(net_reference(netlist, pins[pin]) for pin in outputs)
+    if not forced or not state_cells or not arrays or not observed:
+        raise CheckError("switched domain without outputs, flops or memories")
+
+    with open(args.out, "w") as out:
+        out.write("// generated by scripts/gate_views.py from %s and %s\n\n" % (args.netlist, args.def_path))
+        out.write("module %s;\n\n" % args.module)
+        out.write("  localparam int FORCED_PINS = %d;\n" % len(forced))
+        out.write("  localparam int STATE_CELLS = %d;\n" % state_cells)
+        out.write("  localparam int NOTIFIERS = %d;\n" % len(notifiers))
+        out.write("  localparam int FLOP_OUTPUTS = %d;\n" % len(observed))
         out.write("  localparam int MEMORY_ARRAYS = %d;\n\n" % len(arrays))
         out.write("  task force_outputs;\n")
         out.writelines("    force %s= 'x;\n" % target for target in forced)
@@ -350,54 +216,33 @@ def write_switched(ports, instances, models, macros, placed, always_on, path, mo
         out.write("  task release_outputs;\n")
         out.writelines("    release %s;\n" % target for target in forced)
         out.write("  endtask\n\n")
-        # a change on a cell's notifier takes its state to unknown
         out.write("  task lose_state;\n")
         out.writelines("    %s= (%s=== 1'b0);\n" % (target, target) for target in notifiers)
         out.writelines("    %s= '{default: 'x};\n" % target for target in arrays)
         out.write("  endtask\n\n")
+        out.write("  function automatic int known_state();\n")
+        out.write("    int known;\n")
+        out.write("    known = 0;\n")
+        out.writelines("    known += int'(!$isunknown(%s));\n" % target for target in observed)
+        out.write("    return known;\n")
+        out.write("  endfunction\n\n")
         out.write("endmodule\n")
-    return switched_cells, len(forced), len(notifiers), len(arrays), unclamped
 
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--models", nargs="+", required=True, help="the kit's cell models")
-    parser.add_argument("--wrappers", help="write models of the other flavours here")
-    parser.add_argument("--netlist", help="final netlist")
-    parser.add_argument("--top", default="hpe")
-    parser.add_argument("--def", dest="def_path", help="final layout, for the supply of each instance")
-    parser.add_argument("--region", default="PD_AO", help="region and group of the always-on cells")
-    parser.add_argument("--macros", nargs="*", default=[], help="memory models")
-    parser.add_argument("--switched", help="write the switched domain's outputs and state here")
-    parser.add_argument("--module", default="hpe_switched_cells")
-    parser.add_argument("--every-output", action="store_true",
-                        help="force every switched output, not only those that leave the domain")
-    arguments = parser.parse_args()
-
-    models = read_models(arguments.models)
-    if arguments.wrappers:
-        write_wrappers(models, arguments.wrappers)
-    if arguments.switched:
-        if not (arguments.netlist and arguments.def_path and arguments.macros):
-            raise ViewError("--switched needs --netlist, --def and --macros")
-        macros = read_macros(arguments.macros)
-        ports, instances = read_netlist(arguments.netlist, arguments.top)
-        placed, always_on, members = read_supplies(arguments.def_path, arguments.region)
-        counts = write_switched(ports, instances, models, macros, placed, always_on, arguments.switched,
-                                arguments.module, arguments.every_output)
-        logic = set(name for name, (master, pins) in instances.items() if pins)
-        named = set(name for name in logic if re.match(r"^u_ao[./]", name))
-        print("netlist: %d connected instances, %d on the always-on rail (%d in group %s)"
-              % (len(logic), len(logic & always_on), len(members), arguments.region))
-        print("always-on rail outside u_ao: %d instances; u_ao on the switched rail: %d"
-              % (len(logic & always_on - named), len(named - always_on)))
-        print("switched: %d cells and memories, %d outputs forced, %d state cells, %d memory arrays" % counts[:4])
-        print("switched outputs driving an output port directly: %d" % counts[4])
+    logic = set(name for name, (master, pins) in netlist.instances.items() if pins)
+    named = set(name for name in logic if re.match(r"^u_ao[./]", name))
+    print("netlist: %d connected instances, %d on the always-on rail (%d in group %s)"
+          % (len(logic), len(logic & always_on), len(members), args.region))
+    print("always-on rail outside u_ao: %d instances; u_ao on the switched rail: %d"
+          % (len((logic & always_on) - named), len(named - always_on)))
+    print("switched: %d cells and memories, %d nets leaving the domain (%d on output ports)"
+          % (cells, len(leaving), len(on_ports)))
+    print("forced: %d pins; state: %d cells (%d by notifier), %d memory arrays; %d flop outputs checked"
+          % (len(forced), state_cells, len(notifiers), len(arrays), len(observed)))
 
 
 if __name__ == "__main__":
     try:
         main()
-    except (ViewError, OSError) as error:
-        print("gate_views: %s" % error, file=sys.stderr)
+    except (CheckError, OSError) as error:
+        print("gate views: %s" % error, file=sys.stderr)
         sys.exit(1)

@@ -1,12 +1,12 @@
 module hpe_gate_monitor #(
-  parameter int BANKS = 4
+  parameter int  BANKS = 4,
+  parameter real CORE_PERIOD_NS = 0.7407,
+  parameter real RING_PERIOD_NS = 4.0
 ) (
   input logic                    core_clk,
   input logic                    ring_clk,
-  input logic                    core_rst_n,
   input logic                    ring_rst_n,
   input logic                    iso_en,
-  input logic                    pwr_good,
   input logic                    cmd_valid,
   input logic                    cmd_ready,
   input logic                    res_valid,
@@ -75,7 +75,33 @@ module hpe_gate_monitor #(
     end
   end
 
-  // switched outputs, once a cycle in the middle of the core clock cycle
+  // both clocks at their periods, to within 1 fs
+  function automatic void check_period(string name, realtime measured, real expected);
+    if (measured < expected - 1.0e-6 || measured > expected + 1.0e-6) begin
+      fail($sformatf("%s period %0.6f ns, expected %0.6f ns", name, measured, expected));
+    end
+  endfunction
+
+  initial begin
+    realtime first;
+    repeat (2) @(posedge core_clk);
+    first = $realtime;
+    @(posedge core_clk);
+    check_period("core_clk", $realtime - first, CORE_PERIOD_NS);
+  end
+
+  initial begin
+    realtime first;
+    repeat (2) @(posedge ring_clk);
+    first = $realtime;
+    @(posedge ring_clk);
+    check_period("ring_clk", $realtime - first, RING_PERIOD_NS);
+  end
+
+  // Switched outputs, once a cycle in the middle of the core clock cycle. The bench holds
+  // iso_en high from the start, so the control outputs are known from the first cycle on.
+  // scan_out follows the last flop of each chain, which need not have a reset value, so it
+  // is held only to its clamp.
   always @(negedge core_clk) begin
     core_samples++;
     if ($isunknown({cmd_ready, res_valid, req_valid})) begin
@@ -171,10 +197,8 @@ endmodule
 bind hpe_tb hpe_gate_monitor monitor (
   .core_clk  (core_clk),
   .ring_clk  (ring_clk),
-  .core_rst_n(core_rst_n),
   .ring_rst_n(ring_rst_n),
   .iso_en    (iso_en),
-  .pwr_good  (pwr_good),
   .cmd_valid (cmd_valid),
   .cmd_ready (cmd_ready),
   .res_valid (res_valid),
