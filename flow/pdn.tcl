@@ -33,16 +33,84 @@ add_pdn_connect -grid ao_grid -layers {M6 M7} -cut_pitch $CUT_PITCH_M6_M7
 add_pdn_connect -grid ao_grid -layers {M7 M8}
 add_pdn_connect -grid ao_grid -layers {M8 M9} -cut_pitch $CUT_PITCH_M8_M9
 
-# macros: their M4 supply bars meet the M5 straps
+# macros: their M4 supply bars meet M5 straps at twice the core's density
+# A register file draws its 4 mW through the few bars that the core straps cross, so the
+# macros get straps of their own on M5, joined to the core's M6.
 define_pdn_grid -name macro_grid -macro -default -halo {1.0 1.0 1.0 1.0}
+lassign $MACRO_M5_STRAP width spacing pitch offset
+add_pdn_stripe -grid macro_grid -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
 
 pdngen
 
-# pdngen keeps the grids of the two domains apart, so the ground straps that line up are bridged
 set block [ord::get_db_block]
 set ground [$block findNet VSS]
 set ao_top [[lindex [[$block findRegion $AO_REGION] getBoundaries] 0] yMax]
+
+# Ground bumps sit only in every other row above the strip, so ground current runs up to twice
+# as far north and south as the switched rail's. Each gap between the M9 pairs gets one more
+# ground strap, with vias to every ground strap on M8 that it crosses.
+set dbu [$block getDbUnitsPerMicron]
+lassign $M9_STRAP width spacing
+set width [expr {round($width * $dbu)}]
+set spacing [expr {round($spacing * $dbu)}]
+set columns {}
+set ground_rows {}
+set ground_via NULL
+foreach net_name {VDD_SW VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$net_name eq "VSS" && $via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"
+            && [[$via getTopLayer] getName] eq "M9"} {
+          set ground_via $via
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {[$box yMin] < $ao_top} {
+        continue
+      }
+      if {$layer eq "M9"} {
+        lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M8" && $net_name eq "VSS"} {
+        lappend ground_rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+if {$ground_via eq "NULL"} {
+  error "no ground via between M8 and M9 to copy"
+}
+set columns [lsort -integer -index 0 $columns]
+set extra_wire [odb::dbSWire_create $ground ROUTED]
+set extra_straps 0
+set extra_vias 0
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  lassign $left -> left_x1 left_y0 left_y1
+  lassign $right right_x0 -> right_y0 right_y1
+  if {$right_x0 - $left_x1 < $width + 2 * $spacing} {
+    continue
+  }
+  set x0 [expr {($left_x1 + $right_x0 - $width) / 2}]
+  set x1 [expr {$x0 + $width}]
+  set y0 [expr {max($left_y0, $right_y0)}]
+  set y1 [expr {min($left_y1, $right_y1)}]
+  odb::dbSBox_create $extra_wire [[ord::get_db_tech] findLayer M9] $x0 $y0 $x1 $y1 STRIPE
+  incr extra_straps
+  foreach row $ground_rows {
+    lassign $row row_x0 row_x1 row_y0 row_y1
+    if {$row_x0 <= $x0 && $row_x1 >= $x1 && $row_y0 >= $y0 && $row_y1 <= $y1} {
+      odb::dbSBox_create $extra_wire $ground_via [expr {($x0 + $x1) / 2}] [expr {($row_y0 + $row_y1) / 2}] STRIPE
+      incr extra_vias
+    }
+  }
+}
+puts "pdn: $extra_straps more ground straps on M9 with $extra_vias vias to M8"
+
+# pdngen keeps the grids of the two domains apart, so the ground straps that line up are bridged
 set bridge_wire [odb::dbSWire_create $ground ROUTED]
 set bridges 0
 foreach layer {M5 M7 M9} {

@@ -11,3 +11,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 09_constraints_behind_tree,2026-12-21,84e0b07,finish,14.4,0,5.2,90 edges over adjusted capacity (0 over tracks),0,18883.1,122476,63.03,sign-off slack pass (+18.3 / +4.5 ps); 10 pins over slew by up to 5.4 ps; clamp check 117 faults; SLVT 6.33%
 10_new_netlist,2026-12-21,218d20f,finish,15.5,0,4.6,67 edges over adjusted capacity (0 over tracks),0,18798.9,119162,63.18,netlist of 92543 cells; sign-off slack pass (+19.1 / +4.6 ps); 52 pins over slew on the scan_en and test_mode trees; clamp check pass; SLVT 4.86%
 11_case_ports_free,2026-12-21,288a912,finish,16.4,0,4.6,48 edges over adjusted capacity (0 over tracks),0,18824.1,119724,63.23,sign-off slack (+25.8 / +4.3 ps) electrical and parasitics pass; clamp check pass; SLVT 5.79%
+12_power_grid,2026-12-21,e72ad90,finish,17.5,0,4.4,39 edges over adjusted capacity (0 over tracks),0,18507.4,119042,63.09,static IR at 267 mW VDD_SW 3.01% VSS 3.21% VDD_AO 0.21% (limit 2.4%); feed squares on every own-net M9 strap under each pad; M8/M9 2.0 um; ground two thirds of M9; M7 pairs every 5.4 um; macro M5 straps 0.408 um; sign-off slack/DRC/LVS not run
