@@ -1,7 +1,8 @@
 include = ["signoff/hpe.limits.toml", "signoff/hpe.bumps.toml"]
 design = "design.json"
-# the layout holds about 120,000 cells, near the most that this machine can judge in one level
-patience = 2
+# the layout holds about 120,000 cells; the timing audit traces each of the 2,857 ports
+# one at a time, before and after the exceptions: over 100 minutes a mode on run 11
+patience = 4
 
 # the layout's build folder; signoff run ... -D layout=FOLDER judges a copy
 [vars]
