@@ -33,9 +33,9 @@ add_pdn_connect -grid ao_grid -layers {M6 M7} -cut_pitch $CUT_PITCH_M6_M7
 add_pdn_connect -grid ao_grid -layers {M7 M8}
 add_pdn_connect -grid ao_grid -layers {M8 M9} -cut_pitch $CUT_PITCH_M8_M9
 
-# macros: their M4 supply bars meet M5 straps at twice the core's density
-# A register file draws its 4 mW through the few bars that the core straps cross, so the
-# macros get straps of their own on M5, joined to the core's M6.
+# macros: their M4 supply bars meet M5 straps at four times the core's density
+# A register file draws over 11 mW on 8 by 28 um, through the few bars that the core straps
+# would cross, so the macros get dense straps of their own on M5, joined to the core's M6.
 define_pdn_grid -name macro_grid -macro -default -halo {1.0 1.0 1.0 1.0}
 lassign $MACRO_M5_STRAP width spacing pitch offset
 add_pdn_stripe -grid macro_grid -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
@@ -109,6 +109,81 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   }
 }
 puts "pdn: $extra_straps more ground straps on M9 with $extra_vias vias to M8"
+
+# The south row of bumps carries VDD_AO, so the ground current of the band between the strip
+# and the first ground row runs north alone, twice as far as anywhere else. Each gap between
+# the M7 pairs in that band gets one more ground strap, with vias to the ground straps on M6
+# and M8 that it crosses.
+set strip_box [lindex [[$block findRegion $AO_REGION] getBoundaries] 0]
+set ground_row_y [expr {round((([$strip_box yMin] + [$strip_box yMax]) / 2.0 + 2 * $BUMP_PITCH * $dbu) / 32.0) * 32}]
+lassign $M7_STRAP width
+set width [expr {round($width * $dbu)}]
+set m7_columns {}
+set ground_m6 {}
+set ground_m8 {}
+array unset ground_vias
+foreach net_name {VDD_SW VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$net_name eq "VSS" && $via ne "NULL"} {
+          set pair "[[$via getBottomLayer] getName]_[[$via getTopLayer] getName]"
+          if {$pair in {M6_M7 M7_M8} && [$box getDX] == $width} {
+            set ground_vias($pair) $via
+          }
+        }
+        continue
+      }
+      if {[$box yMin] < $ao_top} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M7"} {
+        lappend m7_columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M6" && $net_name eq "VSS"} {
+        lappend ground_m6 [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M8" && $net_name eq "VSS"} {
+        lappend ground_m8 [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+foreach pair {M6_M7 M7_M8} {
+  if {![info exists ground_vias($pair)]} {
+    error "no ground via $pair on an M7 strap to copy"
+  }
+}
+set m7_columns [lsort -integer -index 0 $m7_columns]
+set south_wire [odb::dbSWire_create $ground ROUTED]
+set south_straps 0
+set south_vias 0
+foreach left [lrange $m7_columns 0 end-1] right [lrange $m7_columns 1 end] {
+  lassign $left -> left_x1 left_y0
+  lassign $right right_x0 -> right_y0
+  if {$right_x0 - $left_x1 < $width + 2 * $M7_SIGNAL_GAP * $dbu} {
+    continue
+  }
+  set x0 [expr {(($left_x1 + $right_x0 - $width) / 2) / 32 * 32}]
+  set x1 [expr {$x0 + $width}]
+  set y0 [expr {max($left_y0, $right_y0)}]
+  set y1 $ground_row_y
+  odb::dbSBox_create $south_wire [[ord::get_db_tech] findLayer M7] $x0 $y0 $x1 $y1 STRIPE
+  incr south_straps
+  foreach {crossing pair} [list $ground_m6 M6_M7 $ground_m8 M7_M8] {
+    foreach strap $crossing {
+      lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+      if {$strap_x0 <= $x0 && $strap_x1 >= $x1 && $strap_y0 >= $y0 && $strap_y1 <= $y1} {
+        odb::dbSBox_create $south_wire $ground_vias($pair) [expr {($x0 + $x1) / 2}] [expr {($strap_y0 + $strap_y1) / 2}] STRIPE
+        incr south_vias
+      }
+    }
+  }
+}
+if {$south_straps == 0} {
+  error "no gap between the M7 pairs for a ground strap"
+}
+puts "pdn: $south_straps more ground straps on M7 south of the first ground row with $south_vias vias"
 
 # pdngen keeps the grids of the two domains apart, so the ground straps that line up are bridged
 set bridge_wire [odb::dbSWire_create $ground ROUTED]
