@@ -99,6 +99,49 @@ finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
   > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
+# hand-off views of the finished block
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEW_CORNERS := slow fast
+VIEW_THREADS ?= 4
+VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,lef v spef sdc gds upf) $(VIEW_MODELS)
+
+views_after := finish
+views_inputs := $(SDC_INPUTS) $(SETTINGS) flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_after := views))
+$(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_inputs := $(SETTINGS) flow/views.tcl))
+$(STAMP_DIR)/views.hash: | $(RESULTS_DIR)/finish.odb
+$(VIEW_CORNERS:%=$(STAMP_DIR)/views_%.hash): | $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+
+# constraints and abstract, in a session with both corners as the block was closed
+$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).lef &: $(STAMP_DIR)/views.hash
+	@mkdir -p $(LOG_DIR)
+	@echo "views: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views.log"
+	@NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views.log; exit 1; }
+
+# one session for each corner's timing model
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views_%.hash
+	@echo "views $*: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views_$*.log"
+	@VIEW_CORNER=$* NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# copies of the finished layout's own files
+$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/$(DESIGN_NAME).gds: \
+  $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/finish.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/finish.$* $@
+$(VIEWS_DIR)/$(DESIGN_NAME).upf: upf/$(DESIGN_NAME).upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	$(PYTHON) -B scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(RESULTS_DIR)/finish.def --sdc $(VIEWS_DIR)/$(DESIGN_NAME).sdc \
+	  --liberty $(VIEW_MODELS) --files $(VIEW_FILES)
+
+.PHONY: views
+
 # floorplan targets held against the placed layout
 check_floorplan: $(RESULTS_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/place.def --settings flow/settings.tcl \
