@@ -140,7 +140,19 @@ views: $(VIEW_FILES)
 	  --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(RESULTS_DIR)/finish.def --sdc $(VIEWS_DIR)/$(DESIGN_NAME).sdc \
 	  --liberty $(VIEW_MODELS) --files $(VIEW_FILES)
 
-.PHONY: views
+# a small inconsistent set of views, on which the check must report exactly the expected faults
+VIEW_CASE := tests/cases/views_bad
+views_bad_inputs:
+	@mkdir -p build
+	@$(PYTHON) -B scripts/check_views.py --top hpe --netlist $(VIEW_CASE).v --lef $(VIEW_CASE).lef \
+	  --def $(VIEW_CASE).def --sdc $(VIEW_CASE).sdc --liberty $(VIEW_CASE)_slow.lib $(VIEW_CASE)_fast.lib \
+	  --files $(addprefix $(VIEW_CASE),.v .lef .sdc .upf _slow.lib _fast.lib) > build/views_bad_inputs.log; \
+	  status=$$?; cat build/views_bad_inputs.log; \
+	  grep '^check_views: FAIL' build/views_bad_inputs.log | diff $(VIEW_CASE).expected - && test $$status -eq 1 \
+	  || { echo "views_bad_inputs: FAIL, the check did not report exactly the expected faults"; exit 1; }
+	@echo "views_bad_inputs: the check failed as expected"
+
+.PHONY: views views_bad_inputs
 
 # floorplan targets held against the placed layout
 check_floorplan: $(RESULTS_DIR)/place.odb
