@@ -70,30 +70,85 @@ The block must be placed on the chip's 50 um bump grid so that the south row of 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed design. They are generated files and are not committed.
+``make views`` writes the views of the finished layout into ``build/hpe/views/`` and then checks them against each other. They are generated files and are not committed. The target brings the layout up to date first, so it rebuilds nothing while the finish stage is current, and each view is rewritten only when the hash of its inputs changes, as for the stages of the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 16 54 30
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - layout of the block with the macro layouts merged in
-   * - LEF
-     - abstract with the block's size, signal pins, obstructions on M1 to M7, and the ``VDD_SW``, ``VDD_AO`` and ``VSS`` pins of its grid
-   * - Liberty
-     - timing model of the ``func`` mode at the slow and fast corners, carrying the clock tree's insertion delay
-   * - netlist
-     - Verilog netlist of the routed block, with the macros and clamps as instances
-   * - SPEF
+     - written by
+   * - ``hpe.gds``
+     - layout of the block with the standard cells merged in
+     - copy of the finish stage's GDS
+   * - ``hpe.lef``
+     - abstract with the die size, the 3,030 signal pins, the ``VDD_SW``, ``VDD_AO`` and ``VSS`` pins on M9 and obstructions on M1 to M9
+     - ``write_abstract_lef`` in ``flow/views.tcl``
+   * - ``hpe_slow.lib``, ``hpe_fast.lib``
+     - timing model of the ``func`` mode, one cell ``hpe``, at SS (0.63 V, 100 C) and at FF
+     - ``write_timing_model``, in one session for each corner
+   * - ``hpe.v``
+     - netlist of the routed block, with the macros, clamps, taps and fillers as instances
+     - copy of the finish stage's netlist
+   * - ``hpe.spef``
      - parasitics of the routed block, for flat timing at the top
-   * - SDC
-     - one file for each mode (below)
-   * - UPF
+     - copy of the finish stage's extraction
+   * - ``hpe.sdc``
+     - constraints of the ``func`` mode as the block was closed
+     - ``write_sdc`` with both corners loaded
+   * - ``hpe.upf``
      - the two domains, the supply nets, and the isolation strategy mapped onto the clamp instances
+     - copy of ``upf/hpe.upf``
 
-Every timing figure through a macro rests on the macros' typical-only views with a 10% derate, so the Liberty model's arcs through them are estimates.
+The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file needs no helper script. The ``bist`` and ``shift`` modes are not written out, and their constraints stay in ``constraints/``.
+
+Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow corner's delays. The models are written from ``hpe.sdc`` less its ``set_driving_cell`` lines, because a model counts the driver of the clock port into every arc and the top brings its own drivers. The flow closes the block at SS and FF only, so there is no typical model.
+
+``scripts/check_views.py`` fails the target unless every port of the netlist is in the LEF and in each model with the same direction, the LEF size equals the die of the finished DEF, each model marks ``core_clk`` and ``ring_clk`` as clocks, and no view is empty. ``make views_bad_inputs`` runs it on a small inconsistent set in ``tests/cases/`` and passes only when it reports exactly the six faults listed there.
+
+Timing models
+-------------
+
+The models carry the clock tree. Each clock pin has its insertion delay as clock tree arcs, and the setup and hold arcs of the inputs are measured at the clock pin, through the tree. The top must time the models with propagated clocks, because with an ideal clock the insertion delay is applied as a latency and the port checks move by that much.
+
+The setup and hold arcs include the block's 5% OCV derate and the 10% derate of the memories. The clock-to-output and input-to-output arcs have no derate, so the top applies its own 5% OCV to cell delays (not to checks). Neither kind carries the clock uncertainty, which the top adds as its own 22 ps for setup and 8 ps for hold.
+
+These figures are from ``make views`` at commit 4dcb67f, on the finished layout of commit 547cb4c (``build/hpe``, whose ``reports/finish.rpt`` holds the block's slack). Each is the first table entry, at zero input transition and the smallest load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - arc (ps)
+     - slow
+     - fast
+   * - ``core_clk`` insertion delay, rise, least and most
+     - 359.6 and 411.2
+     - 193.1 and 224.7
+   * - ``core_clk`` minimum period
+     - 691.0
+     - 476.8
+   * - ``bank3_rsp_data[434]`` setup to ``core_clk``, rise and fall
+     - -190.0 and -187.0
+     - -114.7 and -116.8
+   * - ``bank3_rsp_data[434]`` hold to ``core_clk``, rise and fall
+     - 281.7 and 287.9
+     - 163.9 and 170.6
+   * - ``bank0_req_valid`` from ``core_clk``, rise, early and late
+     - 598.1 and 627.4
+     - 309.9 and 323.0
+
+The input is the one with the least setup slack in the block's own report (17.48 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period at SS is the 740.7 ps period less the worst setup slack between registers, 49.66 ps. The models were compared once with flat timing, outside the flow: each was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank3_rsp_data[434]`` and a zero delay with 10 fF on ``bank0_req_valid``. The setup and hold slacks matched those of the routed block with its SPEF and the same constraints to 0.01 ps at the input and to 0.6 ps at the output, at both corners. Without the top's derate the output's setup slack came out 32 ps (SS) and 17 ps (FF) better than the block's.
+
+The views leave out the following.
+
+- The memories have a typical view only (0.7 V, 25 C), used at both corners with a 10% derate, so every arc that rests on them, and the minimum period, is an estimate. The fast model takes the memories at their typical delays.
+- The models hold no power and no noise data, and they time the ``func`` mode only. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
+- Bits 511:470 of each ``bankN_rsp_data`` and bits 271:270 of ``cmd_data`` are ignored (interface.rst, Bucket line and Command beats), so they have no arcs.
+- The models leave out exceptions given with ``-to`` or ``-through``. The crossing bounds between ``core_clk`` and ``ring_clk`` and from ``iso_en`` (``set_max_delay -ignore_clock_latency`` in ``hpe.sdc``) must be given at the top, because the models have arcs from ``ring_clk`` and from ``iso_en`` to outputs on ``core_clk``.
+- The kit has no layouts of the memories, so their cells in ``hpe.gds`` are empty and the top's GDS merge must allow that.
+- The abstract has no antenna data. Its obstructions cover every layer that the block uses, except the sensor keep-out on M1 to M4 (spec.rst, Regions), which is left open so that the slice can place its sensor there.
 
 SDC modes
 ---------

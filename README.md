@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis and the layout flow at full size through detailed routing, the early sign-off on the placed layout, and the project's own floorplan, scan and clamp checks. `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make signoff` runs the whole sign-off, and `make scan_check`, `clamp_check`, `scan_plan_check` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
+It runs the sign-off command's lock, design, bench and mutant checks, synthesis and the layout flow at full size through detailed routing, the early sign-off on the placed layout, and the project's own floorplan, scan and clamp checks. `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views into `build/hpe/views/` (doc/integration.rst, Hand-off views), `make signoff` runs the whole sign-off, and `make scan_check`, `clamp_check`, `scan_plan_check` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
 
 Required tools: the installed `signoff` command (the project's sign-off), OpenROAD, KLayout, Verilator, Yosys, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
