@@ -111,10 +111,10 @@ views_inputs := $(SDC_INPUTS) $(SETTINGS) flow/views.tcl
 $(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_after := views))
 $(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_inputs := $(SETTINGS) flow/views.tcl))
 $(STAMP_DIR)/views.hash: | $(RESULTS_DIR)/finish.odb
-$(VIEW_CORNERS:%=$(STAMP_DIR)/views_%.hash): | $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+$(VIEW_CORNERS:%=$(STAMP_DIR)/views_%.hash): | $(RESULTS_DIR)/views_model.sdc
 
-# constraints and abstract, in a session with both corners as the block was closed
-$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).lef &: $(STAMP_DIR)/views.hash
+# constraints, the models' constraints and the abstract, with both corners as the block was closed
+$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).lef $(RESULTS_DIR)/views_model.sdc &: $(STAMP_DIR)/views.hash
 	@mkdir -p $(LOG_DIR)
 	@echo "views: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views.log"
 	@NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views.log 2>&1 \
