@@ -99,6 +99,61 @@ finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
   > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
+# hand-off views of the finished block
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEW_CORNERS := slow fast
+VIEW_THREADS ?= 4
+VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,lef v spef sdc gds upf) $(VIEW_MODELS)
+
+views_after := finish
+views_inputs := $(SDC_INPUTS) $(SETTINGS) flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_after := views))
+$(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_inputs := $(SETTINGS) flow/views.tcl))
+$(STAMP_DIR)/views.hash: | $(RESULTS_DIR)/finish.odb
+$(VIEW_CORNERS:%=$(STAMP_DIR)/views_%.hash): | $(RESULTS_DIR)/views_model.sdc
+
+# constraints, the models' constraints and the abstract, with both corners as the block was closed
+$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).lef $(RESULTS_DIR)/views_model.sdc &: $(STAMP_DIR)/views.hash
+	@mkdir -p $(LOG_DIR)
+	@echo "views: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views.log"
+	@NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views.log; exit 1; }
+
+# one session for each corner's timing model
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views_%.hash
+	@echo "views $*: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views_$*.log"
+	@VIEW_CORNER=$* NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# copies of the finished layout's own files
+$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/$(DESIGN_NAME).gds: \
+  $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/finish.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/finish.$* $@
+$(VIEWS_DIR)/$(DESIGN_NAME).upf: upf/$(DESIGN_NAME).upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	$(PYTHON) -B scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(RESULTS_DIR)/finish.def --sdc $(VIEWS_DIR)/$(DESIGN_NAME).sdc \
+	  --liberty $(VIEW_MODELS) --files $(VIEW_FILES)
+
+# a small inconsistent set of views, on which the check must report exactly the expected faults
+VIEW_CASE := tests/cases/views_bad
+views_bad_inputs:
+	@mkdir -p build
+	@$(PYTHON) -B scripts/check_views.py --top hpe --netlist $(VIEW_CASE).v --lef $(VIEW_CASE).lef \
+	  --def $(VIEW_CASE).def --sdc $(VIEW_CASE).sdc --liberty $(VIEW_CASE)_slow.lib $(VIEW_CASE)_fast.lib \
+	  --files $(addprefix $(VIEW_CASE),.v .lef .sdc .upf _slow.lib _fast.lib) > build/views_bad_inputs.log; \
+	  status=$$?; cat build/views_bad_inputs.log; \
+	  grep '^check_views: FAIL' build/views_bad_inputs.log | diff $(VIEW_CASE).expected - && test $$status -eq 1 \
+	  || { echo "views_bad_inputs: FAIL, the check did not report exactly the expected faults"; exit 1; }
+	@echo "views_bad_inputs: the check failed as expected"
+
+.PHONY: views views_bad_inputs
+
 # floorplan targets held against the placed layout
 check_floorplan: $(RESULTS_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/place.def --settings flow/settings.tcl \
