@@ -182,6 +182,8 @@ ci:
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
+	$(MAKE) views
+	$(MAKE) views_bad_inputs
 
 .PHONY: ci
 
