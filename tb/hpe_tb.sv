@@ -760,6 +760,7 @@ module hpe_tb;
   task automatic test_resfull();
     hpe_config cfg;
     bit [63:0] stored[$];
+    bit [63:0] pool[BANKS][$];
     bit [63:0] long_keys[$];
     bit [63:0] keys[$];
     int key_at[$];
@@ -817,6 +818,32 @@ module hpe_tb;
       bench.fail("results held back did not stop the commands");
     end
     bench.res_mode = RES_ALWAYS;
+    wait_quiet(40000);
+    check_status();
+
+    // Lookups that read one bucket each, with one key for each bank in every beat and a
+    // fixed bank latency of 60 cycles, so that about 240 requests are in flight whenever
+    // the result buffer fills. The room rule must count every one of them.
+    bench.set_banks(60, 60, 1'b1, 100, 0, 1, 64);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 64; i++) begin
+        pool[b].push_back(bench.fresh_key(cfg, b));
+      end
+    end
+    for (int hold = 0; hold < 12; hold++) begin
+      while (bench.source.size() < 2 * BATCH_BEATS) begin
+        for (int beat = 0; beat < BATCH_BEATS; beat++) begin
+          bench.source.push_back(make_beat(pool[0][rand_range(0, 63)], pool[1][rand_range(0, 63)],
+                                           pool[2][rand_range(0, 63)], pool[3][rand_range(0, 63)],
+                                           4'hf, beat == BATCH_BEATS - 1, 1'b0, 8'(id)));
+        end
+        id++;
+      end
+      bench.res_mode = RES_HELD;
+      core_cycles(rand_range(350, 500));
+      bench.res_mode = RES_ALWAYS;
+      core_cycles(rand_range(100, 400));
+    end
     wait_quiet(40000);
     check_status();
   endtask
