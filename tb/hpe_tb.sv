@@ -853,6 +853,11 @@ module hpe_tb;
     hpe_config next_cfg;
     bit [63:0] stored[$];
     bit [63:0] keys[$];
+    bit [63:0] key;
+    bit error;
+    bit [63:0] value;
+    bit loading;
+    longint probes_before;
     int id;
     cfg = bench.random_config(14'h03ff, 32);
     next_cfg = cfg.copy();
@@ -948,6 +953,59 @@ module hpe_tb;
     core_reset_pulse(8);
     commit_config();
     wait_cmd_ready(5000, "a commit behind a reload");
+    bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
+    wait_quiet(10000);
+    check_status();
+
+    // a core reset in the middle of a commit load; the reload after it takes the new columns
+    next_cfg = bench.reg_cfg.copy();
+    next_cfg.randomize_columns();
+    bench.add_keys(next_cfg, stored);
+    for (int j = 0; j < 16; j++) begin
+      write_register(REG_HASH_COL + 8'(j), next_cfg.hash_col[j]);
+    end
+    reg_access(1'b1, REG_COMMIT, 64'd1, error, value);
+    if (error) begin
+      bench.fail("write of COMMIT refused");
+    end
+    loading = 1'b0;
+    for (int tries = 0; tries < 40 && !loading; tries++) begin
+      reg_access(1'b0, REG_COMMIT, '0, error, value);
+      loading = !error && value[1];
+    end
+    if (!loading) begin
+      bench.fail("bench: the commit load was never seen in progress");
+    end
+    bench.note("core reset with the commit load in progress");
+    core_reset_pulse(8);
+    wait_commit_done();
+    wait_cmd_ready(5000, "a core reset during a commit load");
+    bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
+    wait_quiet(10000);
+    check_status();
+
+    // A core reset while keys wait in lane 0's queue: bank 0 takes no request, so the lane
+    // fills its slots and the dispatcher's queue behind them. The keys must be gone after it.
+    keys.delete();
+    while (keys.size() < 400) begin
+      key = rand64();
+      if (bench.eng_cfg.bank_of(key) == 0) begin
+        keys.push_back(key);
+      end
+    end
+    bench.banks[0].set_ready(0, 0, 1, 64);
+    probes_before = bench.count_probes;
+    bench.queue_batch(keys, 1'b0, 8'(id), 0, 0);
+    id++;
+    core_cycles(400);
+    bench.note($sformatf("core reset with bank 0 stalled, %0d of %0d keys accepted",
+                         bench.count_probes - probes_before, keys.size()));
+    core_reset_assert();
+    core_cycles(6);
+    bench.source_clear();
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    core_reset_release();
+    wait_cmd_ready(5000, "a core reset with keys queued");
     bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
     wait_quiet(10000);
     check_status();
