@@ -23,7 +23,7 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - With ``res_ready`` low, the room count took one record per request and left out batch-end records, the padding of flushed lines and a separate depth-limit record. Two one-key batches flush two half-empty lines and the next batch's 14 records overflow the buffer by 6. A join stopped by the depth limit on a matching bucket gives two records for one request.
      - high
      - The depth limit is a flag in the last record. A request issues, and a batch opens, only while 8 x free lines >= outstanding requests + records in the packer + 8 x open batches. At most four batches are open.
-     - ``resfull`` (long ``res_ready`` stalls with many one-key batches and long joins, and a depth-limit end with a match in the last bucket)
+     - ``resfull`` (long ``res_ready`` stalls with many one-key batches and long joins, a depth-limit end with a match in the last bucket, and a full result buffer with about 240 requests in flight)
    * - R3
      - ``core_rst_n`` pulses in mid-traffic and a batch is accepted in the first cycle after. The shadow configuration was reset with the core, so every key is hashed with the reset matrix.
      - high

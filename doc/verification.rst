@@ -8,7 +8,7 @@ The bench drives four bank models (random latency, out-of-order returns, no back
 Runs
 ----
 
-The sign-off command runs the bench in Verilator on the RTL and on both netlists. All twelve runs together take about five seconds of simulation.
+The sign-off command runs the bench in Verilator on the RTL and on both netlists. All twelve runs together simulate about 133 us, which took about eight seconds in the bench check of commit e81d0fc.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,9 @@ The sign-off command runs the bench in Verilator on the RTL and on both netlists
    * - ``stalls``
      - random ``bankN_req_ready`` and ``res_ready`` stalls
    * - ``resfull``
-     - ``res_ready`` held low for long stretches while one-key batches and long joins run
+     - ``res_ready`` held low for long stretches while one-key batches and long joins run; then lookups that read one bucket each, one key for each bank in every beat, at a fixed bank latency of 60 cycles, with ``res_ready`` held low twelve times until the result buffer fills, so that the room rule must count about 240 requests in flight
    * - ``corereset``
-     - ``core_rst_n`` alone in mid-traffic with a beat in the first cycle that ``cmd_ready`` allows; four core resets inside one bank latency with late returns dropped and counted; returns during a long core reset followed by four more resets
+     - ``core_rst_n`` alone in mid-traffic with a beat in the first cycle that ``cmd_ready`` allows; four core resets inside one bank latency with late returns dropped and counted; returns during a long core reset followed by four more resets; a core reset while a commit load is seen in progress, after which the commit completes and the reload takes the new columns; a core reset while bank 0 takes no request and lane 0 has filled its slots and queue, after which no queued key is probed
    * - ``ringreset``
      - ``ring_rst_n`` alone in mid-traffic and during a commit, with a ring access in the first cycle in which the stop takes flits
    * - ``power``
@@ -43,27 +43,25 @@ The sign-off command runs the bench in Verilator on the RTL and on both netlists
 Coverage and mutants
 --------------------
 
-The sign-off run of commit bb298f8 measured 98.7% of the RTL's lines and 97.8% of its branches. Of the mutants it drew, 26 of 30 over all modules and 16 of 20 in control logic were caught. The survivors are listed here as weaknesses of the bench.
+The sign-off run of commit bb298f8 measured 98.7% of the RTL's lines and 97.8% of its branches. The mutants check of commit e81d0fc (``signoff run signoff/hpe.toml --only mutants``) caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
+
+The five survivors are listed here. Each one was worked through against the RTL. None of them can change an outcome that the specification fixes, under the inputs that it allows, so no check of the bench can catch them.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - what it changes, and why the bench misses it
+     - what it changes, and why no check sees it
    * - ``hpe_cfg_shadow`` line 66, ``commit_load`` without its reset
-     - a commit load cut by a core reset; no run asserts a core reset in the middle of a commit load
-   * - ``hpe_packer`` line 179, one bit of one slot of the packing rotator
-     - bit 33 (bank bit 1) of a record that lands in one particular slot of the rotator; the runs do not reach that slot with a record from lanes 2 or 3
-   * - ``hpe_ao`` line 738, the start condition of ``bist_wanted``
-     - a BIST start written at the edge at which a running test answers
-   * - ``hpe_packer`` line 255, one bit of the completion count
-     - the room counter's outstanding count drifts when two lanes complete in one cycle; the drift only shows as a stall with ``res_ready`` low at full rate for long
-   * - ``hpe_ao`` line 659, ``status_broken``
-     - a status fetch marked broken is fetched again, so only its latency changes
-   * - ``hpe_dispatch`` line 193, ``way_count`` reset
-     - a lane queue's way count after a core reset with keys still queued
-   * - ``hpe_cfg_shadow`` line 117, the table word's load condition
-     - the TABLE word loaded from a word handshake of another index; the runs reload the same TABLE value
+     - A core reset during a commit load leaves ``commit_load`` set until the end of the reload. The ring side holds the commit request through the reset, so the commit is still answered without action after the reload, one core cycle sooner. In a power cycle with a ring reset in between, a commit written during the reload is acknowledged without a second load, which would read the same registers, because configuration writes are refused during a load. Only latency changes, which the specification leaves free. The ``corereset`` run resets the core during a commit load.
+   * - ``hpe_packer`` line 179, bit 33 of one OR of the packing rotator
+     - Bit 33 is stuck at 0 on the input of the OR that adds packed position 3 to slot 6, the input that carries positions 0 to 2. The fill position is one-hot (reset to 1 and loaded with a shifted 1), so exactly one position drives a slot and that input is 0 whenever the OR passes a record. No output changes. The check's own proof did not decide it.
+   * - ``hpe_ao`` line 738, the hold of ``bist_wanted``
+     - ``bist_wanted`` lasts one ring cycle, so a start is lost when the synchronized ``bist_ack`` is still high at the cycle after the write. With the ring side idle, ``bist_ack`` is high only in the few ring cycles after a ring reset cuts a start that the engine has answered. A ring reset lasts at least three ring cycles, the stop takes flits from the third edge after it and a write takes ten flits, so no start can reach ``BIST_CTRL`` in that window.
+   * - ``hpe_ao`` line 659, ``status_broken`` inverted
+     - The flag toggles every ring cycle of a fetch, so a fetch is repeated or not by the parity of its length. A fetch that the engine answered without action after a core reset or a power cycle always ends while the reload keeps the core's ready low, so it is repeated as before. Every value that is kept is a real capture of the selected counter between the write of ``STATUS_SEL`` and the read, and only the latency of the fetch changes.
+   * - ``hpe_cfg_shadow`` line 117, the state term of ``table_load``
+     - The ``TABLE`` word is loaded in the cycles after the acknowledge of word 16 is seen instead of at it. The always-on side holds the same word until the next request, so the word loaded is the same, one core cycle later. Keys have been hashed before the load starts and ``cmd_ready`` is low, so only ``DEPTH_LIMIT`` for probes still following a chain during a commit load can differ, and the specification does not say which limit such a probe uses.
 
 Not checked by the bench
 ------------------------
@@ -71,4 +69,5 @@ Not checked by the bench
 - The chain step's priority over a new probe on the same bank is not observed directly.
 - Counter wrap of the status counters.
 - ``cmd_ready`` low because both key batch buffers are full or four batches are open is reached but not asserted on its own.
+- Which ``DEPTH_LIMIT`` a probe uses that is still following its chain while a commit load changes ``TABLE`` is not stated in "Interface specification", section Registers. The runs change ``TABLE`` only while the engine is quiet.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain (``make scan_check``).
