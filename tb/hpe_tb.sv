@@ -858,6 +858,7 @@ module hpe_tb;
     bit [63:0] value;
     bit loading;
     longint probes_before;
+    hpe_ring_txn txn;
     int id;
     cfg = bench.random_config(14'h03ff, 32);
     next_cfg = cfg.copy();
@@ -983,6 +984,27 @@ module hpe_tb;
     bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
     wait_quiet(10000);
     check_status();
+
+    // a status fetch whose request is left high across a core reset
+    txn = bench.ring_queue_access(1'b1, REG_STATUS_SEL, 64'd7);
+    while (!txn.started) begin
+      ring_cycles(1);
+    end
+    ring_cycles(6);
+    core_reset_assert();
+    core_cycles(30);
+    core_reset_release();
+    ring_wait(txn);
+    bench.write_done(txn);
+    wait_cmd_ready(5000, "a core reset during a status fetch");
+    error = 1'b1;
+    for (int tries = 0; tries < 64 && error; tries++) begin
+      reg_access(1'b0, REG_STATUS_DATA, '0, error, value);
+    end
+    if (error || (value & ~64'h1) != 0) begin
+      bench.fail($sformatf("status counter 7 after a core reset during its fetch: %03h error %0b",
+                           value, error));
+    end
 
     // A core reset while keys wait in lane 0's queue: bank 0 takes no request, so the lane
     // fills its slots and the dispatcher's queue behind them. The keys must be gone after it.
