@@ -8,7 +8,7 @@ The bench drives four bank models (random latency, out-of-order returns, no back
 Runs
 ----
 
-The sign-off command runs the bench in Verilator on the RTL and on both netlists. All twelve runs together simulate about 133 us, which took about eight seconds in the bench check of commit e81d0fc.
+The sign-off command runs the bench in Verilator on the RTL and on both netlists. All twelve runs together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. The netlists were last simulated with the runs as they stood at run 11, before the ``resfull`` and ``corereset`` runs were extended.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The sign-off command runs the bench in Verilator on the RTL and on both netlists
    * - ``resfull``
      - ``res_ready`` held low for long stretches while one-key batches and long joins run; then lookups that read one bucket each, one key for each bank in every beat, at a fixed bank latency of 60 cycles, with ``res_ready`` held low twelve times until the result buffer fills, so that the room rule must count about 240 requests in flight
    * - ``corereset``
-     - ``core_rst_n`` alone in mid-traffic with a beat in the first cycle that ``cmd_ready`` allows; four core resets inside one bank latency with late returns dropped and counted; returns during a long core reset followed by four more resets; a core reset while a commit load is seen in progress, after which the commit completes and the reload takes the new columns; a core reset while bank 0 takes no request and lane 0 has filled its slots and queue, after which no queued key is probed
+     - ``core_rst_n`` alone in mid-traffic with a beat in the first cycle that ``cmd_ready`` allows; four core resets inside one bank latency with late returns dropped and counted; returns during a long core reset followed by four more resets; a core reset while a commit load is seen in progress, after which the commit completes and the reload takes the new columns; a status fetch whose request reaches the engine during a core reset, which must then read counter 7 without the error flag and with no open batch; a core reset while bank 0 takes no request and lane 0 has filled its slots and queue, after which no queued key is probed
    * - ``ringreset``
      - ``ring_rst_n`` alone in mid-traffic and during a commit, with a ring access in the first cycle in which the stop takes flits
    * - ``power``
@@ -43,7 +43,7 @@ The sign-off command runs the bench in Verilator on the RTL and on both netlists
 Coverage and mutants
 --------------------
 
-The sign-off run of commit bb298f8 measured 98.7% of the RTL's lines and 97.8% of its branches. The mutants check of commit e81d0fc (``signoff run signoff/hpe.toml --only mutants``) caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
+The coverage check of commit 9dfbeba (``signoff run signoff/hpe.toml --only bench,coverage``) measured 99.2% of the RTL's lines and 98.5% of its branches, against 98.9% and 98.1% for commit e81d0fc and 98.7% and 97.8% in the sign-off run of commit bb298f8. The mutants checks of commits e81d0fc and 9dfbeba (``signoff run signoff/hpe.toml --only mutants``) each caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
 
 The five survivors are listed here. Each one was worked through against the RTL. None of them can change an outcome that the specification fixes, under the inputs that it allows, so no check of the bench can catch them.
 

@@ -27,9 +27,9 @@ Figures come from commit bb298f8: the layout of run 11 and the whole sign-off ru
 | equivalence of the final netlist with the RTL | proved | equivalent (37 s) | `make equiv` |
 | clamps on nets leaving the switched domain | every one | 719 of 719 | `make clamp_check`, run 11 |
 | scan shift through every chain | every chain | 18 of 18 (16 x 1,741 flops, 2 x 754) | `make scan_check`, run 11 |
-| bench runs on the RTL and both netlists | pass | 12 of 12 | sign-off bench, gatesim |
-| coverage | 90% of lines and branches | 98.7% and 97.8% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants |
+| bench runs on the RTL and both netlists | pass | 12 of 12 (netlists with the runs as of run 11) | sign-off bench at 9dfbeba, gatesim at run 11 |
+| coverage | 90% of lines and branches | 99.2% and 98.5% | sign-off coverage at 9dfbeba |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants at 9dfbeba |
 | four-state simulations of the final netlist | pass | pass: no control output unknown after reset; with the domain off, outputs at their clamp values and the ring working, then a batch matching the model | `make xcheck`, `make offcheck`, run 11 |
 | flat timing across a hierarchy | | does not apply: the block is one level | |
 
