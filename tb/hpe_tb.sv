@@ -760,6 +760,7 @@ module hpe_tb;
   task automatic test_resfull();
     hpe_config cfg;
     bit [63:0] stored[$];
+    bit [63:0] pool[BANKS][$];
     bit [63:0] long_keys[$];
     bit [63:0] keys[$];
     int key_at[$];
@@ -819,6 +820,32 @@ module hpe_tb;
     bench.res_mode = RES_ALWAYS;
     wait_quiet(40000);
     check_status();
+
+    // Lookups that read one bucket each, with one key for each bank in every beat and a
+    // fixed bank latency of 60 cycles, so that about 240 requests are in flight whenever
+    // the result buffer fills. The room rule must count every one of them.
+    bench.set_banks(60, 60, 1'b1, 100, 0, 1, 64);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 64; i++) begin
+        pool[b].push_back(bench.fresh_key(cfg, b));
+      end
+    end
+    for (int hold = 0; hold < 12; hold++) begin
+      while (bench.source.size() < 2 * BATCH_BEATS) begin
+        for (int beat = 0; beat < BATCH_BEATS; beat++) begin
+          bench.source.push_back(make_beat(pool[0][rand_range(0, 63)], pool[1][rand_range(0, 63)],
+                                           pool[2][rand_range(0, 63)], pool[3][rand_range(0, 63)],
+                                           4'hf, beat == BATCH_BEATS - 1, 1'b0, 8'(id)));
+        end
+        id++;
+      end
+      bench.res_mode = RES_HELD;
+      core_cycles(rand_range(350, 500));
+      bench.res_mode = RES_ALWAYS;
+      core_cycles(rand_range(100, 400));
+    end
+    wait_quiet(40000);
+    check_status();
   endtask
 
   task automatic test_corereset();
@@ -826,6 +853,12 @@ module hpe_tb;
     hpe_config next_cfg;
     bit [63:0] stored[$];
     bit [63:0] keys[$];
+    bit [63:0] key;
+    bit error;
+    bit [63:0] value;
+    bit loading;
+    longint probes_before;
+    hpe_ring_txn txn;
     int id;
     cfg = bench.random_config(14'h03ff, 32);
     next_cfg = cfg.copy();
@@ -921,6 +954,80 @@ module hpe_tb;
     core_reset_pulse(8);
     commit_config();
     wait_cmd_ready(5000, "a commit behind a reload");
+    bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
+    wait_quiet(10000);
+    check_status();
+
+    // a core reset in the middle of a commit load; the reload after it takes the new columns
+    next_cfg = bench.reg_cfg.copy();
+    next_cfg.randomize_columns();
+    bench.add_keys(next_cfg, stored);
+    for (int j = 0; j < 16; j++) begin
+      write_register(REG_HASH_COL + 8'(j), next_cfg.hash_col[j]);
+    end
+    reg_access(1'b1, REG_COMMIT, 64'd1, error, value);
+    if (error) begin
+      bench.fail("write of COMMIT refused");
+    end
+    loading = 1'b0;
+    for (int tries = 0; tries < 40 && !loading; tries++) begin
+      reg_access(1'b0, REG_COMMIT, '0, error, value);
+      loading = !error && value[1];
+    end
+    if (!loading) begin
+      bench.fail("bench: the commit load was never seen in progress");
+    end
+    bench.note("core reset with the commit load in progress");
+    core_reset_pulse(8);
+    wait_commit_done();
+    wait_cmd_ready(5000, "a core reset during a commit load");
+    bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
+    wait_quiet(10000);
+    check_status();
+
+    // a status fetch whose request is left high across a core reset
+    txn = bench.ring_queue_access(1'b1, REG_STATUS_SEL, 64'd7);
+    while (!txn.started) begin
+      ring_cycles(1);
+    end
+    ring_cycles(6);
+    core_reset_assert();
+    core_cycles(30);
+    core_reset_release();
+    ring_wait(txn);
+    bench.write_done(txn);
+    wait_cmd_ready(5000, "a core reset during a status fetch");
+    error = 1'b1;
+    for (int tries = 0; tries < 64 && error; tries++) begin
+      reg_access(1'b0, REG_STATUS_DATA, '0, error, value);
+    end
+    if (error || (value & ~64'h1) != 0) begin
+      bench.fail($sformatf("status counter 7 after a core reset during its fetch: %03h error %0b",
+                           value, error));
+    end
+
+    // A core reset while keys wait in lane 0's queue: bank 0 takes no request, so the lane
+    // fills its slots and the dispatcher's queue behind them. The keys must be gone after it.
+    keys.delete();
+    while (keys.size() < 400) begin
+      key = rand64();
+      if (bench.eng_cfg.bank_of(key) == 0) begin
+        keys.push_back(key);
+      end
+    end
+    bench.banks[0].set_ready(0, 0, 1, 64);
+    probes_before = bench.count_probes;
+    bench.queue_batch(keys, 1'b0, 8'(id), 0, 0);
+    id++;
+    core_cycles(400);
+    bench.note($sformatf("core reset with bank 0 stalled, %0d of %0d keys accepted",
+                         bench.count_probes - probes_before, keys.size()));
+    core_reset_assert();
+    core_cycles(6);
+    bench.source_clear();
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    core_reset_release();
+    wait_cmd_ready(5000, "a core reset with keys queued");
     bench.queue_random_batches(4, 30, stored, 50, 0, 0, id);
     wait_quiet(10000);
     check_status();
