@@ -184,6 +184,8 @@ ci:
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
 	$(MAKE) views_bad_inputs
+	$(MAKE) clock_report
+	$(MAKE) clock_bad_inputs
 
 .PHONY: ci
 
@@ -197,6 +199,9 @@ signoff: finish
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
 	scripts/listed.sh xcheck $(MAKE) xcheck
 	scripts/listed.sh offcheck $(MAKE) offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400
+	scripts/listed.sh clock_report $(MAKE) clock_report
+	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
+	$(MAKE) views
 
 .PHONY: signoff
 
@@ -303,3 +308,20 @@ gate_bad_inputs: $(GATE_NETLIST) $(GATE_DEF)
 	$(PYTHON) -B scripts/gate_bad_inputs.py --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/bad
 
 .PHONY: gate_bad_inputs
+
+# insertion delay and skew of both clock trees at both corners
+clock_report: $(RESULTS_DIR)/finish.odb
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(PNR) $(PNR_ARGS) flow/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/clock_report.log; exit 1; }
+	$(PYTHON) -B scripts/clock_tree.py --report $(REPORTS_DIR)/clock_latency.rpt \
+	  --clocks core_clk ring_clk --corners slow fast
+
+# a report without the ring clock at the fast corner and with a line the parser can't read
+clock_bad_inputs:
+	@if $(PYTHON) -B scripts/clock_tree.py --report tests/cases/clock_latency_bad.rpt \
+	  --clocks core_clk ring_clk --corners slow fast; then \
+	  echo "clock_bad_inputs: FAIL, the bad report passed"; exit 1; fi
+	@echo "clock_bad_inputs: the check failed as expected"
+
+.PHONY: clock_report clock_bad_inputs
