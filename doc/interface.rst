@@ -351,9 +351,9 @@ All registers are 64 bits and live in the always-on domain.
 
 Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up; a ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 
-Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. Keys accepted before the commit request use the old matrix and keys accepted after it the new one, so software commits between batches. A write to a configuration register while a load is in progress is refused.
+Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. Keys accepted before the commit request use the old matrix and keys accepted after it the new one, so software commits between batches. A probe that is still following its chain when the load changes ``DEPTH_LIMIT`` is held to the new limit from that load on, so a commit that changes the limit is made while the engine is idle (counter 7, bit 0) if every probe of a batch must see one limit. A write to a configuration register while a load is in progress is refused.
 
-Status counters, read by writing their number to ``STATUS_SEL`` and then reading ``STATUS_DATA``. The read has the error flag until the fetch is done, and always while the switched domain is off or isolated. Counters are 64 bits, cleared by either core reset, and wrap.
+Status counters, read by writing their number to ``STATUS_SEL`` and then reading ``STATUS_DATA``. The read has the error flag until the fetch is done, and always while the switched domain is off or isolated. A fetch that the engine answers without action, because its request was held across a core reset, is made again, so a read without the error flag gives a value fetched after the ``STATUS_SEL`` write. Counters are 64 bits, cleared by either core reset, and wrap.
 
 .. list-table::
    :header-rows: 1

@@ -485,6 +485,30 @@ Power grid and bumps
 
 Each rail has its own grid, with M1 and M2 rails along the rows and straps on M5 to M9. ``VDD_SW`` and ``VSS`` are meshed on M8 and M9 under their bumps, and ``VDD_AO`` has straps of its own over the strip, up to the south bump row. The rails of the strip's rows carry ``VDD_AO`` and those of all other rows ``VDD_SW``. The strip has an even number of rows, so a ``VSS`` rail lies on its boundary, shared by both domains. The macros' M4 supply bars connect to the M5 straps.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps of each rail
+     - reason
+   * - M5
+     - 0.216 um every 5.4 um, over the macros 0.312 um every 1.35 um
+     - a register file draws over 11 mW on 8.4 by 28 um, through its M4 bars
+   * - M6, M7
+     - 0.288 um and 0.544 um every 2.7 um
+     - the current of the macros and the lanes spreads to the M8 straps in a few microns
+   * - M7, ground only
+     - one more 0.544 um strap in each gap between the pairs, from the strip to the first ground row
+     - the south row carries ``VDD_AO``, so the ground current of that band runs north alone
+   * - M8
+     - 2.0 um every 6 um
+     - the rules' widest strap, with 1 um spacing
+   * - M9
+     - 2.0 um every 9 um, and a third strap for ground in each gap
+     - ground bumps lie only in every other row
+
+Each pad lands on every strap of its own net that it covers, so the drop analysis feeds each M9 strap under a pad over its whole length there.
+
 The bump array has a 50 um pitch and is aligned so that its south row lies over the middle of the always-on strip. The south row carries ``VDD_AO``, and the rows above it alternate ``VDD_SW`` and ``VSS``, starting with ``VDD_SW``. At the first estimate the array is four bumps wide and five rows high, centred across the width.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop scales with current, so the budget at the peak workload is 3% / 1.25 = 2.4% per rail. The block is one level fed straight from its own bumps, so the whole of the limit belongs to its grid. The peak is the workload run, in which every bank returns a line each cycle and all 20 macros are active at 4 mW each (80 mW of macro power on ``VDD_SW``). The logic's share comes from that run's activity.

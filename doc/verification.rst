@@ -69,5 +69,5 @@ Not checked by the bench
 - The chain step's priority over a new probe on the same bank is not observed directly.
 - Counter wrap of the status counters.
 - ``cmd_ready`` low because both key batch buffers are full or four batches are open is reached but not asserted on its own.
-- Which ``DEPTH_LIMIT`` a probe uses that is still following its chain while a commit load changes ``TABLE`` is not stated in "Interface specification", section Registers. The runs change ``TABLE`` only while the engine is quiet.
+- A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (interface.rst, Registers, loads and commits). The runs change ``TABLE`` only while the engine is quiet.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain (``make scan_check``).
