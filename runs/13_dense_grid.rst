@@ -122,8 +122,19 @@ One register of the 2,847 that face the ports is clocked 37.8 ps after the mean 
 hang on the latest leaves of the core tree (the clock report measures the core tree from
 447.6 to 521.5 ps at SS, with ``rec_word[60]`` the latest sink). Earlier runs never reached
 this check, since their whole sign-off runs stopped in the timing audit. The two items are
-listed in ``signoff/pending``; the fix is to move the late port registers of lane 3 to an
-earlier leaf on the routed database.
+listed in ``signoff/pending``. The register sits behind lane 3's record clock gate
+(``u_record_gate``), whose branch adds two buffers after the gate:
+
+::
+
+    46.51 1092.41 ^ clkbuf_leaf_4_core_clk/Y (BUFx12_ASAP7_75t_R)
+    24.16 1116.57 ^ g_lane[3].u_lane.u_record_gate.u_icg/GCLK (ICGx2_ASAP7_75t_SL)
+    39.26 1155.84 ^ clkbuf_0__030218_/Y (BUFx12_ASAP7_75t_R)
+    66.57 1222.41 ^ clkbuf_leaf_5__030218_/Y (BUFx8_ASAP7_75t_R)
+     0.89 1223.31 ^ g_lane[3].u_lane.rec_word[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+
+The fix is to take one buffer level out of that gated branch, or to feed its gate from an
+earlier tap, on the routed database.
 
 Setup slack is +24.1 ps (func and bist at SS) and hold slack +2.1 ps (FF) in the
 sign-off; power at the workload is 268.8 mW. DRC ran on 111 of the die's 551 windows in
