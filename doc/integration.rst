@@ -101,7 +101,7 @@ Hand-off views
      - the two domains, the supply nets, and the isolation strategy mapped onto the clamp instances
      - copy of ``upf/hpe.upf``
 
-The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file needs no helper script. The ``bist`` and ``shift`` modes are not written out, and their constraints stay in ``constraints/``.
+The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file can be read without any script around it. The ``bist`` and ``shift`` modes are not written out, and their constraints stay in ``constraints/``.
 
 Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow corner's delays. The models are written from ``hpe.sdc`` less its ``set_driving_cell`` lines, because a model counts the driver of the clock port into every arc and the top brings its own drivers. The flow closes the block at SS and FF only, so there is no typical model.
 
