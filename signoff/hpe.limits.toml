@@ -85,3 +85,8 @@ min = 3.9
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 189.378 by 282.420 um, sized for 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53500
