@@ -52,8 +52,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/hpe.v
 .PHONY: equiv
 
 # The tree builder spends skew on timing unless bounded. Sign-off holds the port registers
-# within 30 ps of their mean arrival, so the whole spread is bounded at twice that.
-CTS_ARGS := -max_skew 60
+# within 37 ps of their mean arrival at SS, and routing adds about half again to the skew
+# that the tree is built with, most of it on branches behind clock gates, so the bound is 30.
+CTS_ARGS := -max_skew 30
 
 # Scan shift simulation of a netlist from X, with the cell models' timing off and
 # four threads. The testbench reads the chain lengths from +chains.
