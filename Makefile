@@ -22,7 +22,7 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMP_DIR := $(RESULTS_DIR)/stamps
 
-STAGES := floorplan place cts route finish eco
+STAGES := floorplan place cts route eco finish
 SETTINGS := flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS)
 SDC_INPUTS := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard constraints/*.sdc))
 STAGE_VARS = $(DESIGN_NAME) $(SDC_FILE) $(NUM_CORES) $(CTS_ARGS)
@@ -40,8 +40,8 @@ floorplan_after := synth
 place_after := floorplan
 cts_after := place
 route_after := cts
-finish_after := route
 eco_after := route
+finish_after := eco
 
 .DELETE_ON_ERROR:
 .PHONY: all synth $(STAGES) check_floorplan clean_stages FORCE
@@ -173,8 +173,8 @@ ci:
 	$(SIGNOFF) run signoff/hpe.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 	$(MAKE) finish
 	$(SIGNOFF) run signoff/hpe.toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early
-	$(PYTHON) scripts/check_flow.py --report $(REPORTS_DIR)/finish.rpt --route-log $(LOG_DIR)/route.log \
-	  --drc-report $(REPORTS_DIR)/route_drc.rpt --pending signoff/pending
+	$(PYTHON) scripts/check_flow.py --report $(REPORTS_DIR)/finish.rpt --route-log $(LOG_DIR)/eco.log \
+	  --drc-report $(REPORTS_DIR)/eco_drc.rpt --pending signoff/pending
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/finish.v
 	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
@@ -315,13 +315,18 @@ clock_report: $(RESULTS_DIR)/finish.odb
 	$(PNR) $(PNR_ARGS) flow/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/clock_report.log; exit 1; }
 	$(PYTHON) -B scripts/clock_tree.py --report $(REPORTS_DIR)/clock_latency.rpt \
-	  --clocks core_clk ring_clk --corners slow fast
+	  --clocks core_clk ring_clk --corners slow fast --port-registers $(REPORTS_DIR)/port_registers.tsv \
+	  > $(REPORTS_DIR)/clock_tree.txt; status=$$?; cat $(REPORTS_DIR)/clock_tree.txt; exit $$status
 
-# a report without the ring clock at the fast corner and with a line the parser can't read
+# a report without the ring clock at the fast corner and with a line the parser can't read,
+# and a port register table without ring registers and with an arrival that is not a number
 clock_bad_inputs:
 	@if $(PYTHON) -B scripts/clock_tree.py --report tests/cases/clock_latency_bad.rpt \
 	  --clocks core_clk ring_clk --corners slow fast; then \
 	  echo "clock_bad_inputs: FAIL, the bad report passed"; exit 1; fi
+	@if $(PYTHON) -B scripts/clock_tree.py --port-registers tests/cases/port_registers_bad.tsv \
+	  --clocks core_clk ring_clk --corners slow fast; then \
+	  echo "clock_bad_inputs: FAIL, the bad port register table passed"; exit 1; fi
 	@echo "clock_bad_inputs: the check failed as expected"
 
 .PHONY: clock_report clock_bad_inputs

@@ -1,12 +1,87 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_design $RESULTS_DIR/route.odb
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
+set block [ord::get_db_block]
 
-# a change order edits the database here, then routes the touched nets with
-# global_route -start_incremental and -end_incremental around a detailed_placement,
-# and detailed_route
+# timing on the extracted wires of the routed block
+foreach corner {slow fast} {
+  read_spef -corner $corner $RESULTS_DIR/route.spef
+}
+read_constraints_behind_tree
+report_stage eco_before
 
-estimate_parasitics -placement
+# The route stage repairs hold on global-route estimates, and the short bank ready
+# paths lost up to 10 ps of hold slack to extraction. Hold is repaired here again on
+# the extracted wires, which need only a small setup margin.
+set standing {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    lappend standing $inst
+  }
+}
+global_route -start_incremental
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
+
+# The repair can leave a few ends short of the margin (RSZ-0064), on the bank ready paths,
+# which also have the least setup slack. Each such end gets a cell ahead of its data pin,
+# the fastest of the list that meets the hold margin without taking setup below its own.
+set patched 0
+set short {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $ECO_HOLD_MARGIN] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port] && [lsearch -exact $short [get_full_name $pin]] < 0} {
+      lappend short [get_full_name $pin]
+    }
+  }
+}
+foreach name $short {
+  set pin [get_pins $name]
+  set inst [insert_buffer -buffer_cell [lindex $ECO_HOLD_CELLS 0] -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+  set chosen [lindex $ECO_HOLD_CELLS 0]
+  foreach cell [lrange $ECO_HOLD_CELLS 1 end] {
+    if {[get_property $pin slack_min] >= $ECO_HOLD_MARGIN} {
+      break
+    }
+    replace_cell $inst $cell
+    if {[get_property $pin slack_max] < $ECO_SETUP_MARGIN} {
+      replace_cell $inst $chosen
+      break
+    }
+    set chosen $cell
+  }
+  puts [format "eco: %s ahead of %s, hold %.1f ps, setup %.1f ps" $chosen $name \
+    [get_property $pin slack_min] [get_property $pin slack_max]]
+  incr patched
+}
+puts "eco: $patched cells ahead of ends that the hold repair left"
+set_dont_use $HOLD_CELLS
+
+# only the new cells move in legalization
+foreach inst $standing {
+  $inst setPlacementStatus LOCKED
+}
+keep_domains
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $REPORTS_DIR/eco_congestion.rpt
+
+detailed_route -output_drc $REPORTS_DIR/eco_drc.rpt -droute_end_iter $DETAILED_ROUTE_END_ITERATION -verbose 0
+check_antennas -report_file $REPORTS_DIR/eco_antennas.rpt
+
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+# the timer takes the extraction only through a parasitics file
+write_spef $RESULTS_DIR/eco.spef
+read_spef $RESULTS_DIR/eco.spef
 read_constraints_behind_tree
 report_stage eco
+
 write_db $RESULTS_DIR/eco.odb
 write_def $RESULTS_DIR/eco.def

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_design $RESULTS_DIR/route.odb
+load_design $RESULTS_DIR/eco.odb
 
 # fillers in each threshold flavour, since the implant of a row follows its cells
 set fillers {}
