@@ -186,6 +186,7 @@ ci:
 	$(MAKE) views_bad_inputs
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
+	$(MAKE) hold_report
 
 .PHONY: ci
 
@@ -200,6 +201,7 @@ signoff: finish
 	scripts/listed.sh xcheck $(MAKE) xcheck
 	scripts/listed.sh offcheck $(MAKE) offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400
 	scripts/listed.sh clock_report $(MAKE) clock_report
+	$(MAKE) hold_report
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
 
@@ -329,4 +331,14 @@ clock_bad_inputs:
 	  echo "clock_bad_inputs: FAIL, the bad port register table passed"; exit 1; fi
 	@echo "clock_bad_inputs: the check failed as expected"
 
-.PHONY: clock_report clock_bad_inputs
+# hold cells by the kind of path that they pad, from the worst hold path through each
+hold_report: $(RESULTS_DIR)/finish.odb
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(PNR) $(PNR_ARGS) flow/hold_report.tcl > $(LOG_DIR)/hold_report.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/hold_report.log; exit 1; }
+	@awk -F'\t' 'NR > 1 { count[$$3]++; total++ } \
+	  END { if (!total) { print "hold_report: FAIL, no hold cells listed"; exit 1 } \
+	        for (kind in count) printf "hold_report: %-9s %6d\n", kind, count[kind]; \
+	        printf "hold_report: total     %6d\n", total }' $(REPORTS_DIR)/hold_cells.tsv
+
+.PHONY: clock_report clock_bad_inputs hold_report
