@@ -4,7 +4,7 @@
 Placement of the netlist of 94,563 cells (29,369 registers) on the new floorplan
 (185.6 x 278.64 um, 57.93% at the floorplan). Timing is at SS with ideal clocks, scan
 flops, clock gates, 5% derates and 22 ps of setup uncertainty from
-``constraints/hpe_func.sdc``. The milestone was a placed WNS of -37 ps or better.
+``constraints/hpe_func.sdc``. The target was a placed WNS of -37 ps or better.
 
 ::
 
