@@ -104,7 +104,8 @@ VIEWS_DIR := $(RESULTS_DIR)/views
 VIEW_CORNERS := slow fast
 VIEW_THREADS ?= 4
 VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,lef v spef sdc gds upf) $(VIEW_MODELS)
+SCAN_VIEW := $(VIEWS_DIR)/$(DESIGN_NAME).scan
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,lef v spef sdc gds upf) $(VIEW_MODELS) $(SCAN_VIEW)
 
 views_after := finish
 views_inputs := $(SDC_INPUTS) $(SETTINGS) flow/views.tcl
@@ -125,6 +126,17 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views_%.hash
 	@echo "views $*: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views_$*.log"
 	@VIEW_CORNER=$* NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# scan chains as the finished layout connects them
+views_scan_after := finish
+views_scan_inputs := $(SETTINGS) flow/scan_views.tcl
+$(STAMP_DIR)/views_scan.hash: | $(RESULTS_DIR)/finish.odb
+
+$(SCAN_VIEW): $(STAMP_DIR)/views_scan.hash
+	@mkdir -p $(LOG_DIR)
+	@echo "views scan: $(PNR) flow/scan_views.tcl, log in $(LOG_DIR)/views_scan.log"
+	@$(PNR) $(PNR_ARGS) flow/scan_views.tcl > $(LOG_DIR)/views_scan.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_scan.log; exit 1; }
 
 # copies of the finished layout's own files
 $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/$(DESIGN_NAME).gds: \
