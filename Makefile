@@ -196,6 +196,7 @@ ci:
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
 	$(MAKE) views_bad_inputs
+	$(MAKE) scan_bad_inputs
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
 
@@ -229,11 +230,15 @@ DFT_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_
   fakeram_256x64.lib fakeregfile_64x64.lib fakeram7_64x256.lib)
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 SCAN_FILES = $(DFT_DIR)/scan/files.f
-SCAN_CHAIN_FILE = $(DFT_CHAINS)
+SCAN_CHAIN_FILE = $(SCAN_VIEW)
 
-# shift through every chain, from X, with the kit's cell models
-scan_check: $(DFT_NETLIST) $(DFT_CHAINS) tests/scan/hpe_scan_tb.sv
+# the scan hand-off file against the final netlist, then a shift through every chain
+# with its lengths, from X, with the kit's cell models
+scan_check: $(DFT_NETLIST) $(SCAN_VIEW) tests/scan/hpe_scan_tb.sv
 	@mkdir -p $(DFT_DIR)/scan
+	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_VIEW) --netlist $(DFT_NETLIST) --upf $(DFT_UPF) \
+	  --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_handoff.rpt; status=$$?; \
+	  cat $(DFT_DIR)/scan_handoff.rpt; exit $$status
 	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(DFT_NETLIST) \
 	  --extra $(MACRO_MODELS) --out $(DFT_DIR)/scan/cells.v
 	printf '%s\n' $(DFT_DIR)/scan/cells.v $(MACRO_MODELS) $(DFT_NETLIST) tests/scan/hpe_scan_tb.sv > $(SCAN_FILES)
@@ -256,11 +261,23 @@ scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
 	  cat $(DFT_DIR)/scan_plan.rpt; exit $$status
 
+# a small netlist and a hand-off file with one fault of each kind, on which the hand-off
+# check must report exactly the expected faults
+SCAN_CASE := tests/cases/scan_bad
+scan_bad_inputs:
+	@mkdir -p $(DFT_DIR)
+	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_CASE).scan --netlist $(SCAN_CASE).v \
+	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_bad_inputs.log; \
+	  status=$$?; cat $(DFT_DIR)/scan_bad_inputs.log; \
+	  grep '^check_scan_handoff: FAIL' $(DFT_DIR)/scan_bad_inputs.log | diff $(SCAN_CASE).expected - && test $$status -eq 1 \
+	  || { echo "scan_bad_inputs: FAIL, the check did not report exactly the expected faults"; exit 1; }
+	@echo "scan_bad_inputs: the check failed as expected"
+
 # faulty copies of the final netlist and chain file, on which the checks above must fail
 dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)
 	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --out $(DFT_DIR)/bad
 
-.PHONY: scan_check clamp_check scan_plan_check dft_bad_inputs
+.PHONY: scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
 
 # four-state runs of the final netlist: control outputs after each reset, and the domain off
 GATES_DIR ?= build/gates

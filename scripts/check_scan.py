@@ -71,44 +71,8 @@ def main():
     def domain_of(instance):
         return "AO" if ao_pattern.match(instance) or instance in ao_group else "SW"
 
-    def single_input(instance):
-        master, pins = netlist.instances[instance]
-        cell = netlist.cell(master)
-        inputs = [pin for pin in pins if netlist.direction(master, pin) == "input"]
-        outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
-        if cell["sequential"] or len(inputs) != 1 or len(outputs) != 1 or outputs[0] not in cell["functions"]:
-            return None
-        function = cell["functions"][outputs[0]].replace(" ", "")
-        if function in (inputs[0], "(%s)" % inputs[0]):
-            return pins[inputs[0]], False
-        if function in ("!%s" % inputs[0], "(!%s)" % inputs[0], "!(%s)" % inputs[0]):
-            return pins[inputs[0]], True
-        return None
-
-    # clock roots, through buffers, inverters and clock gates
-    roots = {}
-
-    def clock_root(net):
-        trail = []
-        while net not in roots:
-            trail.append(net)
-            driver = netlist.driver(net)
-            if driver is None:
-                roots[net] = "undriven %s" % net
-            elif driver[0] == "port":
-                roots[net] = net
-            elif netlist.master(driver[0]).startswith("ICG"):
-                net = netlist.pin_net(driver[0], "CLK")
-                continue
-            elif single_input(driver[0]):
-                net = single_input(driver[0])[0]
-                continue
-            else:
-                roots[net] = "%s (%s)" % (driver[0], netlist.master(driver[0]))
-            break
-        for item in trail:
-            roots[item] = roots[net]
-        return roots[net]
+    single_input = netlist.single_input
+    clock_root = netlist.clock_root
 
     # chains as the netlist connects them, traced back from each scan_out
     def trace(index):

@@ -74,6 +74,7 @@ class Netlist:
         self.instances = {}
         self.drivers = {}
         self.loads = {}
+        self.roots = {}
         self.read()
         self.index()
 
@@ -174,6 +175,44 @@ class Netlist:
 
     def pin_net(self, name, pin):
         return self.instances[name][1].get(pin)
+
+    def single_input(self, name):
+        """(input net, inverted) of a buffer or inverter, None for any other cell."""
+        master, pins = self.instances[name]
+        cell = self.cell(master)
+        inputs = [pin for pin in pins if self.direction(master, pin) == "input"]
+        outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+        if cell["sequential"] or len(inputs) != 1 or len(outputs) != 1 or outputs[0] not in cell["functions"]:
+            return None
+        function = cell["functions"][outputs[0]].replace(" ", "")
+        if function in (inputs[0], "(%s)" % inputs[0]):
+            return pins[inputs[0]], False
+        if function in ("!%s" % inputs[0], "(!%s)" % inputs[0], "!(%s)" % inputs[0]):
+            return pins[inputs[0]], True
+        return None
+
+    def clock_root(self, net):
+        """Port at the root of a clock net, through buffers, inverters and clock gates."""
+        trail = []
+        while net not in self.roots:
+            trail.append(net)
+            driver = self.driver(net)
+            if driver is None:
+                self.roots[net] = "undriven %s" % net
+            elif driver[0] == "port":
+                self.roots[net] = net
+            elif self.master(driver[0]).startswith("ICG"):
+                net = self.pin_net(driver[0], "CLK")
+                continue
+            elif self.single_input(driver[0]):
+                net = self.single_input(driver[0])[0]
+                continue
+            else:
+                self.roots[net] = "%s (%s)" % (driver[0], self.master(driver[0]))
+            break
+        for item in trail:
+            self.roots[item] = self.roots[net]
+        return self.roots[net]
 
 
 def read_upf(path):

@@ -64,8 +64,9 @@ module hpe_scan_tb;
     .scan_out       (scan_out)
   );
 
-  // chain lengths from the stitched order
+  // chain lengths and inversions from the scan hand-off file
   int    length [CHAINS];
+  int    inversions [CHAINS];
   string domain [CHAINS];
   string clock [CHAINS];
   int    longest;
@@ -80,6 +81,7 @@ module hpe_scan_tb;
     int    file;
     int    chain;
     int    count;
+    int    inverting;
     int    current;
     int    members [CHAINS];
     int    line_number;
@@ -102,7 +104,7 @@ module hpe_scan_tb;
       if (line.len() > 0 && line[line.len() - 1] == "\n") begin
         line = line.substr(0, line.len() - 2);
       end
-      if (line.len() == 0) begin
+      if (line.len() == 0 || line[0] == "#") begin
         continue;
       end
       if (line.len() > 2 && line.substr(0, 1) == "  " && line[2] != " ") begin
@@ -110,14 +112,16 @@ module hpe_scan_tb;
           $fatal(1, "%s:%0d: a member before the first chain", path, line_number);
         end
         members[current]++;
-      end else if ($sscanf(line, "chain %d %s %s %d %s %s", chain, domain_name, clock_name, count, port_in, port_out) == 6) begin
-        if (chain < 0 || chain >= CHAINS || length[chain] >= 0 || count <= 0) begin
+      end else if ($sscanf(line, "chain %d %s %s %d %s %s %d", chain, domain_name, clock_name, count, port_in, port_out,
+                           inverting) == 7) begin
+        if (chain < 0 || chain >= CHAINS || length[chain] >= 0 || count <= 0 || inverting < count) begin
           $fatal(1, "%s:%0d: chain %0d out of range, repeated or empty", path, line_number, chain);
         end
         if (port_in != $sformatf("scan_in[%0d]", chain) || port_out != $sformatf("scan_out[%0d]", chain)) begin
           $fatal(1, "%s:%0d: chain %0d names ports %s and %s", path, line_number, chain, port_in, port_out);
         end
         length[chain] = count;
+        inversions[chain] = inverting;
         domain[chain] = domain_name;
         clock[chain] = clock_name;
         current = chain;
@@ -153,7 +157,8 @@ module hpe_scan_tb;
     return 1'b0;
   endfunction
 
-  // every scan flop has only QN, so a chain of odd length gives the complement
+  // every scan flop has only QN, and repair may have added inverters, so a chain with an odd
+  // number of inversions gives the complement
   int  matched [CHAINS];
   int  complemented [CHAINS];
   int  compared [CHAINS];
@@ -176,7 +181,7 @@ module hpe_scan_tb;
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain] && cycle - length[chain] < 2 * (longest + MARGIN)) begin
-          expected = pattern(chain, cycle - length[chain]) ^ logic'(length[chain] % 2);
+          expected = pattern(chain, cycle - length[chain]) ^ logic'(inversions[chain] % 2);
           compared[chain]++;
           if (scan_out[chain] === expected) begin
             matched[chain]++;
@@ -198,11 +203,11 @@ module hpe_scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (compared[chain] > 0 && matched[chain] == compared[chain]) begin
         $display("chain %2d %s %s length %5d %s: pass", chain, domain[chain], clock[chain], length[chain],
-                 length[chain] % 2 ? "inverting" : "true");
+                 inversions[chain] % 2 ? "inverting" : "true");
       end else begin
         failures++;
         $display("chain %2d %s %s length %5d %s: FAIL, %0d of %0d bits wrong (%0d complemented), first at shift %0d",
-                 chain, domain[chain], clock[chain], length[chain], length[chain] % 2 ? "inverting" : "true",
+                 chain, domain[chain], clock[chain], length[chain], inversions[chain] % 2 ? "inverting" : "true",
                  compared[chain] - matched[chain], compared[chain], complemented[chain], first_miss[chain]);
       end
     end
