@@ -199,6 +199,8 @@ ci:
 	$(MAKE) scan_bad_inputs
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
+	$(MAKE) bist_time
+	$(MAKE) bist_time_bad_inputs
 
 .PHONY: ci
 
@@ -337,6 +339,43 @@ gate_bad_inputs: $(GATE_NETLIST) $(GATE_DEF)
 	$(PYTHON) -B scripts/gate_bad_inputs.py --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/bad
 
 .PHONY: gate_bad_inputs
+
+# The bench's BIST run on the RTL, with a timer that holds every march to the cycle counts
+# of the interface specification. The kit's models stand in for the cells that the RTL
+# instantiates in its clamp and clock gate wrappers.
+BIST_DIR := build/bist
+BIST_BUSY_CYCLES ?= 2577
+BIST_MARCH_CYCLES ?= 2560
+BIST_RUNNING_CYCLES ?= 484
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+bist_time:
+	@test -n "$(BENCH_FILES)" && test -n "$(DESIGN_FILES)" || { echo "bist_time: no bench or design files in design.json"; exit 1; }
+	@mkdir -p $(BIST_DIR)
+	@log=$(BIST_DIR)/bist_time.log; start=$$(date +%s); \
+	  $(call gate_sim,hpe_tb,$(BENCH_FILES) tests/bist/hpe_bist_timer.sv $(RTL_CELL_MODELS) $(MACRO_MODELS) \
+	    $(DESIGN_FILES) +test=bist +bist_busy_cycles=$(BIST_BUSY_CYCLES) +bist_march_cycles=$(BIST_MARCH_CYCLES) \
+	    +bist_running_cycles=$(BIST_RUNNING_CYCLES),$$log); \
+	  status=$$?; \
+	  echo "bist_time: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  grep -h '^bist timer' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^BIST TIMER PASS' $$log; then \
+	    grep -h -m 10 'ERROR\|FAIL' $$log; echo "bist_time: FAIL"; exit 1; \
+	  fi
+
+# a busy count one short of the march's, on which the timer must fail
+bist_time_bad_inputs:
+	@mkdir -p $(BIST_DIR)
+	@if $(MAKE) --no-print-directory bist_time BIST_BUSY_CYCLES=$$(( $(BIST_BUSY_CYCLES) - 1 )) \
+	    BIST_DIR=$(BIST_DIR)/bad > $(BIST_DIR)/bad.log 2>&1; then \
+	  cat $(BIST_DIR)/bad.log; echo "bist_time_bad_inputs: FAIL, the timer passed a wrong count"; exit 1; fi
+	@grep -h 'bist timer:' $(BIST_DIR)/bad.log | grep 'busy core cycles $(BIST_BUSY_CYCLES), expected' \
+	  || { cat $(BIST_DIR)/bad.log; echo "bist_time_bad_inputs: FAIL, the timer failed for another reason"; exit 1; }
+	@echo "bist_time_bad_inputs: the timer failed as expected"
+
+.PHONY: bist_time bist_time_bad_inputs
 
 # insertion delay and skew of both clock trees at both corners
 clock_report: $(RESULTS_DIR)/finish.odb

@@ -1247,7 +1247,7 @@ module hpe_tb;
       bench.note($sformatf("BIST seen running by %0d reads within cycles %0d to %0d", reads,
                            first_start, last_end));
       if (last_end - first_start < 1500) begin
-        bench.fail($sformatf("BIST ran for at most %0d core cycles, far short of about 3,000",
+        bench.fail($sformatf("BIST ran for at most %0d core cycles, far short of the 2,577 of a march",
                              last_end - first_start));
       end
       if (bench.first_accept_cycle >= 0 && bench.first_accept_cycle < last_start - 30) begin
