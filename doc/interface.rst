@@ -412,4 +412,35 @@ In ``test_mode`` the sequencer's clamps are released, and only ``iso_en`` clamps
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` bit 0 starts a march test of all 20 macros at speed on ``core_clk``, if the engine is idle. The test takes about 3,000 core cycles. ``BIST_RESULT`` then holds one fail bit for each macro: bits 7:0 the key batch memories, bits 8 + 2L and 9 + 2L the key and state register files of lane L, bits 16 to 19 the result memories, with bit 32 set when done, and bit 33 when the start was refused or aborted. The memories' contents are lost. A start written while BIST runs does nothing.
+A write of 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all 20 macros at speed on ``core_clk``, if the engine is idle. A start written while BIST runs does nothing. The memories' contents are lost, and the engine needs no reset afterwards.
+
+The march runs on every macro at once, over one sequence of 256 addresses, the depth of the key batch memories. The 64-word macros skip the addresses above 63. Each address takes ten operations, one a core cycle, in six elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. The march therefore takes 2,560 core cycles, 1,280 of them reads. The engine is claimed for 8 cycles before it, 1 cycle clears the fail bits, and 8 cycles after it drain the read compare. ``cmd_ready`` is low for exactly these 2,577 core cycles.
+
+``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and five ring cycles in which the acknowledge is synchronized, the result is taken and the handshake returns to idle. At 1.35 GHz and 250 MHz this is 484 ring cycles (1,936 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 486 ring cycles. A read of ``BIST_RESULT`` has the error flag until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits of ``BIST_RESULT``
+     - meaning
+   * - 7:0
+     - fail bit of key batch memory 4g + c (``u_key_batch.g_group[g].g_column[c]``)
+   * - 8 + 2L
+     - fail bit of the key register file of lane L (``g_lane[L].u_lane.u_key_file``)
+   * - 9 + 2L
+     - fail bit of the state register file of lane L (``g_lane[L].u_lane.u_state_file``)
+   * - 16 + 2p
+     - fail bit of the low result memory of pair p (``u_result_buf.g_pair[p].u_low``)
+   * - 17 + 2p
+     - fail bit of the high result memory of pair p (``u_result_buf.g_pair[p].u_high``)
+   * - 31:20
+     - 0
+   * - 32
+     - done: the march ran to its end and bits 19:0 are its result
+   * - 33
+     - refused, because the engine was not idle, or aborted, because a core reset, an isolation or a power-down cut the start; bits 19:0 are then 0
+   * - 63:34
+     - 0
+
+A fail bit is set when any read of its macro returned data other than expected. The table is for the four-lane build. With ``LANES`` lanes the register files take bits 8 to 7 + 2·``LANES``, and the result memories the four bits above them.
