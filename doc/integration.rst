@@ -100,12 +100,15 @@ Hand-off views
    * - ``hpe.upf``
      - the two domains, the supply nets, and the isolation strategy mapped onto the clamp instances
      - copy of ``upf/hpe.upf``
+   * - ``hpe.scan``
+     - the 18 scan chains with their ports, clock, domain, length and flops in order (Scan test)
+     - ``flow/scan_views.tcl``, traced in the finished database
 
 The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file can be read without any script around it. The ``bist`` and ``shift`` modes are not written out, and their constraints stay in ``constraints/``.
 
 Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow corner's delays. The models are written from ``hpe.sdc`` less its ``set_driving_cell`` lines, because a model counts the driver of the clock port into every arc and the top brings its own drivers. The flow closes the block at SS and FF only, so there is no typical model.
 
-``scripts/check_views.py`` fails the target unless every port of the netlist is in the LEF and in each model with the same direction, the LEF size equals the die of the finished DEF, each model marks ``core_clk`` and ``ring_clk`` as clocks, and no view is empty. ``make views_bad_inputs`` runs it on a small inconsistent set in ``tests/cases/`` and passes only when it reports exactly the six faults listed there.
+``scripts/check_views.py`` fails the target unless every port of the netlist is in the LEF and in each model with the same direction, the LEF size equals the die of the finished DEF, each model marks ``core_clk`` and ``ring_clk`` as clocks, and no view is empty. ``make views_bad_inputs`` runs it on a small inconsistent set in ``tests/cases/`` and passes only when it reports exactly the six faults listed there. The scan hand-off file is checked against the netlist by ``make scan_check`` (Scan test).
 
 Timing models
 -------------
@@ -171,3 +174,99 @@ SDC modes
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 Domain off is a state of the supplies and has no SDC. The port budgets (spec.rst, Port budgets) apply in ``func`` and ``bist``. They count from the mean clock arrival at the block's port registers, and the Liberty model carries the insertion delay, so the top times the ports from the clock pins. ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous and have no budget at the ports. Inside the block their paths are bounded to one ``core_clk`` period (spec.rst, Port budgets).
+
+Scan test
+---------
+
+The block is fully scanned with the kit's scan flops, which have an inverting output only. It has 18 chains: chains 0 to 15 hold the flops of ``PD_SW`` and are clocked from ``core_clk``, and chains 16 and 17 hold those of ``PD_AO`` and are clocked from ``ring_clk``. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The memories are not on the chains and are tested by BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - input
+     - shift
+     - capture
+     - functional use and BIST
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``iso_en``
+     - 0
+     - 0
+     - as the power sequence
+   * - ``pwr_good``, ``VDD_SW``
+     - high, on
+     - high, on
+     - as the power sequence
+   * - ``core_clk``, ``ring_clk``
+     - 100 MHz shift clock
+     - tester pulses
+     - 1.35 GHz, 250 MHz
+
+``scan_en`` selects the scan input of every flop, through a buffer tree from the port. ``test_mode`` enables every clock gate, so that every flop is clocked in shift and capture.
+
+``test_mode`` also makes the sequencer's clamp holds ineffective. The holds are scan flops on chains 16 and 17 and take shifted values, so without this the clamps would cut chains 0 to 15 at random. In test mode the clamps therefore pass unless ``iso_en`` is high. ``iso_en`` still clamps at once, and because ``scan_out[15:0]`` leave ``PD_SW`` through port clamps it would force them to 0. The top must hold ``iso_en`` low and keep ``VDD_SW`` up while it tests the block. ``scan_out[17:16]`` come from ``PD_AO`` and are never clamped.
+
+With the clamps open, every output of the block follows the flops being shifted. The top must ignore ``bankN_req_*``, ``cmd_ready``, ``res_*`` and ``ring_out`` while ``test_mode`` is high, so that the banks, the mesh stop and the ring master take no request from a shift. The memories' inputs also follow the shifted flops, so their contents are lost after a scan test. Every register then holds shifted data, the configuration registers and the sequencer included. The configuration registers are cleared only by a ring reset while ``pwr_good`` is low (interface.rst, Registers), so the top returns the block to use through the power-down and power-up of the Power sequence above, with a ring reset while ``pwr_good`` is low, and then writes the configuration again. This return from test mode has not been simulated.
+
+Both clock ports carry the 100 MHz shift clock (10 ns). The chains of one clock never feed those of the other, so the two ports need no phase relation, and one tester clock can drive both. The scan ports are timed in the ``shift`` mode against the shift clocks, with the budgets of spec.rst (Port budgets). ``scan_en`` and ``test_mode`` are held constant by case analysis in every mode (SDC modes), so no path from them is timed. They must change only while both clocks are stopped, and the flow reports no figure for the settling time of the ``scan_en`` tree. A capture cycle runs the functional paths, which are timed in the ``func`` mode at 1.35 GHz with ``test_mode`` low. Capture with ``test_mode`` high has no mode of its own and has not been timed. The project writes no test patterns.
+
+Scan hand-off file
+~~~~~~~~~~~~~~~~~~
+
+``make views`` writes ``build/hpe/views/hpe.scan`` with the router's tool from the finished database (``flow/scan_views.tcl``). The script follows each chain back from its ``scan_out`` port to its ``scan_in`` port, through the buffers and inverters that repair and hold fixing put on the scan path and through the clamp of the switched chains, and fails unless every scan flop of the block is on a chain. The file is plain text. Lines that begin with ``#`` are comments, and each chain is one section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line
+     - fields
+   * - ``chain N DOMAIN CLOCK LENGTH SCAN_IN SCAN_OUT INVERSIONS``
+     - chain number, power domain (``PD_SW`` or ``PD_AO``), clock port, number of flops, scan input and scan output ports, and the number of inverting stages from the scan input to the scan output, the flops' own outputs included
+   * - two spaces, then ``INSTANCE POLARITY``
+     - one line a flop, from the scan input to the scan output: the instance name as ``hpe.v`` spells it, and ``+`` where the flop holds the bit shifted in at the scan input or ``-`` where it holds its complement
+
+A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges of the chain's clock, inverted where INVERSIONS is odd. On the finished layout of run 13 the file lists 16 chains of 1,760 or 1,761 flops and 2 of 754, 29,673 flops in all.
+
+``make scan_check`` holds the file to the final netlist ``finish.v`` (``scripts/check_scan_handoff.py``). It follows each chain forward from its scan input through the netlist's connections to its scan output, and fails unless every scan flop is on exactly one chain of the file, each chain lists the flops in the order in which the scan data passes them, and the lengths, ports, inversions, polarities, clocks and domains agree. It then simulates a shift through every chain of the netlist with the file's lengths and inversions. ``make scan_bad_inputs`` runs the check on a small netlist and a hand-off file with ten faults in ``tests/cases/``, and passes only when it reports exactly those faults.
+
+Memory BIST
+-----------
+
+BIST tests all 20 macros at once at speed on ``core_clk``. It is started and read over the register ring, on ``ring_clk``, once the engine is powered up and ready (``SEQ`` bit 4), with ``scan_en`` and ``test_mode`` low. The registers, the result bits and the cycle counts are specified in interface.rst (Registers, BIST).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - step
+     - ring access
+     - purpose
+   * - 1
+     - write 7 to ``STATUS_SEL`` (0x13)
+     - fetch status counter 7
+   * - 2
+     - read ``STATUS_DATA`` (0x14), again while the error flag is set
+     - bit 0 at 1 shows the engine idle, since a start on a busy engine is refused
+   * - 3
+     - write 1 to ``BIST_CTRL`` (0x15)
+     - start the test
+   * - 4
+     - read ``BIST_CTRL``, again while bit 0 is 1
+     - wait for the result
+   * - 5
+     - read ``BIST_RESULT`` (0x16)
+     - bit 32 set and bits 19:0 zero is a pass, each set bit of 19:0 names a failing macro, and bit 33 a start that was refused or aborted
+
+Each access is a request packet with a hop count that reaches this stop (interface.rst, Register ring). Before step 1, software stops sending commands and lets every result line be taken, as before a power-down. Commands may follow step 5 at once, because the engine needs no reset after BIST. The contents of the memories are lost, while the configuration, which lives in ``PD_AO``, is kept.
+
+At ``core_clk`` 1.35 GHz the test holds ``cmd_ready`` low for 1.91 us, and at ``ring_clk`` 250 MHz ``BIST_CTRL`` reads as running for 1.94 us from the ring cycle of the write. The cycle counts behind these times are derived from the march and the macro depths in interface.rst (BIST). At these clocks a test program can therefore wait 2 us after the write of step 3 and then read ``BIST_CTRL`` once. Steps 3 to 5 then take about 2.1 us at the stop, since each packet holds it for ten ring cycles, plus the ring's own transit.
+
+``make bist_time`` runs the bench's ``bist`` run on the RTL with a timer bound into it (``tests/bist/hpe_bist_timer.sv``). In that run, at commit d89ae2e, each of the three marches gave the counts of interface.rst (BIST) exactly: 2,577 core cycles busy, 2,560 march cycles with 1,280 reads and 1,280 writes, and ``cmd_ready`` low for the same 2,577 cycles. ``BIST_CTRL`` read as running for 484 ring cycles around each of the two marches that were answered. The third march was cut from the ring side by a ring reset, as the run intends. The target fails unless every march gives these counts, and ``make bist_time_bad_inputs`` shows it failing on a count one short. The bench itself checks only that a run lasts at least 1,500 core cycles, because its reads of ``BIST_CTRL`` see the run about 65 core cycles apart.

@@ -70,4 +70,5 @@ Not checked by the bench
 - Counter wrap of the status counters.
 - ``cmd_ready`` low because both key batch buffers are full or four batches are open is reached but not asserted on its own.
 - A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (interface.rst, Registers, loads and commits). The runs change ``TABLE`` only while the engine is quiet.
-- ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain (``make scan_check``).
+- ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain, with the lengths and inversions of the scan hand-off file (``make scan_check``).
+- The ``bist`` run checks only that a BIST lasts at least 1,500 core cycles. The exact cycle counts of interface.rst (BIST) are held by a timer bound into the same run on the RTL (``make bist_time``), not by the bench.
