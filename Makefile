@@ -104,7 +104,8 @@ VIEWS_DIR := $(RESULTS_DIR)/views
 VIEW_CORNERS := slow fast
 VIEW_THREADS ?= 4
 VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,lef v spef sdc gds upf) $(VIEW_MODELS)
+SCAN_VIEW := $(VIEWS_DIR)/$(DESIGN_NAME).scan
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,lef v spef sdc gds upf) $(VIEW_MODELS) $(SCAN_VIEW)
 
 views_after := finish
 views_inputs := $(SDC_INPUTS) $(SETTINGS) flow/views.tcl
@@ -125,6 +126,17 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views_%.hash
 	@echo "views $*: $(PNR) flow/views.tcl, log in $(LOG_DIR)/views_$*.log"
 	@VIEW_CORNER=$* NUM_CORES=$(VIEW_THREADS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# scan chains as the finished layout connects them
+views_scan_after := finish
+views_scan_inputs := $(SETTINGS) flow/scan_views.tcl
+$(STAMP_DIR)/views_scan.hash: | $(RESULTS_DIR)/finish.odb
+
+$(SCAN_VIEW): $(STAMP_DIR)/views_scan.hash
+	@mkdir -p $(LOG_DIR)
+	@echo "views scan: $(PNR) flow/scan_views.tcl, log in $(LOG_DIR)/views_scan.log"
+	@$(PNR) $(PNR_ARGS) flow/scan_views.tcl > $(LOG_DIR)/views_scan.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_scan.log; exit 1; }
 
 # copies of the finished layout's own files
 $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/$(DESIGN_NAME).gds: \
@@ -184,9 +196,12 @@ ci:
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
 	$(MAKE) views_bad_inputs
+	$(MAKE) scan_bad_inputs
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
 	$(MAKE) hold_report
+	$(MAKE) bist_time
+	$(MAKE) bist_time_bad_inputs
 
 .PHONY: ci
 
@@ -219,11 +234,15 @@ DFT_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_
   fakeram_256x64.lib fakeregfile_64x64.lib fakeram7_64x256.lib)
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 SCAN_FILES = $(DFT_DIR)/scan/files.f
-SCAN_CHAIN_FILE = $(DFT_CHAINS)
+SCAN_CHAIN_FILE = $(SCAN_VIEW)
 
-# shift through every chain, from X, with the kit's cell models
-scan_check: $(DFT_NETLIST) $(DFT_CHAINS) tests/scan/hpe_scan_tb.sv
+# the scan hand-off file against the final netlist, then a shift through every chain
+# with its lengths, from X, with the kit's cell models
+scan_check: $(DFT_NETLIST) $(SCAN_VIEW) tests/scan/hpe_scan_tb.sv
 	@mkdir -p $(DFT_DIR)/scan
+	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_VIEW) --netlist $(DFT_NETLIST) --upf $(DFT_UPF) \
+	  --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_handoff.rpt; status=$$?; \
+	  cat $(DFT_DIR)/scan_handoff.rpt; exit $$status
 	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(DFT_NETLIST) \
 	  --extra $(MACRO_MODELS) --out $(DFT_DIR)/scan/cells.v
 	printf '%s\n' $(DFT_DIR)/scan/cells.v $(MACRO_MODELS) $(DFT_NETLIST) tests/scan/hpe_scan_tb.sv > $(SCAN_FILES)
@@ -246,11 +265,23 @@ scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
 	  cat $(DFT_DIR)/scan_plan.rpt; exit $$status
 
+# a small netlist and a hand-off file with one fault of each kind, on which the hand-off
+# check must report exactly the expected faults
+SCAN_CASE := tests/cases/scan_bad
+scan_bad_inputs:
+	@mkdir -p $(DFT_DIR)
+	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_CASE).scan --netlist $(SCAN_CASE).v \
+	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_bad_inputs.log; \
+	  status=$$?; cat $(DFT_DIR)/scan_bad_inputs.log; \
+	  grep '^check_scan_handoff: FAIL' $(DFT_DIR)/scan_bad_inputs.log | diff $(SCAN_CASE).expected - && test $$status -eq 1 \
+	  || { echo "scan_bad_inputs: FAIL, the check did not report exactly the expected faults"; exit 1; }
+	@echo "scan_bad_inputs: the check failed as expected"
+
 # faulty copies of the final netlist and chain file, on which the checks above must fail
 dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)
 	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --out $(DFT_DIR)/bad
 
-.PHONY: scan_check clamp_check scan_plan_check dft_bad_inputs
+.PHONY: scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
 
 # four-state runs of the final netlist: control outputs after each reset, and the domain off
 GATES_DIR ?= build/gates
@@ -310,6 +341,43 @@ gate_bad_inputs: $(GATE_NETLIST) $(GATE_DEF)
 	$(PYTHON) -B scripts/gate_bad_inputs.py --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/bad
 
 .PHONY: gate_bad_inputs
+
+# The bench's BIST run on the RTL, with a timer that holds every march to the cycle counts
+# of the interface specification. The kit's models stand in for the cells that the RTL
+# instantiates in its clamp and clock gate wrappers.
+BIST_DIR := build/bist
+BIST_BUSY_CYCLES ?= 2577
+BIST_MARCH_CYCLES ?= 2560
+BIST_RUNNING_CYCLES ?= 484
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+bist_time:
+	@test -n "$(BENCH_FILES)" && test -n "$(DESIGN_FILES)" || { echo "bist_time: no bench or design files in design.json"; exit 1; }
+	@mkdir -p $(BIST_DIR)
+	@log=$(BIST_DIR)/bist_time.log; start=$$(date +%s); \
+	  $(call gate_sim,hpe_tb,$(BENCH_FILES) tests/bist/hpe_bist_timer.sv $(RTL_CELL_MODELS) $(MACRO_MODELS) \
+	    $(DESIGN_FILES) +test=bist +bist_busy_cycles=$(BIST_BUSY_CYCLES) +bist_march_cycles=$(BIST_MARCH_CYCLES) \
+	    +bist_running_cycles=$(BIST_RUNNING_CYCLES),$$log); \
+	  status=$$?; \
+	  echo "bist_time: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  grep -h '^bist timer' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^BIST TIMER PASS' $$log; then \
+	    grep -h -m 10 'ERROR\|FAIL' $$log; echo "bist_time: FAIL"; exit 1; \
+	  fi
+
+# a busy count one short of the march's, on which the timer must fail
+bist_time_bad_inputs:
+	@mkdir -p $(BIST_DIR)
+	@if $(MAKE) --no-print-directory bist_time BIST_BUSY_CYCLES=$$(( $(BIST_BUSY_CYCLES) - 1 )) \
+	    BIST_DIR=$(BIST_DIR)/bad > $(BIST_DIR)/bad.log 2>&1; then \
+	  cat $(BIST_DIR)/bad.log; echo "bist_time_bad_inputs: FAIL, the timer passed a wrong count"; exit 1; fi
+	@grep -h 'bist timer:' $(BIST_DIR)/bad.log | grep 'busy core cycles $(BIST_BUSY_CYCLES), expected' \
+	  || { cat $(BIST_DIR)/bad.log; echo "bist_time_bad_inputs: FAIL, the timer failed for another reason"; exit 1; }
+	@echo "bist_time_bad_inputs: the timer failed as expected"
+
+.PHONY: bist_time bist_time_bad_inputs
 
 # insertion delay and skew of both clock trees at both corners
 clock_report: $(RESULTS_DIR)/finish.odb
