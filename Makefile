@@ -325,3 +325,43 @@ clock_bad_inputs:
 	@echo "clock_bad_inputs: the check failed as expected"
 
 .PHONY: clock_report clock_bad_inputs
+
+# endpoints that each timing exception covers, one session for each mode; an exception
+# that matches nothing in every mode that reads it fails
+EXCEPTION_MODES ?= func shift bist
+EXCEPTION_SDC ?= constraints/hpe_%.sdc
+EXCEPTIONS_DIR ?= $(REPORTS_DIR)
+
+exceptions_report:
+	@test -f $(RESULTS_DIR)/finish.odb -a -f $(RESULTS_DIR)/finish.spef \
+	  || { echo "exceptions_report: no finish.odb and finish.spef in $(RESULTS_DIR)"; exit 1; }
+	@mkdir -p $(EXCEPTIONS_DIR)
+	@for mode in $(EXCEPTION_MODES); do \
+	  sdc=$$(echo '$(EXCEPTION_SDC)' | sed "s/%/$$mode/"); \
+	  log=$(EXCEPTIONS_DIR)/exceptions_$$mode.log; \
+	  test -f $$sdc || { echo "exceptions_report: mode $$mode cannot be read, $$sdc is missing"; exit 1; }; \
+	  echo "exceptions_report: mode $$mode from $$sdc, log in $$log"; \
+	  SDC_FILE=$$sdc EXCEPTIONS_MODE=$$mode REPORTS_DIR=$(EXCEPTIONS_DIR) $(PNR) $(PNR_ARGS) flow/exceptions_report.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; echo "exceptions_report: mode $$mode cannot be read"; exit 1; }; \
+	done
+	@tclsh scripts/exceptions_summary.tcl $(EXCEPTIONS_DIR) $(EXCEPTION_MODES)
+
+# an exception that matches nothing, and a mode whose constraints source a missing file
+BAD_EXCEPTIONS = $(MAKE) --no-print-directory exceptions_report EXCEPTION_SDC=tests/cases/exceptions_%.sdc \
+  EXCEPTIONS_DIR=$(EXCEPTIONS_DIR)/bad_inputs
+
+exceptions_bad_inputs:
+	@mkdir -p $(EXCEPTIONS_DIR)/bad_inputs
+	@$(BAD_EXCEPTIONS) EXCEPTION_MODES=nothing > $(EXCEPTIONS_DIR)/bad_inputs/nothing.out 2>&1; \
+	  status=$$?; grep 'matches nothing\|^exceptions:' $(EXCEPTIONS_DIR)/bad_inputs/nothing.out; \
+	  test $$status -ne 0 && grep -q '^tests/cases/exceptions_nothing.sdc:4 .* matches nothing' \
+	    $(EXCEPTIONS_DIR)/bad_inputs/nothing.out \
+	  || { echo "exceptions_bad_inputs: FAIL, the exception that matches nothing was not reported"; exit 1; }
+	@$(BAD_EXCEPTIONS) EXCEPTION_MODES=unreadable > $(EXCEPTIONS_DIR)/bad_inputs/unreadable.out 2>&1; \
+	  status=$$?; grep '^exceptions_report: mode' $(EXCEPTIONS_DIR)/bad_inputs/unreadable.out; \
+	  test $$status -ne 0 && grep -q '^exceptions_report: mode unreadable cannot be read' \
+	    $(EXCEPTIONS_DIR)/bad_inputs/unreadable.out \
+	  || { echo "exceptions_bad_inputs: FAIL, the mode that cannot be read was not reported"; exit 1; }
+	@echo "exceptions_bad_inputs: both cases failed as expected"
+
+.PHONY: exceptions_report exceptions_bad_inputs
