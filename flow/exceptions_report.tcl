@@ -222,6 +222,9 @@ proc group_counts {pins} {
   if {[llength $sorted] > 24} {
     lappend words "[expr {[llength $sorted] / 2 - 12}] more"
   }
+  if {$words eq {}} {
+    return none
+  }
   return [join $words {, }]
 }
 
@@ -560,6 +563,7 @@ dict for {key exception} $exceptions {
       }
     }
     puts $out "    startpoint units of those still checked: [tally [unit_counts $starts]]"
+    puts $out "    startpoint groups of those still checked: [group_counts $starts]"
     set count [llength $cone]
   } else {
     error "exceptions: $key $command has no counting method"
