@@ -202,7 +202,7 @@ proc kind_counts {pins} {
   return $counts
 }
 
-# registers and ports by name without bit indices, the largest groups first
+# registers and ports by name without bit indices, the largest groups first, then by name
 proc group_counts {pins} {
   set counts {}
   foreach pin $pins {
@@ -214,7 +214,7 @@ proc group_counts {pins} {
     regsub -all {\[[0-9]+\]} $name {[*]} name
     dict incr counts $name
   }
-  set sorted [lsort -stride 2 -index 1 -integer -decreasing $counts]
+  set sorted [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]]
   set words {}
   foreach {name count} [lrange $sorted 0 23] {
     lappend words "$name $count"
