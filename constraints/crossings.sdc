@@ -5,11 +5,12 @@
 # between unrelated clocks.
 set crossing_bound 740.7
 
-# core to ring: status word, BIST result, handshakes and word index, bounded
+# core to ring: status word, BIST result, handshakes, load-active and loaded levels and word index, bounded
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # core to ring: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# ring to core: configuration words, commit, power-on reset and clamp holds, bounded
+# ring to core: configuration words, commit, status fetch with its counter number, BIST start,
+# power-on reset, port release and clamp holds, bounded
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # ring to core: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
@@ -24,7 +25,7 @@ set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports iso_en] -to [all_outputs]
 # elsewhere iso_en reaches its synchronizer and, through the clamps into the
 # always-on domain, registers on ring_clk: bounded to one ring period
-set_max_delay -ignore_clock_latency 4000 -from [get_ports iso_en]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports iso_en] -to [get_clocks ring_clk]
 # iso_en: asynchronous input, no hold relation
 set_false_path -hold -from [get_ports iso_en]
 

@@ -318,7 +318,7 @@ An input budget is the time after the clock edge at which the input arrives, and
 
 The scan ports take the budgets of their neighbours on the south edge: chains 0 to 15 those of the mesh stop on ``core_clk``, and chains 16 and 17 those of the ring on ``ring_clk``.
 
-``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous. Their paths are bounded to one ``core_clk`` period, counted without clock latency, and have no hold check, because they reach only synchronizers and, for ``iso_en``, the clamps. The bound on ``iso_en`` makes every clamp close within one core period.
+``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous. Their paths are bounded, counted without clock latency, and have no hold check, because they reach only synchronizers and, for ``iso_en``, the clamps. ``core_rst_n`` is bounded to one ``core_clk`` period (740.7 ps). ``iso_en`` is bounded to one ``core_clk`` period to the outputs, so that every port clamp closes within one core period, and to one ``ring_clk`` period (4 ns) to its synchronizer and the always-on registers. ``pwr_good`` and ``ring_rst_n`` reach only synchronizers on ``ring_clk`` and are bounded to one ``ring_clk`` period.
 
 Crossings
 ---------
