@@ -94,6 +94,32 @@ layout_picture: $(RESULTS_DIR)/route.odb
 
 .PHONY: layout_picture
 
+# placed cells of the finished layout by kind and unit
+LAYOUT_DOC_DIR := build/layout_doc
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+cell_breakdown: $(RESULTS_DIR)/finish.def
+	@mkdir -p $(LAYOUT_DOC_DIR)
+	$(PYTHON) -B scripts/cell_breakdown.py --def $< --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) \
+	  --out $(LAYOUT_DOC_DIR)/cell_breakdown.rst
+
+# a DEF with a component line that can't be read, on which the breakdown must fail
+cell_breakdown_bad_inputs:
+	@mkdir -p build
+	@if $(PYTHON) -B scripts/cell_breakdown.py --def tests/cases/cell_breakdown_bad.def --lef $(CELL_LEF) \
+	  --liberty $(CELL_LIBERTY) > build/cell_breakdown_bad.log 2>&1; then \
+	  cat build/cell_breakdown_bad.log; echo "cell_breakdown_bad_inputs: FAIL, the bad DEF was read"; exit 1; fi
+	@cat build/cell_breakdown_bad.log
+	@grep -q 'component not understood' build/cell_breakdown_bad.log \
+	  || { echo "cell_breakdown_bad_inputs: FAIL, not for the bad line"; exit 1; }
+	@echo "cell_breakdown_bad_inputs: the breakdown failed as expected"
+
+.PHONY: cell_breakdown cell_breakdown_bad_inputs
+
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
@@ -202,6 +228,7 @@ ci:
 	$(MAKE) hold_report
 	$(MAKE) bist_time
 	$(MAKE) bist_time_bad_inputs
+	$(MAKE) cell_breakdown_bad_inputs
 
 .PHONY: ci
 
