@@ -94,13 +94,33 @@ layout_picture: $(RESULTS_DIR)/route.odb
 
 .PHONY: layout_picture
 
-# placed cells of the finished layout by kind and unit
+# pictures of the finished layout for the specification, committed, and its cells by kind and unit
 LAYOUT_DOC_DIR := build/layout_doc
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+IR_RAILS := VDD_SW VSS VDD_AO
 CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+DRAW = $(PYTHON) -B scripts/layout_pictures.py
+# static drop of one rail from the sign-off's ir check
+draw_drop = $(DRAW) drop --def $< --lef $(CELL_LEF) --voltages $(SIGNOFF_OUT)/ir/$(1).voltage.csv \
+  --solver-log $(SIGNOFF_OUT)/ir/$(1).log --out doc/ir_$(2).png > $(LAYOUT_DOC_DIR)/ir_$(2).log 2>&1 \
+  || { tail -5 $(LAYOUT_DOC_DIR)/ir_$(2).log; exit 1; }
+
+pictures: $(RESULTS_DIR)/finish.def $(REPORTS_DIR)/route_congestion_repaired.rpt \
+  $(IR_RAILS:%=$(SIGNOFF_OUT)/ir/%.voltage.csv) $(IR_RAILS:%=$(SIGNOFF_OUT)/ir/%.log)
+	@mkdir -p $(LAYOUT_DOC_DIR)
+	$(DRAW) placement --def $< --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --out doc/placement.png \
+	  > $(LAYOUT_DOC_DIR)/placement.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/placement.log; exit 1; }
+	$(DRAW) routed --def $< --lef $(CELL_LEF) --out doc/routed.png \
+	  > $(LAYOUT_DOC_DIR)/routed.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/routed.log; exit 1; }
+	$(DRAW) congestion --def $< --lef $(CELL_LEF) --report $(REPORTS_DIR)/route_congestion_repaired.rpt \
+	  --out doc/congestion.png > $(LAYOUT_DOC_DIR)/congestion.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/congestion.log; exit 1; }
+	$(call draw_drop,VDD_SW,vdd_sw)
+	$(call draw_drop,VSS,vss)
+	$(call draw_drop,VDD_AO,vdd_ao)
 
 cell_breakdown: $(RESULTS_DIR)/finish.def
 	@mkdir -p $(LAYOUT_DOC_DIR)
@@ -118,7 +138,7 @@ cell_breakdown_bad_inputs:
 	  || { echo "cell_breakdown_bad_inputs: FAIL, not for the bad line"; exit 1; }
 	@echo "cell_breakdown_bad_inputs: the breakdown failed as expected"
 
-.PHONY: cell_breakdown cell_breakdown_bad_inputs
+.PHONY: pictures cell_breakdown cell_breakdown_bad_inputs
 
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
