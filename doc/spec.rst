@@ -438,6 +438,21 @@ Macros are oriented with their pins facing the logic that uses them, and room is
 
 The strip holds the two always-on chains (about 1,500 flops, about 440 um2), the 622 port clamps (about 55 um2), the clamps of the crossings, the ring stop and the register read path, well within its area of about 2,500 um2. It must reach both side edges for the bank request clamps, and the configuration load crosses it northwards to the shadow.
 
+.. figure:: placement.png
+   :width: 100%
+
+   Placement of run 13, with each cell coloured by its unit (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
+
+.. figure:: routed.png
+   :width: 100%
+
+   Signal wires of run 13 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
+
+.. figure:: congestion.png
+   :width: 100%
+
+   Global-route congestion of run 13 after repair, from the router's congestion report (``make pictures``). It lists the 176 gcells (0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 193 tracks in all, and every one of them still has free tracks. Each is marked by a 3 um square. Most of them lie at the pin edges of the result memories.
+
 Pins
 ~~~~
 
@@ -512,6 +527,21 @@ Each pad lands on every strap of its own net that it covers, so the drop analysi
 The bump array has a 50 um pitch and is aligned so that its south row lies over the middle of the always-on strip. The south row carries ``VDD_AO``, and the rows above it alternate ``VDD_SW`` and ``VSS``, starting with ``VDD_SW``. At the first estimate the array is four bumps wide and five rows high, centred across the width.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop scales with current, so the budget at the peak workload is 3% / 1.25 = 2.4% per rail. The block is one level fed straight from its own bumps, so the whole of the limit belongs to its grid. The peak is the workload run, in which every bank returns a line each cycle and all 20 macros are active at 4 mW each (80 mW of macro power on ``VDD_SW``). The logic's share comes from that run's activity.
+
+.. figure:: ir_vdd_sw.png
+   :width: 100%
+
+   Static drop on ``VDD_SW`` in run 13 at the peak workload, from the sign-off's ir check (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 14.4 mV (2.06%) against 16.8 mV (2.4%).
+
+.. figure:: ir_vss.png
+   :width: 100%
+
+   Static drop on ``VSS`` in run 13, drawn in the same way. The worst is 14.5 mV (2.08%).
+
+.. figure:: ir_vdd_ao.png
+   :width: 100%
+
+   Static drop on ``VDD_AO`` in run 13, drawn in the same way. The worst is 0.88 mV (0.13%).
 
 Budgets
 -------
