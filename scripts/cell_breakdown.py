@@ -29,7 +29,7 @@ KINDS = ["logic", "registers", "clock gates", "clock tree buffers", "hold cells"
 APART = ["fillers", "decaps"]
 
 # names that the layout steps give the cells they add
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 PORT_NAME = re.compile(r"^(input|output)\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew)\d+$")
 # logic cones that timing repair rebuilt, inverters included
