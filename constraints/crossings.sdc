@@ -25,7 +25,7 @@ set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports iso_en] -to [all_outputs]
 # elsewhere iso_en reaches its synchronizer and, through the clamps into the
 # always-on domain, registers on ring_clk: bounded to one ring period
-set_max_delay -ignore_clock_latency 4000 -from [get_ports iso_en] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports iso_en]
 # iso_en: asynchronous input, no hold relation
 set_false_path -hold -from [get_ports iso_en]
 
