@@ -234,6 +234,19 @@ because line 24 is the more specific one for the outputs. It matches its reason,
 later path from ``iso_en`` to a ``core_clk`` register would take the 4 ns bound without
 notice. ``-to [get_clocks ring_clk]`` would name the same 221 endpoints.
 
+Changes
+-------
+
+Findings 1, 2 and 4 were mended in the comments of ``constraints/crossings.sdc`` and in
+the specification (Clocks and modes), which now gives each asynchronous input its own
+bound. Finding 3 was applied as proposed: ``constraints/hpe_bist.sdc`` holds the loads of
+each BIST enable through buffers and inverters and leaves every ``SI`` pin out. The
+narrower ``-to [get_clocks ring_clk]`` on line 27 was tried and taken back, because
+synthesis reads the func constraints and gave a different netlist with it, which would
+have moved the layout of run 14; the line binds the same 221 ends either way. The comment
+changes and the bist file leave the synthesized netlist unchanged (compared byte for
+byte), so run 14's layout stands.
+
 Cuts inside one clock
 ---------------------
 
