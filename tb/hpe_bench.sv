@@ -72,6 +72,20 @@ package hpe_bench_pkg;
     bit            watch_first_ready;
     longint        first_ready_cycle;
 
+    // A commit takes effect where cmd_ready falls after the write of COMMIT has started.
+    // Beats accepted before the fall use the old configuration, and beats accepted after
+    // cmd_ready returns use commit_cfg.
+    hpe_ring_txn   commit_txn;
+    hpe_config     commit_cfg;
+    longint        commit_fall_cycle;
+    longint        commit_rise_cycle;
+    longint        commit_fall_beats;
+    longint        commit_fall_requests;
+
+    // probe records as they leave, for runs that judge them on their own
+    bit            record_log_on;
+    record_t       record_log[$];
+
     // bucket reads that accepted probes will make, by bank and index
     int                   budget[int];
     bit [BANKS-1:0]       req_pending;
@@ -153,6 +167,13 @@ package hpe_bench_pkg;
       epoch = '0;
       watch_first_ready = 1'b0;
       first_ready_cycle = -1;
+      commit_txn = null;
+      commit_cfg = null;
+      commit_fall_cycle = -1;
+      commit_rise_cycle = -1;
+      commit_fall_beats = -1;
+      commit_fall_requests = -1;
+      record_log_on = 1'b0;
       req_pending = '0;
       pending_index = '0;
       pending_tag = '0;
@@ -476,6 +497,20 @@ package hpe_bench_pkg;
           fail("bench: no beat offered in the first cycle of cmd_ready");
         end
       end
+      if (commit_txn != null && commit_txn.started && live) begin
+        if (commit_fall_cycle < 0 && !cmd_ready) begin
+          commit_fall_cycle = cycle;
+          commit_fall_beats = count_beats;
+          commit_fall_requests = 0;
+          foreach (banks[b]) begin
+            commit_fall_requests += banks[b].taken_count;
+          end
+          eng_cfg = commit_cfg.copy();
+          model.cfg = eng_cfg;
+        end else if (commit_fall_cycle >= 0 && commit_rise_cycle < 0 && cmd_ready) begin
+          commit_rise_cycle = cycle;
+        end
+      end
       if (cmd_valid && cmd_ready) begin
         beat = source.pop_front();
         cmd_hold = 1'b0;
@@ -516,6 +551,13 @@ package hpe_bench_pkg;
       endcase
       if (res_valid && res_ready && live) begin
         board.check_line(res_data, cycle);
+        if (record_log_on) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            if (res_data[64 * slot + 62 +: 2] == 2'd1) begin
+              record_log.push_back(res_data[64 * slot +: 64]);
+            end
+          end
+        end
       end
     endfunction
 

@@ -1523,6 +1523,179 @@ module hpe_tb;
     check_status();
   endtask
 
+  // commit in mid-batch
+
+  // bank and index of a key's first bucket, as one number
+  function automatic int first_bucket(hpe_config cfg, bit [63:0] key);
+    return cfg.bank_of(key) * INDEX_COUNT + int'(cfg.index_of(key));
+  endfunction
+
+  // Two batches of 1,024 keys and a short one after them. Every key sits in its first bucket
+  // under the old configuration and under the new one, and the two buckets differ, so the
+  // record of each lookup tells which configuration hashed the key. The commit is written
+  // once the second batch has begun, while the first is still being read out of the key
+  // batch memories behind slow banks.
+  task automatic test_commit();
+    hpe_config old_cfg;
+    hpe_config new_cfg;
+    bit [63:0] keys[$];
+    bit [63:0] key;
+    int first[3];
+    int sizes[3];
+    int given[3];
+    int at_old[3];
+    int at_new[3];
+    int count;
+    int position;
+    int bucket;
+    int split;
+    bit seen[int];
+    hpe_ring_txn txn;
+    longint load_reads[$];
+    record_t record;
+    int batch;
+
+    old_cfg = bench.random_config(14'h03ff, 32);
+    new_cfg = bench.random_config(14'h03ff, 32);
+    start_up(old_cfg);
+    sizes = '{4 * BATCH_BEATS, 4 * BATCH_BEATS, 64};
+    first = '{0, 4 * BATCH_BEATS, 8 * BATCH_BEATS};
+    while (keys.size() < first[2] + sizes[2]) begin
+      key = rand64();
+      if (first_bucket(old_cfg, key) == first_bucket(new_cfg, key) ||
+          !bench.tables.fits_first(old_cfg, key) || !bench.tables.fits_first(new_cfg, key)) begin
+        continue;
+      end
+      if (bench.tables.insert(old_cfg, key) == 1 && bench.tables.insert(new_cfg, key) == 1) begin
+        keys.push_back(key);
+      end
+    end
+
+    // new columns and table word written, not yet committed
+    write_config(new_cfg);
+    bench.set_banks(100, 200, 1'b0, 70, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 80;
+    bench.cmd_gap_percent = 10;
+    bench.record_log_on = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      for (int beat = 0; beat < BATCH_BEATS; beat++) begin
+        position = first[b] + 4 * beat;
+        bench.source.push_back(make_beat(keys[position], keys[position + 1], keys[position + 2],
+                                         keys[position + 3], 4'hf, beat == BATCH_BEATS - 1, 1'b0,
+                                         8'(b + 1)));
+      end
+    end
+
+    // the commit, written once the second batch has opened
+    count = 0;
+    while (bench.count_beats <= BATCH_BEATS) begin
+      core_cycles(1);
+      count++;
+      if (count > 20000) begin
+        bench.fail("bench: the second batch never opened");
+        bench.finish_run();
+      end
+    end
+    bench.commit_cfg = new_cfg.copy();
+    txn = bench.ring_queue_access(1'b1, REG_COMMIT, 64'd1);
+    bench.commit_txn = txn;
+    ring_wait(txn);
+    if (txn.error) begin
+      bench.fail("write of COMMIT refused");
+    end
+
+    // COMMIT read until the commit is done; the core cycles of the reads that saw the load
+    for (int tries = 0; tries < 400; tries++) begin
+      txn = bench.ring_queue_access(1'b0, REG_COMMIT, '0);
+      ring_wait(txn);
+      if (!txn.error && txn.value[1]) begin
+        load_reads.push_back(txn.start_core_cycle);
+      end
+      if (!txn.error && txn.value[1:0] == 2'b00 && bench.commit_rise_cycle >= 0) begin
+        break;
+      end
+    end
+    bench.queue_batch(keys[first[2]:first[2] + sizes[2] - 1], 1'b0, 8'd3, 0, 0);
+    wait_quiet(60000);
+
+    // cmd_ready fell in the second batch and stayed low over the whole load
+    split = -1;
+    if (bench.commit_fall_cycle < 0 || bench.commit_rise_cycle < 0) begin
+      bench.fail("cmd_ready did not fall and return for the commit");
+    end else if (bench.commit_fall_beats <= BATCH_BEATS || bench.commit_fall_beats >= 2 * BATCH_BEATS) begin
+      bench.fail($sformatf("bench: the commit came after beat %0d, outside the second batch",
+                           bench.commit_fall_beats));
+    end else begin
+      split = 4 * int'(bench.commit_fall_beats - BATCH_BEATS);
+      bench.note($sformatf("commit: cmd_ready low from cycle %0d to %0d, after beat %0d of the second batch and %0d bank requests",
+                           bench.commit_fall_cycle, bench.commit_rise_cycle,
+                           bench.commit_fall_beats - BATCH_BEATS, bench.commit_fall_requests));
+    end
+    // Each lane holds 64 probes and 16 queued keys, and the reader, hash and dispatch stages
+    // hold fewer than 64 more, so with fewer than 1024 - 4 x 80 - 64 requests taken the first
+    // batch was still in the key batch memories.
+    if (split >= 0 && bench.commit_fall_requests >= 4 * BATCH_BEATS - 4 * 80 - 64) begin
+      bench.fail($sformatf("bench: %0d requests taken when cmd_ready fell, so the first batch may have left the key batch memories",
+                           bench.commit_fall_requests));
+    end
+    if (load_reads.size() == 0) begin
+      bench.fail("the commit load was never seen in progress");
+    end
+    foreach (load_reads[i]) begin
+      if (load_reads[i] < bench.commit_fall_cycle || load_reads[i] > bench.commit_rise_cycle) begin
+        bench.fail($sformatf("load seen in progress at cycle %0d, while cmd_ready was high",
+                             load_reads[i]));
+      end
+    end
+
+    // each key in exactly one record, from the one configuration that its beat gives it
+    given = '{0, 0, 0};
+    at_old = '{0, 0, 0};
+    at_new = '{0, 0, 0};
+    foreach (bench.record_log[i]) begin
+      record = bench.record_log[i];
+      batch = int'(record[58:51]) - 1;
+      if (batch < 0 || batch > 2) begin
+        continue;
+      end
+      position = int'(record[50:41]);
+      if (position >= sizes[batch] || seen.exists(first[batch] + position)) begin
+        bench.fail($sformatf("batch %0d: record for position %0d given twice or unknown",
+                             batch + 1, position));
+        continue;
+      end
+      seen[first[batch] + position] = 1'b1;
+      given[batch]++;
+      bucket = int'(record[33:32]) * INDEX_COUNT + int'(record[31:18]);
+      key = keys[first[batch] + position];
+      if (bucket == first_bucket(old_cfg, key) && record[17:11] == 7'd1 && record[60]) begin
+        at_old[batch]++;
+        if (batch == 2 || (batch == 1 && position >= split)) begin
+          bench.fail($sformatf("batch %0d key %0d hashed with the old configuration", batch + 1,
+                               position));
+        end
+      end else if (bucket == first_bucket(new_cfg, key) && record[17:11] == 7'd1 && record[60]) begin
+        at_new[batch]++;
+        if (batch == 0 || (batch == 1 && position < split)) begin
+          bench.fail($sformatf("batch %0d key %0d hashed with the new configuration", batch + 1,
+                               position));
+        end
+      end else begin
+        bench.fail($sformatf("batch %0d key %0d hashed with neither configuration: %s", batch + 1,
+                             position, record_text(record)));
+      end
+    end
+    for (int b = 0; b < 3; b++) begin
+      if (given[b] != sizes[b]) begin
+        bench.fail($sformatf("batch %0d: %0d of %0d keys gave a record", b + 1, given[b], sizes[b]));
+      end
+      bench.note($sformatf("batch %0d: %0d keys, %0d with the old configuration, %0d with the new",
+                           b + 1, sizes[b], at_old[b], at_new[b]));
+    end
+    check_status();
+  endtask
+
   // run selection
 
   initial begin
@@ -1556,6 +1729,7 @@ module hpe_tb;
       "bist": test_bist();
       "bistfault": test_bistfault();
       "ring": test_ring();
+      "commit": test_commit();
       default: bench.fail($sformatf("unknown run %s", bench.test_name));
     endcase
     bench.note($sformatf("run ended after %0d core cycles", bench.cycle));
