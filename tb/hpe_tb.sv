@@ -386,23 +386,64 @@ module hpe_tb;
     pwr_good = 1'b0;
   endtask
 
+  task automatic power_up();
+    @(posedge ring_clk);
+    #0.3;
+    power_good_rise(0);
+  endtask
+
+  // pwr_good rises now, and iso_en falls three ring cycles later, or late ring cycles later.
   // The sequencer waits POWER ring cycles from pwr_good before it releases the core reset.
   // SEQ is read back to back meanwhile: a read sampled (at its address flit) within POWER
-  // cycles of pwr_good must still show the core reset held and the ports clamped.
-  task automatic power_up();
+  // cycles of pwr_good must still show the core reset held and the ports clamped. While a
+  // late iso_en is still high, the core reset is released all the same, but the engine
+  // loads nothing and the ports stay clamped.
+  task automatic power_good_rise(int late);
     realtime rail_up;
+    realtime iso_low;
     realtime ready_at;
     longint rail_cycle;
     hpe_ring_txn txn;
+    bit released;
     bench.load_engine_config();
-    @(posedge ring_clk);
-    #0.3;
     pwr_good = 1'b1;
     rail_up = $realtime;
     rail_cycle = bench.ring_cycle;
-    ring_cycles(3);
+    if (late == 0) begin
+      ring_cycles(3);
+    end else begin
+      released = 1'b0;
+      while (bench.ring_cycle < rail_cycle + longint'(late)) begin
+        txn = bench.ring_queue_access(1'b0, REG_SEQ, '0);
+        ring_wait(txn);
+        if (txn.error || txn.value[1] != 1'b1 || txn.value[3] != 1'b1 || txn.value[4] != 1'b0 ||
+            (txn.start_cycle >= rail_cycle + 4 && txn.value[0] != 1'b1)) begin
+          bench.fail($sformatf("SEQ %02h error %0b read %0d ring cycles after pwr_good, with iso_en high",
+                               txn.value, txn.error, txn.start_cycle - rail_cycle));
+        end
+        if (txn.start_cycle + 1 < rail_cycle + longint'(bench.reg_power) && txn.value[2] != 1'b1) begin
+          bench.fail($sformatf("SEQ %02h read %0d ring cycles after pwr_good, within POWER (%0d)",
+                               txn.value, txn.start_cycle - rail_cycle, bench.reg_power));
+        end
+        if (txn.start_cycle >= rail_cycle + longint'(bench.reg_power) + 6 && txn.value[2] != 1'b0) begin
+          bench.fail($sformatf("SEQ %02h read %0d ring cycles after pwr_good: core reset still held with iso_en high (POWER %0d)",
+                               txn.value, txn.start_cycle - rail_cycle, bench.reg_power));
+        end
+        if (txn.value[2] == 1'b0) begin
+          released = 1'b1;
+        end
+        if (bench.ring_cycle + 12 >= rail_cycle + longint'(late)) begin
+          bench.note($sformatf("SEQ %02h %0d ring cycles after pwr_good, iso_en still high",
+                               txn.value, txn.start_cycle - rail_cycle));
+        end
+      end
+      if (!released) begin
+        bench.fail("core reset not seen released before the late iso_en fell");
+      end
+    end
     #1.1;
     iso_en = 1'b0;
+    iso_low = $realtime;
     while (!cmd_ready) begin
       txn = bench.ring_queue_access(1'b0, REG_SEQ, '0);
       ring_wait(txn);
@@ -421,8 +462,13 @@ module hpe_tb;
       bench.fail($sformatf("cmd_ready rose %0.1f ns after pwr_good, before the %0d ring cycles of POWER",
                            ready_at - rail_up, bench.reg_power));
     end
-    bench.note($sformatf("power-up: cmd_ready %0.1f ns after pwr_good (POWER %0d)",
-                         ready_at - rail_up, bench.reg_power));
+    if (late == 0) begin
+      bench.note($sformatf("power-up: cmd_ready %0.1f ns after pwr_good (POWER %0d)",
+                           ready_at - rail_up, bench.reg_power));
+    end else begin
+      bench.note($sformatf("power-up: cmd_ready %0.1f ns after pwr_good and %0.1f ns after the late iso_en (POWER %0d)",
+                           ready_at - rail_up, ready_at - iso_low, bench.reg_power));
+    end
   endtask
 
   // Ring reset with the domain off, configuration, power-up. The first access waits a few
@@ -1523,7 +1569,7 @@ module hpe_tb;
     check_status();
   endtask
 
-  // commit in mid-batch
+  // commit, cold start and late isolation
 
   // bank and index of a key's first bucket, as one number
   function automatic int first_bucket(hpe_config cfg, bit [63:0] key);
@@ -1696,6 +1742,136 @@ module hpe_tb;
     check_status();
   endtask
 
+  // the always-on registers that a ring reset with the rail up leaves as they are, printed
+  task automatic show_always_on(string when);
+    bit error;
+    bit [63:0] column[16];
+    bit [63:0] table_word;
+    bit [63:0] power;
+    bit [63:0] commit;
+    bit [63:0] seq;
+    int nonzero;
+    nonzero = 0;
+    for (int j = 0; j < 16; j++) begin
+      reg_access(1'b0, REG_HASH_COL + 8'(j), '0, error, column[j]);
+      if (column[j] != '0) begin
+        nonzero++;
+      end
+    end
+    reg_access(1'b0, REG_TABLE, '0, error, table_word);
+    reg_access(1'b0, REG_POWER, '0, error, power);
+    reg_access(1'b0, REG_COMMIT, '0, error, commit);
+    reg_access(1'b0, REG_SEQ, '0, error, seq);
+    bench.note($sformatf("%s: %0d columns not 0, HASH_COL[0] %016h, TABLE %016h, POWER %0d, COMMIT %0d, SEQ %02h",
+                         when, nonzero, column[0], table_word, power, commit, seq));
+  endtask
+
+  // Cold start against the power-up order: the rail and pwr_good are already up through the
+  // first ring reset. What the configuration and the sequencer hold then is whatever they
+  // powered up with, which the specification leaves open, so it is only printed. The
+  // recovery of the integration notes, a power cycle with a ring reset while pwr_good is low,
+  // must then bring every register to its reset value and the engine into service.
+  task automatic test_coldstart();
+    hpe_config cfg;
+    bit [63:0] stored[$];
+    realtime lowered;
+    int waited;
+    int id;
+    cfg = bench.random_config(14'h03ff, 32);
+    pwr_good = 1'b1;
+    ring_cycles(8);
+    ring_rst_n = 1'b1;
+    bench.model_ring_reset(1'b1);
+    ring_cycles(4);
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    expect_register(REG_SCRATCH, 64'd0, "SCRATCH after the first ring reset");
+    expect_register(REG_STATUS_SEL, 64'd0, "STATUS_SEL after the first ring reset");
+    show_always_on("first ring reset with pwr_good high");
+
+    // the controller goes on as in a power-up: iso_en falls
+    ring_cycles(3);
+    #1.1;
+    iso_en = 1'b0;
+    lowered = $realtime;
+    waited = 0;
+    while (cmd_ready !== 1'b1 && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (cmd_ready === 1'b1) begin
+      bench.note($sformatf("cmd_ready %0.1f ns after iso_en fell", $realtime - lowered));
+    end else begin
+      bench.note($sformatf("cmd_ready is %b %0d cycles after iso_en fell", cmd_ready, waited));
+    end
+    show_always_on("after iso_en fell");
+
+    // a ring reset with the rail up changes none of it
+    ring_reset_pulse(5);
+    show_always_on("second ring reset with pwr_good high");
+
+    // recovery: pwr_good low, and a ring reset while it is low
+    power_down();
+    ring_cycles(2);
+    ring_reset_pulse(5);
+    check_all_registers();
+    expect_register(REG_COMMIT, 64'd0, "COMMIT after the recovery");
+    expect_register(REG_SEQ, SEQ_OFF, "SEQ after the recovery");
+    write_config(cfg);
+    power_up();
+    expect_register(REG_SEQ, SEQ_RUNNING, "sequencer after the recovery");
+    bench.fill_table(cfg, 1500, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    id = 0;
+    bench.queue_random_batches(12, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+
+    // a ring reset in service keeps the configuration, as after a regular start
+    ring_reset_pulse(5);
+    check_all_registers();
+    bench.queue_random_batches(6, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+  endtask
+
+  // Power cycles in which the controller lowers iso_en late: 40 ring cycles after pwr_good,
+  // once the sequencer has released the power-on reset, and 400 ring cycles after it, far
+  // behind the time the clamps would open after a regular power-up. Commands are offered
+  // while the domain is off and while iso_en is still high.
+  task automatic test_isolate();
+    hpe_config cfg;
+    bit [63:0] stored[$];
+    int id;
+    int late[2];
+    late = '{40, 400};
+    cfg = bench.random_config(14'h03ff, 32);
+    start_up(cfg);
+    bench.fill_table(cfg, 1500, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    id = 0;
+    bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+    for (int round = 0; round < 2; round++) begin
+      power_down();
+      ring_cycles(10);
+      write_register(REG_POWER, round == 0 ? 64'(POWER_RESET) : 64'd48);
+      bench.queue_random_batches(3, 60, stored, 30, 5, 0, id);
+      wait_banks_empty(5000);
+      @(posedge ring_clk);
+      #0.3;
+      power_good_rise(late[round]);
+      bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+      wait_quiet(30000);
+      check_status();
+    end
+  endtask
+
   // run selection
 
   initial begin
@@ -1730,6 +1906,8 @@ module hpe_tb;
       "bistfault": test_bistfault();
       "ring": test_ring();
       "commit": test_commit();
+      "coldstart": test_coldstart();
+      "isolate": test_isolate();
       default: bench.fail($sformatf("unknown run %s", bench.test_name));
     endcase
     bench.note($sformatf("run ended after %0d core cycles", bench.cycle));
