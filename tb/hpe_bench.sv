@@ -65,6 +65,7 @@ package hpe_bench_pkg;
 
     // resets
     int            core_reset_cycles;
+    int            core_reset_tail;
     longint        core_release_cycle;
     bit            return_hold;
     bit            epoch_known;
@@ -161,6 +162,7 @@ package hpe_bench_pkg;
       res_mode = RES_ALWAYS;
       res_ready_percent = 100;
       core_reset_cycles = 0;
+      core_reset_tail = 0;
       core_release_cycle = 0;
       return_hold = 1'b0;
       epoch_known = 1'b0;
@@ -324,10 +326,16 @@ package hpe_bench_pkg;
       end else begin
         if (core_reset_cycles > 0) begin
           core_reset_left();
+          core_reset_tail = 2;
+        end else if (core_reset_tail > 0) begin
+          core_reset_tail--;
         end
         core_reset_cycles = 0;
       end
-      live = core_rst_n && !iso_en;
+
+      // The engine's reset ends two edges after the pin, behind its synchronizer, and a
+      // transfer at those edges meets logic in reset. Only a short reset lets one happen.
+      live = core_rst_n && !iso_en && core_reset_tail == 0;
 
       // outputs in reset and isolation
       if (core_reset_cycles >= 4 && (cmd_ready || res_valid || req_valid != '0)) begin

@@ -1569,7 +1569,7 @@ module hpe_tb;
     check_status();
   endtask
 
-  // commit, cold start and late isolation
+  // commit, cold start, late isolation and reset levels
 
   // bank and index of a key's first bucket, as one number
   function automatic int first_bucket(hpe_config cfg, bit [63:0] key);
@@ -1872,6 +1872,161 @@ module hpe_tb;
     end
   endtask
 
+  // core_rst_n low for exactly the given number of cycles, from just after a rising edge, so
+  // that that many edges sample it; returns are held from the assertion to a while after the
+  // release. Outputs must be low from the third edge after the assertion until the reload.
+  task automatic core_reset_exact(int low_cycles, int high_cycles, int pulses);
+    bench.return_hold = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (pulse > 0) begin
+        core_cycles(high_cycles);
+      end
+      core_rst_n = 1'b0;
+      core_cycles(low_cycles);
+      core_rst_n = 1'b1;
+    end
+    for (int i = 1; i <= 12; i++) begin
+      core_cycles(1);
+      if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || req_valid !== '0) begin
+        bench.fail($sformatf("output not low %0d cycles after a core reset of %0d cycles: cmd_ready %b res_valid %b req_valid %b",
+                             i, low_cycles, cmd_ready, res_valid, req_valid));
+      end
+    end
+    bench.return_hold = 1'b0;
+  endtask
+
+  // ring_rst_n low for exactly the given number of ring cycles, high as long between pulses,
+  // then an access in the first ring cycle in which the stop takes flits
+  task automatic ring_reset_exact(int low_cycles, int pulses, bit write, bit [7:0] address,
+                                  bit [63:0] data, output hpe_ring_txn txn);
+    ring_reset_assert();
+    for (int pulse = 1; pulse < pulses; pulse++) begin
+      ring_cycles(low_cycles);
+      ring_rst_n = 1'b1;
+      bench.ring_release_cycle = bench.ring_cycle;
+      bench.model_ring_reset(pwr_good);
+      ring_cycles(low_cycles);
+      ring_rst_n = 1'b0;
+    end
+    ring_cycles(low_cycles - 1);
+    ring_reset_release(1'b1, write, address, data, txn);
+  endtask
+
+  // Each reset and pwr_good held at a level for exactly two cycles of the clock that samples
+  // it, the figure of interface.rst (Resets), in mid-traffic where it can be.
+  task automatic test_resethold();
+    hpe_config cfg;
+    hpe_config next_cfg;
+    bit [63:0] stored[$];
+    bit [63:0] keys[$];
+    hpe_ring_txn txn;
+    hpe_ring_txn lost;
+    bit error;
+    bit [63:0] value;
+    int id;
+    cfg = bench.random_config(14'h03ff, 32);
+    next_cfg = cfg.copy();
+    next_cfg.randomize_columns();
+    start_up(cfg);
+    bench.fill_table(cfg, 1500, stored);
+    bench.add_keys(next_cfg, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    id = 0;
+
+    // core_rst_n low for two cycles in mid-traffic, with new columns written but not
+    // committed, which the reload must take
+    for (int j = 0; j < 16; j++) begin
+      write_register(REG_HASH_COL + 8'(j), next_cfg.hash_col[j]);
+    end
+    write_register(REG_SCRATCH, 64'h0000_0002_0000_0002);
+    bench.queue_random_batches(30, 60, stored, 30, 5, 0, id);
+    core_cycles(400);
+    if (bench.source.size() == 0 || bench.banks_empty()) begin
+      bench.fail("bench: traffic ended before the core reset");
+    end
+    core_reset_exact(2, 0, 1);
+    bench.source_clear();
+    keys.delete();
+    for (int i = 0; i < 40; i++) begin
+      keys.push_back(bench.pick_key(stored, 80));
+    end
+    bench.queue_batch(keys, 1'b1, 8'(id), 0, 0);
+    id++;
+    bench.watch_first_ready = 1'b1;
+    bench.first_ready_cycle = -1;
+    wait_cmd_ready(5000, "a core reset of two cycles");
+    core_cycles(1);
+    wait_quiet(20000);
+    check_status();
+
+    // two such resets two cycles apart in mid-traffic: each release advances the epoch
+    bench.queue_random_batches(30, 60, stored, 30, 5, 0, id);
+    core_cycles(400);
+    core_reset_exact(2, 2, 2);
+    bench.source_clear();
+    wait_cmd_ready(5000, "two core resets of two cycles");
+    bench.queue_random_batches(6, 60, stored, 30, 5, 0, id);
+    wait_quiet(20000);
+    check_status();
+
+    // ring_rst_n low for two ring cycles in mid-traffic and mid-packet
+    bench.queue_random_batches(20, 60, stored, 30, 5, 0, id);
+    core_cycles(300);
+    lost = bench.ring_queue_access(1'b0, REG_SCRATCH, '0);
+    ring_cycles(4);
+    ring_reset_exact(2, 1, 1'b0, REG_TABLE, '0, txn);
+    ring_wait(txn);
+    if (!lost.aborted) begin
+      bench.fail("bench: the access cut by the ring reset was not marked lost");
+    end
+    bench.check_first_ring_access(txn);
+    bench.check_read(txn, bench.reg_cfg.table_word(), "first access after a ring reset of two cycles");
+    check_all_registers();
+    reg_access(1'b0, REG_STATUS_DATA, '0, error, value);
+    if (!error) begin
+      bench.fail("STATUS_DATA read without error after a ring reset of two cycles");
+    end
+    expect_register(REG_SEQ, SEQ_RUNNING, "sequencer after a ring reset of two cycles");
+    wait_quiet(30000);
+    check_status();
+
+    // two ring resets two ring cycles apart
+    bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+    write_register(REG_SCRATCH, rand64());
+    ring_reset_exact(2, 2, 1'b1, REG_SCRATCH, 64'h0000_0002_0000_0002, txn);
+    ring_wait(txn);
+    bench.check_first_ring_access(txn);
+    bench.write_done(txn);
+    check_all_registers();
+    wait_quiet(30000);
+    check_status();
+
+    // pwr_good low for two ring cycles while the engine is idle: the sequencer must see the
+    // power cycle, hold the power-on reset for POWER ring cycles and reload
+    @(posedge core_clk);
+    #0.05;
+    iso_en = 1'b1;
+    #0.1;
+    if (!outputs_clamped()) begin
+      bench.fail("switched-domain outputs not clamped at once when iso_en rose");
+    end
+    bench.power_removed();
+    ring_cycles(3);
+    #0.2;
+    pwr_good = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #0.3;
+    power_good_rise(0);
+    expect_register(REG_SEQ, SEQ_RUNNING, "sequencer after pwr_good was low for two cycles");
+    bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+  endtask
+
   // run selection
 
   initial begin
@@ -1908,6 +2063,7 @@ module hpe_tb;
       "commit": test_commit();
       "coldstart": test_coldstart();
       "isolate": test_isolate();
+      "resethold": test_resethold();
       default: bench.fail($sformatf("unknown run %s", bench.test_name));
     endcase
     bench.note($sformatf("run ended after %0d core cycles", bench.cycle));
