@@ -66,3 +66,14 @@ SCAN_SIM = $(SIM) sim -f $(SCAN_FILES) --top hpe_scan_tb -nospecify --threads 4 
 GATE_SIM_SECONDS ?= 900
 gate_sim = timeout $(GATE_SIM_SECONDS) $(SIM) sim --top $(1) -nospecify --threads 4 --build-threads 4 \
   --timescale 1ns/10fs $(2) > $(3) 2>&1
+
+# Bench run on the RTL with four threads, as $(call bench_sim,FILES AND PLUSARGS,LOG). A
+# time-out fails the run.
+BENCH_SIM_SECONDS ?= 600
+bench_sim = timeout $(BENCH_SIM_SECONDS) $(SIM) sim --top hpe_tb --threads 4 --build-threads 4 \
+  --timescale 1ns/1ps $(1) > $(2) 2>&1
+
+# The same from a two-state start of the design's registers and memories, as
+# $(call bench_sim_from,FILES AND PLUSARGS,LOG,START) with START 0, 1 or random:SEED.
+bench_sim_from = timeout $(BENCH_SIM_SECONDS) $(SIM) sim --top hpe_tb --threads 4 --build-threads 4 \
+  --timescale 1ns/1ps --two-state=$(3) --two-state-module $(DESIGN_NAME) $(1) > $(2) 2>&1
