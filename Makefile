@@ -162,15 +162,16 @@ check_floorplan: $(RESULTS_DIR)/place.odb
 clean_stages:
 	rm -rf $(addprefix $(RESULTS_DIR)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .def,$(STAGES)) stamps)
 
-# continuous integration: the sources, bench, mutants and coverage, the flow at full
-# size through detailed routing, the constraints on the placed layout, equivalence of
-# the final netlist with the RTL, and the project's own layout and netlist checks
+# continuous integration: the sources, bench, mutants and coverage, every bench run on the
+# RTL, the flow at full size through detailed routing, the constraints on the placed layout,
+# equivalence of the final netlist with the RTL, and the project's own layout and netlist checks
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR := build/ci
 
 ci:
 	$(SIGNOFF) run signoff/hpe.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	$(MAKE) bench
 	$(MAKE) finish
 	$(SIGNOFF) run signoff/hpe.toml --early $(RESULTS_DIR)/place.def --out $(CI_DIR)/early
 	$(PYTHON) scripts/check_flow.py --report $(REPORTS_DIR)/finish.rpt --route-log $(LOG_DIR)/route.log \
@@ -192,6 +193,7 @@ ci:
 # the whole sign-off of the finished layout, then the project's own checks
 signoff: finish
 	$(SIGNOFF) run signoff/hpe.toml
+	scripts/listed.sh bench $(MAKE) bench
 	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
 	scripts/listed.sh scan_check $(MAKE) scan_check
@@ -308,6 +310,49 @@ gate_bad_inputs: $(GATE_NETLIST) $(GATE_DEF)
 	$(PYTHON) -B scripts/gate_bad_inputs.py --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/bad
 
 .PHONY: gate_bad_inputs
+
+# Every bench run on the RTL in the simulator: the twelve of design.json, which are all that
+# the sign-off's bench check takes, the runs of [[extra_bench]] in signoff/hpe.toml, which its
+# coverage and mutant checks also take, and the coldstart run from two-state starts, whose
+# outcome before its recovery depends on the state that the always-on registers power up in.
+# BENCH_ONLY="PLUSARGS" runs one run alone.
+BENCH_DIR := build/bench
+BENCH_STARTS ?= 1 random:1 random:2 random:3 random:4 random:5 random:6
+BENCH_ONLY ?=
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v)
+BENCH_SOURCES = $(RTL_CELLS) $(MACRO_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@test -n "$(DESIGN_FILES)" && test -n "$(BENCH_FILES)" || { echo "bench: no files in design.json"; exit 1; }
+	@if [ -n "$(BENCH_ONLY)" ]; then echo "$(BENCH_ONLY)"; else $(PYTHON) -B -c 'import json, tomllib; \
+	  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  runs += [p for b in tomllib.load(open("signoff/hpe.toml", "rb")).get("extra_bench", []) for p in b["plusargs"]]; \
+	  print("\n".join(runs))'; fi > $(BENCH_DIR)/runs.txt
+	@pass=0; fail=0; \
+	  verdict() { \
+	    if [ $$1 -eq 0 ] && tail -n 1 $$3 | grep -qx 'BENCH PASS'; then \
+	      pass=$$((pass + 1)); echo "bench $$2: pass ($$4 s)"; grep -h '^note: .*\(first ring reset\|iso_en fell\)' $$3; \
+	    else \
+	      fail=$$((fail + 1)); echo "bench $$2: FAIL (exit $$1), log in $$3"; grep -h -m 10 'ERROR\|error' $$3; \
+	    fi; \
+	  }; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/$$name.log; start=$$(date +%s); \
+	    $(call bench_sim,$(BENCH_SOURCES) $$args,$$log) < /dev/null; \
+	    verdict $$? $$name $$log $$(( $$(date +%s) - start )); \
+	  done < $(BENCH_DIR)/runs.txt; \
+	  if [ -z "$(BENCH_ONLY)" ]; then for state in $(BENCH_STARTS); do \
+	    name=test=coldstart,from=$$state; log=$(BENCH_DIR)/coldstart_from_$$(echo $$state | tr : _).log; start=$$(date +%s); \
+	    $(call bench_sim_from,$(BENCH_SOURCES) +test=coldstart,$$log,$$state) < /dev/null; \
+	    verdict $$? $$name $$log $$(( $$(date +%s) - start )); \
+	  done; fi; \
+	  echo "bench: $$pass passed, $$fail failed"; \
+	  test $$fail -eq 0 && test $$pass -gt 0
+
+.PHONY: bench
 
 # insertion delay and skew of both clock trees at both corners
 clock_report: $(RESULTS_DIR)/finish.odb
