@@ -349,9 +349,9 @@ All registers are 64 bits and live in the always-on domain.
      - 0
      - no effect
 
-Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up; a ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
+Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up, the two overlapping for at least the level time given under Resets. A ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. What the block does when the rule is broken is given in the Integration notes, Power sequence. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 
-Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. Keys accepted before the commit request use the old matrix and keys accepted after it the new one, so software commits between batches. A probe that is still following its chain when the load changes ``DEPTH_LIMIT`` is held to the new limit from that load on, so a commit that changes the limit is made while the engine is idle (counter 7, bit 0) if every probe of a batch must see one limit. A write to a configuration register while a load is in progress is refused.
+Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low after the write of ``COMMIT``, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. This stretch of low ``cmd_ready`` divides the keys, within a batch too. Every key of a beat accepted before it is hashed with the old matrix and ``TABLE``, also when it is still waiting in a key batch memory, and every key of a beat accepted after it with the new ones. A batch that is open at a commit is therefore hashed partly with each, so software commits between batches if every key of a batch must see one matrix. A probe that is still following its chain when the load changes ``DEPTH_LIMIT`` is held to the new limit from that load on, so a commit that changes the limit is made while the engine is idle (counter 7, bit 0) if every probe of a batch must see one limit. A write to a configuration register while a load is in progress is refused.
 
 Status counters, read by writing their number to ``STATUS_SEL`` and then reading ``STATUS_DATA``. The read has the error flag until the fetch is done, and always while the switched domain is off or isolated. A fetch that the engine answers without action, because its request was held across a core reset, is made again, so a read without the error flag gives a value fetched after the ``STATUS_SEL`` write. Counters are 64 bits, cleared by either core reset, and wrap.
 
@@ -396,7 +396,7 @@ Resets
      - the ring stop, packets in flight through it, ``STATUS_SEL``, ``STATUS_DATA``, ``SCRATCH``, the BIST and status handshakes (a BIST in progress completes in the engine, and its result is dropped)
      - with the rail up: the configuration registers, the commit handshake and the sequencer, so a running engine is not disturbed
 
-Each reset, ``pwr_good`` and ``iso_en`` must stay at a level for at least three cycles of the clock that samples it (``core_clk`` for ``core_rst_n``, ``ring_clk`` for the others), because every edge is synchronized. A reset of one domain never starts an action in the other. Status, BIST and configuration handshakes are four-phase, with request and acknowledge both 0 when idle. The requesting side raises its request; the serving side acts and raises its acknowledge; the request falls, and then the acknowledge. After a reset, the serving side acts on a request only once it has seen that request low, so a request left high across a reset of the serving side is answered without action (a BIST start so answered reads back as aborted). The requesting side drops any request in progress at its own reset, and ignores an acknowledge that it is not waiting for.
+Each reset and ``pwr_good`` must stay at a level for at least two cycles of the clock that samples it (``core_clk`` for ``core_rst_n``, ``ring_clk`` for the others). Both edges pass a two-stage synchronizer, and the logic behind it needs one edge that samples the new level, which two cycles give even when the first edge meets the input as it changes. The ``resethold`` run holds each reset low for exactly two cycles, also twice with two cycles high between, and ``pwr_good`` low for exactly two ring cycles. A reset of one domain never starts an action in the other. Status, BIST and configuration handshakes are four-phase, with request and acknowledge both 0 when idle. The requesting side raises its request; the serving side acts and raises its acknowledge; the request falls, and then the acknowledge. After a reset, the serving side acts on a request only once it has seen that request low, so a request left high across a reset of the serving side is answered without action (a BIST start so answered reads back as aborted). The requesting side drops any request in progress at its own reset, and ignores an acknowledge that it is not waiting for.
 
 After the release of ``core_rst_n`` the first beat may be accepted in the first cycle in which ``cmd_ready`` is high, and it is hashed with the configured matrix.
 
@@ -405,7 +405,7 @@ Power sequence
 
 Power-down: the engine must be idle, with no request at the banks (status counter 7 reads idle). No command is offered from then on. The power controller then raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
 
-Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer waits ``POWER`` ring cycles, releases the power-on reset, waits until the engine has loaded its configuration, and then releases the clamps on the ports. Commands are accepted only after that. The ring works throughout, and reads of status while the domain is off complete with the error flag.
+Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer waits ``POWER`` ring cycles, releases the power-on reset, waits until the engine has loaded its configuration, and then releases the clamps on the ports. Commands are accepted only after that. ``iso_en`` may fall at any time after ``pwr_good`` has risen. The configuration load crosses the clamps, so while ``iso_en`` is high the engine loads nothing, and ``SEQ`` shows the core reset released once ``POWER`` has passed but the core not ready. The load starts once ``iso_en`` has fallen, and ``cmd_ready`` rose 527 ns and 575 ns after it in the ``isolate`` run. The ring works throughout, and reads of status while the domain is off complete with the error flag.
 
 In ``test_mode`` the sequencer's clamps are released, and only ``iso_en`` clamps.
 
