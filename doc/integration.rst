@@ -33,7 +33,7 @@ Clocks and resets
 
 ``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. In scan shift both clock ports carry the 100 MHz shift clock.
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Both edges are synchronized to the domain's own clock, so each reset must be held low for at least two cycles of that clock to be seen.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and both edges of each are synchronized to the domain's own clock. The shortest level of each reset, and of ``pwr_good``, is given in the Interface specification, Resets.
 
 Power sequence
 --------------
@@ -44,14 +44,34 @@ Power-down:
 
 #. Software stops sending commands and waits until the engine is idle (status counter 7, bit 0) and every result line has been taken.
 #. The controller raises ``iso_en``. The clamps act at once, without a clock.
-#. The controller removes ``VDD_SW`` and lowers ``pwr_good``. ``pwr_good`` stays low for at least two ``ring_clk`` cycles, so that the sequencer sees the power cycle.
+#. The controller removes ``VDD_SW`` and lowers ``pwr_good``, and keeps it low for at least the level time of the Interface specification, Resets, so that the sequencer sees the power cycle.
 
 Power-up:
 
+#. At a cold start, ``pwr_good`` is low while ``VDD_AO`` comes up and stays low through the first ring reset, overlapping it for at least the same level time. Only a ring reset while ``pwr_good`` is low clears the configuration registers, the commit handshake and the sequencer.
 #. The controller restores ``VDD_SW``.
 #. Once the rail is up, the controller raises ``pwr_good``.
-#. The controller then lowers ``iso_en``.
+#. The controller then lowers ``iso_en``. It may do so at any time after ``pwr_good`` has risen, because the engine loads its configuration only once ``iso_en`` is low (Interface specification, Power sequence).
 #. The sequencer releases the power-on reset after ``POWER`` ring cycles, and releases the port clamps once the engine has loaded its configuration. Commands are accepted from the first cycle in which ``cmd_ready`` is high.
+
+If ``pwr_good`` is already high during the first ring reset, the configuration registers, ``POWER``, the commit handshake and the sequencer keep the state they powered up in, and no ring reset with the rail up changes it. The ``coldstart`` run shows what the block then does, from the start states that ``make bench`` gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - start state
+     - outcome after the first ring reset with ``pwr_good`` high
+   * - unknown (four-state)
+     - every output of the switched domain stays unknown after ``iso_en`` falls
+   * - all ones
+     - the sequencer skips the power-on reset and goes to its last state with the port clamps still closed, and it leaves that state only when ``pwr_good`` falls, so ``cmd_ready`` never rises. The registers read all ones, with ``POWER`` at 65,535 and a commit pending.
+   * - random, seeds 1 and 6
+     - the columns and ``TABLE`` hold random values, ``POWER`` holds 64,082 and 62,373 ring cycles (about 0.25 ms), and a commit is pending. The sequencer is still counting ``POWER`` 3 us after ``iso_en`` falls.
+   * - random, seeds 2 to 5
+     - the synchronizers happened to start so that the ring reset still met a low ``pwr_good``, which cleared everything as in a regular start, and ``cmd_ready`` rose 492 ns after ``iso_en`` fell
+
+The block is brought to its reset state by a power cycle: with ``iso_en`` high, the controller lowers ``pwr_good`` and applies a ring reset while it is low, and then writes the configuration and powers up as above. The ``coldstart`` run checks this recovery from each of these start states.
 
 ``iso_en`` must be high before the rail starts to fall and must stay high until ``pwr_good`` has risen again. The banks must have answered every request taken before the power-down by the time ``pwr_good`` rises, because the power-on reset clears the tag epochs and their counts. Step 1 of the power-down is needed because the clamps act asynchronously and cut any transfer that is under way.
 
