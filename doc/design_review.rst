@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. No fix eases a requirement.
+Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. Rows C4 to C6 were worked through the design as it stands, each with a bench run: a commit in mid-batch and a cold start against the power-up order, which left the specification and the integration notes without an outcome, and a late ``iso_en``, which showed no fault. No fix eases a requirement.
 
 High marks a case that loses or corrupts data or hangs the engine in ordinary use. Medium marks one that needs an unusual sequence of events or misses a target. Bench runs are named by the testbench's run names, and flow runs by their stage.
 
@@ -74,3 +74,18 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - medium
      - A probe ended by the depth limit always gives a record of its last bucket, with the flag set, even when its match mask is 0.
      - ``mix``
+   * - C4
+     - A commit is written while a batch of 1,024 keys is open and the batch before it is still in the key batch memories. The specification gave the old matrix to keys accepted before the commit request and the new one to keys after it, but the request is a ring write on another clock, so a beat taken between the write and the engine's response had no defined matrix.
+     - medium
+     - The specification ties the split to the command port. The commit holds ``cmd_ready`` low from shortly after the write until after the load, every key of a beat accepted before that stretch is hashed with the old matrix and ``TABLE``, also when it is still in a key memory, and every key of a later beat with the new ones. The RTL already drains and reloads in this way.
+     - ``commit`` (the 1,024 keys of the first batch and the first 256 of the second on the old configuration, the other 768 and the next batch on the new one, no key on neither, the load seen only while ``cmd_ready`` was low)
+   * - C5
+     - The rail and ``pwr_good`` are up through the first ring reset. The configuration registers, ``POWER``, the commit handshake and the sequencer are cleared only by a ring reset while ``pwr_good`` is low, so they keep their power-up state. From all ones the sequencer never opens the port clamps, and from two of six random states ``POWER`` held about 63,000 ring cycles with a commit pending. A ring reset with the rail up mends nothing.
+     - medium
+     - The rule stays. The integration notes give it as the first power-up step, with the outcome when it is broken and the recovery, a ring reset while ``pwr_good`` is low. Taking a ring reset during a core reset as a cold reset was rejected. A cold reset must apply the power-on reset, because only that clears the tag epochs and their in-flight counts, and a lane whose count powers up above 0 never issues. The power-on reset is safe only when no bank request is outstanding, which only a low ``pwr_good`` tells the block, so a reset of both domains in traffic would let a late line meet a reused tag.
+     - ``coldstart`` from unknowns, all ones and six random starts (``make bench``): the outcome printed, and the recovery brings every register to its reset value and the engine into service
+   * - C6
+     - The controller lowers ``iso_en`` 40 or 400 ring cycles after ``pwr_good``, after the sequencer has released the power-on reset, while commands are offered. A beat taken behind a closed clamp would be taken again once the clamp opens.
+     - none
+     - No fault. The configuration load crosses the same clamps, so nothing is loaded while ``iso_en`` is high, and ``cmd_ready`` rises from its register only after the port clamps have opened and that has passed a synchronizer into the core. The specification now says that the load waits for ``iso_en``.
+     - ``isolate`` (ports clamped and core not ready while ``iso_en`` is high, power-on reset released after ``POWER``, every beat and request taken once, results match the model)
