@@ -8,7 +8,7 @@ The bench drives four bank models (random latency, out-of-order returns, no back
 Runs
 ----
 
-The sign-off command runs the bench in Verilator on the RTL and on both netlists. All twelve runs together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. The netlists were last simulated with the runs as they stood at run 11, before the ``resfull`` and ``corereset`` runs were extended.
+The sign-off's bench check takes at most twelve runs, the ones that ``design.json`` lists, and runs them in Verilator on the RTL and on both netlists. All twelve together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. The netlists were last simulated with the runs as they stood at run 11, before the ``resfull`` and ``corereset`` runs were extended. Four more runs of the same bench (``commit``, ``coldstart``, ``isolate`` and ``resethold``) are listed in ``signoff/hpe.toml`` as ``[[extra_bench]]``, so the coverage and mutant checks take them, but the bench check and the netlist simulations do not. ``make bench`` runs all sixteen on the RTL in the simulator, and ``coldstart`` again from all ones and from six random starts of the design, and CI runs it.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +39,22 @@ The sign-off command runs the bench in Verilator on the RTL and on both netlists
      - every macro model reads one bit stuck at 1 (``+macro_fault``), and BIST must flag all 20 macros
    * - ``ring``
      - every register, an unmapped address, forwarding of packets with a hop count and of responses, a commit that changes the hash, the status counters against the bench's own counts
+   * - ``commit``
+     - a commit of new columns and ``TABLE`` written once the second of two 1,024-key batches has opened, while the first is still in the key batch memories behind slow banks. Every key sits in its first bucket under both configurations, so each record shows which one hashed its key. The run checks one record a key, the old configuration before the fall of ``cmd_ready`` and the new one after it, and the load seen only while ``cmd_ready`` is low.
+   * - ``coldstart``
+     - ``pwr_good`` high through the first ring reset, with the registers and the engine's state printed, then the recovery of the integration notes, after which every register must read its reset value and batches must match the model
+   * - ``isolate``
+     - power cycles in which ``iso_en`` falls 40 and 400 ring cycles after ``pwr_good``, with commands offered meanwhile. The ports must stay clamped and nothing may be loaded while ``iso_en`` is high, the power-on reset must be released after ``POWER``, and every beat and request must be taken once.
+   * - ``resethold``
+     - ``core_rst_n`` low for exactly two core cycles in mid-traffic, and twice with two cycles high between. ``ring_rst_n`` low for exactly two ring cycles in mid-packet, and twice two ring cycles apart, each with an access in the first cycle in which the stop takes flits. ``pwr_good`` low for exactly two ring cycles in an idle power cycle.
+
+Each of the four was seen to fail on a copy of the RTL with one fault, and to pass on the RTL. ``commit`` failed when the drain before a commit load was taken out (bank requests that no accepted key explains), ``isolate`` when ``cmd_ready`` no longer waited for the port clamps to open (``cmd_ready`` changing between edges, then requests that no key explains), ``coldstart`` when a ring reset no longer cleared the configuration with the rail down, and ``resethold`` when the core reset synchronizer passed only a reset seen by three edges in a row (outputs active after the reset, records of batches that it should have dropped). With every pulse of ``resethold`` cut to one cycle, so that one edge samples it, every check passed but the output check, which counts from the release, so the logic behind the synchronizers needs one sampling edge.
 
 Coverage and mutants
 --------------------
+
+With the four runs of ``[[extra_bench]]``, the coverage check of commit 9559a7b (``signoff run signoff/hpe.toml --only coverage``) measured 99.25% of lines (1,455 of 1,466) and 98.65% of branches (510 of 517), against 99.2% and 98.5% for the twelve runs alone.
+
 
 The coverage check of commit 9dfbeba (``signoff run signoff/hpe.toml --only bench,coverage``) measured 99.2% of the RTL's lines and 98.5% of its branches, against 98.9% and 98.1% for commit e81d0fc and 98.7% and 97.8% in the sign-off run of commit bb298f8. The mutants checks of commits e81d0fc and 9dfbeba (``signoff run signoff/hpe.toml --only mutants``) each caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
 
@@ -69,5 +82,8 @@ Not checked by the bench
 - The chain step's priority over a new probe on the same bank is not observed directly.
 - Counter wrap of the status counters.
 - ``cmd_ready`` low because both key batch buffers are full or four batches are open is reached but not asserted on its own.
-- A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (interface.rst, Registers, loads and commits). The runs change ``TABLE`` only while the engine is quiet.
+- A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (interface.rst, Registers, loads and commits). The ``commit`` run changes the mask and base of ``TABLE`` in mid-batch but keeps the limit, and the other runs change ``TABLE`` only while the engine is quiet.
+- The time from the write of ``COMMIT`` to the fall of ``cmd_ready``, which the specification does not bound.
+- The outcome of a cold start with ``pwr_good`` high, which the ``coldstart`` run prints but does not check, because it depends on the power-up state. Only the recovery is checked.
+- The four runs of ``[[extra_bench]]`` are not simulated on the netlists.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain (``make scan_check``).

@@ -30,6 +30,7 @@ Figures come from run 13 (commit 3b33dc2, the layout of the committed flow) and 
 | clamps on nets leaving the switched domain | every one | 719 of 719 | `make clamp_check` |
 | scan shift through every chain | every chain | 18 of 18 (16 chains of 1,760 or 1,761 flops, 2 of 754) | `make scan_check` |
 | bench runs on the RTL and both netlists | pass | 12 of 12 on each | sign-off bench, gatesim |
+| every bench run on the RTL, with the four runs that only coverage and mutants take | pass | 16 of 16, and `coldstart` from 7 two-state starts (commit 9559a7b) | `make bench` |
 | coverage | 90% of lines and branches | 99.25% and 98.45% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (one more of each proved equivalent) | sign-off mutants |
 | four-state simulations of the final netlist | pass | pass: no control output unknown after reset; with the domain off, outputs at their clamp values and the ring working, then a batch matching the model | `make xcheck`, `make offcheck` |
@@ -54,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout flow at full size through detailed routing, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view and clock tree checks (a dry run on a clean clone took 17 minutes). `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views into `build/hpe/views/` (doc/integration.rst, Hand-off views), `make signoff` runs the whole sign-off, `make clock_report` measures the clock trees, and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, every bench run on the RTL (`make bench`), synthesis and the layout flow at full size through detailed routing, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view and clock tree checks (a dry run on a clean clone took 17 minutes). `make bench` runs the sixteen bench runs on the RTL in the simulator, the twelve that the sign-off's bench check takes and four more (Verification, Runs), `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views into `build/hpe/views/` (doc/integration.rst, Hand-off views), `make signoff` runs the whole sign-off, `make clock_report` measures the clock trees, and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
 
 Required tools: the installed `signoff` command (the project's sign-off), OpenROAD, KLayout, Verilator, Yosys, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
