@@ -390,7 +390,7 @@ Resets
      - everything in the switched domain, the epochs and their counts too
      -
    * - ``core_rst_n`` alone
-     - every probe, queue, batch, record, line and counter; ``cmd_ready``, ``res_valid`` and every ``bankN_req_valid`` go low within two cycles and stay low; returns are dropped
+     - every probe, queue, batch, record, line and counter; ``cmd_ready``, ``res_valid`` and every ``bankN_req_valid`` go low within two cycles of the first edge that samples the reset and stay low, so a result line or a request can still be taken at that edge and the two after it; returns are dropped
      - the tag epochs and their in-flight counts, the always-on domain
    * - ``ring_rst_n`` alone
      - the ring stop, packets in flight through it, ``STATUS_SEL``, ``STATUS_DATA``, ``SCRATCH``, the BIST and status handshakes (a BIST in progress completes in the engine, and its result is dropped)
