@@ -87,5 +87,5 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
    * - C6
      - The controller lowers ``iso_en`` 40 or 400 ring cycles after ``pwr_good``, after the sequencer has released the power-on reset, while commands are offered. A beat taken behind a closed clamp would be taken again once the clamp opens.
      - none
-     - No fault. The configuration load crosses the same clamps, so nothing is loaded while ``iso_en`` is high, and ``cmd_ready`` rises from its register only after the port clamps have opened and that has passed a synchronizer into the core. The specification now says that the load waits for ``iso_en``.
+     - No fault. The configuration load crosses clamps that ``iso_en`` also closes, so nothing is loaded while ``iso_en`` is high, and ``cmd_ready`` rises from its register only after the port clamps have opened and that has passed a synchronizer into the core. The specification now says that the load waits for ``iso_en``.
      - ``isolate`` (ports clamped and core not ready while ``iso_en`` is high, power-on reset released after ``POWER``, every beat and request taken once, results match the model)
