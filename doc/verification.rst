@@ -53,7 +53,7 @@ Each of the four was seen to fail on a copy of the RTL with one fault, and to pa
 Coverage and mutants
 --------------------
 
-With the four runs of ``[[extra_bench]]``, the coverage check of commit 9559a7b (``signoff run signoff/hpe.toml --only coverage``) measured 99.25% of lines (1,455 of 1,466) and 98.65% of branches (510 of 517), against 99.2% and 98.5% for the twelve runs alone.
+With the four runs of ``[[extra_bench]]``, the coverage check of commit 9559a7b (``signoff run signoff/hpe.toml --only coverage``) measured 99.25% of lines (1,455 of 1,466) and 98.65% of branches (510 of 517), against 99.2% and 98.5% for the twelve runs alone. The mutants check of the same sources caught 27 of 30 mutants over all modules and 18 of 20 in control logic in 580 s on four cores, with the same five survivors as below, so the four runs catch none of them.
 
 
 The coverage check of commit 9dfbeba (``signoff run signoff/hpe.toml --only bench,coverage``) measured 99.2% of the RTL's lines and 98.5% of its branches, against 98.9% and 98.1% for commit e81d0fc and 98.7% and 97.8% in the sign-off run of commit bb298f8. The mutants checks of commits e81d0fc and 9dfbeba (``signoff run signoff/hpe.toml --only mutants``) each caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
