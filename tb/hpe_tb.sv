@@ -1915,7 +1915,7 @@ module hpe_tb;
   endtask
 
   // Each reset and pwr_good held at a level for exactly two cycles of the clock that samples
-  // it, the figure of interface.rst (Resets), in mid-traffic where it can be.
+  // it, in mid-traffic where it can be.
   task automatic test_resethold();
     hpe_config cfg;
     hpe_config next_cfg;
