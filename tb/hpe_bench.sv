@@ -65,12 +65,27 @@ package hpe_bench_pkg;
 
     // resets
     int            core_reset_cycles;
+    int            core_reset_tail;
     longint        core_release_cycle;
     bit            return_hold;
     bit            epoch_known;
     bit [1:0]      epoch;
     bit            watch_first_ready;
     longint        first_ready_cycle;
+
+    // A commit takes effect where cmd_ready falls after the write of COMMIT has started.
+    // Beats accepted before the fall use the old configuration, and beats accepted after
+    // cmd_ready returns use commit_cfg.
+    hpe_ring_txn   commit_txn;
+    hpe_config     commit_cfg;
+    longint        commit_fall_cycle;
+    longint        commit_rise_cycle;
+    longint        commit_fall_beats;
+    longint        commit_fall_requests;
+
+    // probe records as they leave, for runs that judge them on their own
+    bit            record_log_on;
+    record_t       record_log[$];
 
     // bucket reads that accepted probes will make, by bank and index
     int                   budget[int];
@@ -147,12 +162,20 @@ package hpe_bench_pkg;
       res_mode = RES_ALWAYS;
       res_ready_percent = 100;
       core_reset_cycles = 0;
+      core_reset_tail = 0;
       core_release_cycle = 0;
       return_hold = 1'b0;
       epoch_known = 1'b0;
       epoch = '0;
       watch_first_ready = 1'b0;
       first_ready_cycle = -1;
+      commit_txn = null;
+      commit_cfg = null;
+      commit_fall_cycle = -1;
+      commit_rise_cycle = -1;
+      commit_fall_beats = -1;
+      commit_fall_requests = -1;
+      record_log_on = 1'b0;
       req_pending = '0;
       pending_index = '0;
       pending_tag = '0;
@@ -303,10 +326,16 @@ package hpe_bench_pkg;
       end else begin
         if (core_reset_cycles > 0) begin
           core_reset_left();
+          core_reset_tail = 2;
+        end else if (core_reset_tail > 0) begin
+          core_reset_tail--;
         end
         core_reset_cycles = 0;
       end
-      live = core_rst_n && !iso_en;
+
+      // The engine's reset ends two edges after the pin, behind its synchronizer, and a
+      // transfer at those edges meets logic in reset. Only a short reset lets one happen.
+      live = core_rst_n && !iso_en && core_reset_tail == 0;
 
       // outputs in reset and isolation
       if (core_reset_cycles >= 4 && (cmd_ready || res_valid || req_valid != '0)) begin
@@ -476,6 +505,20 @@ package hpe_bench_pkg;
           fail("bench: no beat offered in the first cycle of cmd_ready");
         end
       end
+      if (commit_txn != null && commit_txn.started && live) begin
+        if (commit_fall_cycle < 0 && !cmd_ready) begin
+          commit_fall_cycle = cycle;
+          commit_fall_beats = count_beats;
+          commit_fall_requests = 0;
+          foreach (banks[b]) begin
+            commit_fall_requests += banks[b].taken_count;
+          end
+          eng_cfg = commit_cfg.copy();
+          model.cfg = eng_cfg;
+        end else if (commit_fall_cycle >= 0 && commit_rise_cycle < 0 && cmd_ready) begin
+          commit_rise_cycle = cycle;
+        end
+      end
       if (cmd_valid && cmd_ready) begin
         beat = source.pop_front();
         cmd_hold = 1'b0;
@@ -516,6 +559,13 @@ package hpe_bench_pkg;
       endcase
       if (res_valid && res_ready && live) begin
         board.check_line(res_data, cycle);
+        if (record_log_on) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            if (res_data[64 * slot + 62 +: 2] == 2'd1) begin
+              record_log.push_back(res_data[64 * slot +: 64]);
+            end
+          end
+        end
       end
     endfunction
 

@@ -386,23 +386,64 @@ module hpe_tb;
     pwr_good = 1'b0;
   endtask
 
+  task automatic power_up();
+    @(posedge ring_clk);
+    #0.3;
+    power_good_rise(0);
+  endtask
+
+  // pwr_good rises now, and iso_en falls three ring cycles later, or late ring cycles later.
   // The sequencer waits POWER ring cycles from pwr_good before it releases the core reset.
   // SEQ is read back to back meanwhile: a read sampled (at its address flit) within POWER
-  // cycles of pwr_good must still show the core reset held and the ports clamped.
-  task automatic power_up();
+  // cycles of pwr_good must still show the core reset held and the ports clamped. While a
+  // late iso_en is still high, the core reset is released all the same, but the engine
+  // loads nothing and the ports stay clamped.
+  task automatic power_good_rise(int late);
     realtime rail_up;
+    realtime iso_low;
     realtime ready_at;
     longint rail_cycle;
     hpe_ring_txn txn;
+    bit released;
     bench.load_engine_config();
-    @(posedge ring_clk);
-    #0.3;
     pwr_good = 1'b1;
     rail_up = $realtime;
     rail_cycle = bench.ring_cycle;
-    ring_cycles(3);
+    if (late == 0) begin
+      ring_cycles(3);
+    end else begin
+      released = 1'b0;
+      while (bench.ring_cycle < rail_cycle + longint'(late)) begin
+        txn = bench.ring_queue_access(1'b0, REG_SEQ, '0);
+        ring_wait(txn);
+        if (txn.error || txn.value[1] != 1'b1 || txn.value[3] != 1'b1 || txn.value[4] != 1'b0 ||
+            (txn.start_cycle >= rail_cycle + 4 && txn.value[0] != 1'b1)) begin
+          bench.fail($sformatf("SEQ %02h error %0b read %0d ring cycles after pwr_good, with iso_en high",
+                               txn.value, txn.error, txn.start_cycle - rail_cycle));
+        end
+        if (txn.start_cycle + 1 < rail_cycle + longint'(bench.reg_power) && txn.value[2] != 1'b1) begin
+          bench.fail($sformatf("SEQ %02h read %0d ring cycles after pwr_good, within POWER (%0d)",
+                               txn.value, txn.start_cycle - rail_cycle, bench.reg_power));
+        end
+        if (txn.start_cycle >= rail_cycle + longint'(bench.reg_power) + 6 && txn.value[2] != 1'b0) begin
+          bench.fail($sformatf("SEQ %02h read %0d ring cycles after pwr_good: core reset still held with iso_en high (POWER %0d)",
+                               txn.value, txn.start_cycle - rail_cycle, bench.reg_power));
+        end
+        if (txn.value[2] == 1'b0) begin
+          released = 1'b1;
+        end
+        if (bench.ring_cycle + 12 >= rail_cycle + longint'(late)) begin
+          bench.note($sformatf("SEQ %02h %0d ring cycles after pwr_good, iso_en still high",
+                               txn.value, txn.start_cycle - rail_cycle));
+        end
+      end
+      if (!released) begin
+        bench.fail("core reset not seen released before the late iso_en fell");
+      end
+    end
     #1.1;
     iso_en = 1'b0;
+    iso_low = $realtime;
     while (!cmd_ready) begin
       txn = bench.ring_queue_access(1'b0, REG_SEQ, '0);
       ring_wait(txn);
@@ -421,8 +462,13 @@ module hpe_tb;
       bench.fail($sformatf("cmd_ready rose %0.1f ns after pwr_good, before the %0d ring cycles of POWER",
                            ready_at - rail_up, bench.reg_power));
     end
-    bench.note($sformatf("power-up: cmd_ready %0.1f ns after pwr_good (POWER %0d)",
-                         ready_at - rail_up, bench.reg_power));
+    if (late == 0) begin
+      bench.note($sformatf("power-up: cmd_ready %0.1f ns after pwr_good (POWER %0d)",
+                           ready_at - rail_up, bench.reg_power));
+    end else begin
+      bench.note($sformatf("power-up: cmd_ready %0.1f ns after pwr_good and %0.1f ns after the late iso_en (POWER %0d)",
+                           ready_at - rail_up, ready_at - iso_low, bench.reg_power));
+    end
   endtask
 
   // Ring reset with the domain off, configuration, power-up. The first access waits a few
@@ -1523,6 +1569,464 @@ module hpe_tb;
     check_status();
   endtask
 
+  // commit, cold start, late isolation and reset levels
+
+  // bank and index of a key's first bucket, as one number
+  function automatic int first_bucket(hpe_config cfg, bit [63:0] key);
+    return cfg.bank_of(key) * INDEX_COUNT + int'(cfg.index_of(key));
+  endfunction
+
+  // Two batches of 1,024 keys and a short one after them. Every key sits in its first bucket
+  // under the old configuration and under the new one, and the two buckets differ, so the
+  // record of each lookup tells which configuration hashed the key. The commit is written
+  // once the second batch has begun, while the first is still being read out of the key
+  // batch memories behind slow banks.
+  task automatic test_commit();
+    hpe_config old_cfg;
+    hpe_config new_cfg;
+    bit [63:0] keys[$];
+    bit [63:0] key;
+    int first[3];
+    int sizes[3];
+    int given[3];
+    int at_old[3];
+    int at_new[3];
+    int count;
+    int position;
+    int bucket;
+    int split;
+    bit seen[int];
+    hpe_ring_txn txn;
+    longint load_reads[$];
+    record_t record;
+    int batch;
+
+    old_cfg = bench.random_config(14'h03ff, 32);
+    new_cfg = bench.random_config(14'h03ff, 32);
+    start_up(old_cfg);
+    sizes = '{4 * BATCH_BEATS, 4 * BATCH_BEATS, 64};
+    first = '{0, 4 * BATCH_BEATS, 8 * BATCH_BEATS};
+    while (keys.size() < first[2] + sizes[2]) begin
+      key = rand64();
+      if (first_bucket(old_cfg, key) == first_bucket(new_cfg, key) ||
+          !bench.tables.fits_first(old_cfg, key) || !bench.tables.fits_first(new_cfg, key)) begin
+        continue;
+      end
+      if (bench.tables.insert(old_cfg, key) == 1 && bench.tables.insert(new_cfg, key) == 1) begin
+        keys.push_back(key);
+      end
+    end
+
+    // new columns and table word written, not yet committed
+    write_config(new_cfg);
+    bench.set_banks(100, 200, 1'b0, 70, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 80;
+    bench.cmd_gap_percent = 10;
+    bench.record_log_on = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      for (int beat = 0; beat < BATCH_BEATS; beat++) begin
+        position = first[b] + 4 * beat;
+        bench.source.push_back(make_beat(keys[position], keys[position + 1], keys[position + 2],
+                                         keys[position + 3], 4'hf, beat == BATCH_BEATS - 1, 1'b0,
+                                         8'(b + 1)));
+      end
+    end
+
+    // the commit, written once the second batch has opened
+    count = 0;
+    while (bench.count_beats <= BATCH_BEATS) begin
+      core_cycles(1);
+      count++;
+      if (count > 20000) begin
+        bench.fail("bench: the second batch never opened");
+        bench.finish_run();
+      end
+    end
+    bench.commit_cfg = new_cfg.copy();
+    txn = bench.ring_queue_access(1'b1, REG_COMMIT, 64'd1);
+    bench.commit_txn = txn;
+    ring_wait(txn);
+    if (txn.error) begin
+      bench.fail("write of COMMIT refused");
+    end
+
+    // COMMIT read until the commit is done; the core cycles of the reads that saw the load
+    for (int tries = 0; tries < 400; tries++) begin
+      txn = bench.ring_queue_access(1'b0, REG_COMMIT, '0);
+      ring_wait(txn);
+      if (!txn.error && txn.value[1]) begin
+        load_reads.push_back(txn.start_core_cycle);
+      end
+      if (!txn.error && txn.value[1:0] == 2'b00 && bench.commit_rise_cycle >= 0) begin
+        break;
+      end
+    end
+    bench.queue_batch(keys[first[2]:first[2] + sizes[2] - 1], 1'b0, 8'd3, 0, 0);
+    wait_quiet(60000);
+
+    // cmd_ready fell in the second batch and stayed low over the whole load
+    split = -1;
+    if (bench.commit_fall_cycle < 0 || bench.commit_rise_cycle < 0) begin
+      bench.fail("cmd_ready did not fall and return for the commit");
+    end else if (bench.commit_fall_beats <= BATCH_BEATS || bench.commit_fall_beats >= 2 * BATCH_BEATS) begin
+      bench.fail($sformatf("bench: the commit came after beat %0d, outside the second batch",
+                           bench.commit_fall_beats));
+    end else begin
+      split = 4 * int'(bench.commit_fall_beats - BATCH_BEATS);
+      bench.note($sformatf("commit: cmd_ready low from cycle %0d to %0d, after beat %0d of the second batch and %0d bank requests",
+                           bench.commit_fall_cycle, bench.commit_rise_cycle,
+                           bench.commit_fall_beats - BATCH_BEATS, bench.commit_fall_requests));
+    end
+    // Each lane holds 64 probes and 16 queued keys, and the reader, hash and dispatch stages
+    // hold fewer than 64 more, so with fewer than 1024 - 4 x 80 - 64 requests taken the first
+    // batch was still in the key batch memories.
+    if (split >= 0 && bench.commit_fall_requests >= 4 * BATCH_BEATS - 4 * 80 - 64) begin
+      bench.fail($sformatf("bench: %0d requests taken when cmd_ready fell, so the first batch may have left the key batch memories",
+                           bench.commit_fall_requests));
+    end
+    if (load_reads.size() == 0) begin
+      bench.fail("the commit load was never seen in progress");
+    end
+    foreach (load_reads[i]) begin
+      if (load_reads[i] < bench.commit_fall_cycle || load_reads[i] > bench.commit_rise_cycle) begin
+        bench.fail($sformatf("load seen in progress at cycle %0d, while cmd_ready was high",
+                             load_reads[i]));
+      end
+    end
+
+    // each key in exactly one record, from the one configuration that its beat gives it
+    given = '{0, 0, 0};
+    at_old = '{0, 0, 0};
+    at_new = '{0, 0, 0};
+    foreach (bench.record_log[i]) begin
+      record = bench.record_log[i];
+      batch = int'(record[58:51]) - 1;
+      if (batch < 0 || batch > 2) begin
+        continue;
+      end
+      position = int'(record[50:41]);
+      if (position >= sizes[batch] || seen.exists(first[batch] + position)) begin
+        bench.fail($sformatf("batch %0d: record for position %0d given twice or unknown",
+                             batch + 1, position));
+        continue;
+      end
+      seen[first[batch] + position] = 1'b1;
+      given[batch]++;
+      bucket = int'(record[33:32]) * INDEX_COUNT + int'(record[31:18]);
+      key = keys[first[batch] + position];
+      if (bucket == first_bucket(old_cfg, key) && record[17:11] == 7'd1 && record[60]) begin
+        at_old[batch]++;
+        if (batch == 2 || (batch == 1 && position >= split)) begin
+          bench.fail($sformatf("batch %0d key %0d hashed with the old configuration", batch + 1,
+                               position));
+        end
+      end else if (bucket == first_bucket(new_cfg, key) && record[17:11] == 7'd1 && record[60]) begin
+        at_new[batch]++;
+        if (batch == 0 || (batch == 1 && position < split)) begin
+          bench.fail($sformatf("batch %0d key %0d hashed with the new configuration", batch + 1,
+                               position));
+        end
+      end else begin
+        bench.fail($sformatf("batch %0d key %0d hashed with neither configuration: %s", batch + 1,
+                             position, record_text(record)));
+      end
+    end
+    for (int b = 0; b < 3; b++) begin
+      if (given[b] != sizes[b]) begin
+        bench.fail($sformatf("batch %0d: %0d of %0d keys gave a record", b + 1, given[b], sizes[b]));
+      end
+      bench.note($sformatf("batch %0d: %0d keys, %0d with the old configuration, %0d with the new",
+                           b + 1, sizes[b], at_old[b], at_new[b]));
+    end
+    check_status();
+  endtask
+
+  // the always-on registers that a ring reset with the rail up leaves as they are, printed
+  task automatic show_always_on(string when);
+    bit error;
+    bit [63:0] column[16];
+    bit [63:0] table_word;
+    bit [63:0] power;
+    bit [63:0] commit;
+    bit [63:0] seq;
+    int nonzero;
+    nonzero = 0;
+    for (int j = 0; j < 16; j++) begin
+      reg_access(1'b0, REG_HASH_COL + 8'(j), '0, error, column[j]);
+      if (column[j] != '0) begin
+        nonzero++;
+      end
+    end
+    reg_access(1'b0, REG_TABLE, '0, error, table_word);
+    reg_access(1'b0, REG_POWER, '0, error, power);
+    reg_access(1'b0, REG_COMMIT, '0, error, commit);
+    reg_access(1'b0, REG_SEQ, '0, error, seq);
+    bench.note($sformatf("%s: %0d columns not 0, HASH_COL[0] %016h, TABLE %016h, POWER %0d, COMMIT %0d, SEQ %02h",
+                         when, nonzero, column[0], table_word, power, commit, seq));
+  endtask
+
+  // Cold start against the power-up order: the rail and pwr_good are already up through the
+  // first ring reset. What the configuration and the sequencer hold then is whatever they
+  // powered up with, which the specification leaves open, so it is only printed. The
+  // recovery of the integration notes, a power cycle with a ring reset while pwr_good is low,
+  // must then bring every register to its reset value and the engine into service.
+  task automatic test_coldstart();
+    hpe_config cfg;
+    bit [63:0] stored[$];
+    realtime lowered;
+    int waited;
+    int id;
+    cfg = bench.random_config(14'h03ff, 32);
+    pwr_good = 1'b1;
+    ring_cycles(8);
+    ring_rst_n = 1'b1;
+    bench.model_ring_reset(1'b1);
+    ring_cycles(4);
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    expect_register(REG_SCRATCH, 64'd0, "SCRATCH after the first ring reset");
+    expect_register(REG_STATUS_SEL, 64'd0, "STATUS_SEL after the first ring reset");
+    show_always_on("first ring reset with pwr_good high");
+
+    // the controller goes on as in a power-up: iso_en falls
+    ring_cycles(3);
+    #1.1;
+    iso_en = 1'b0;
+    lowered = $realtime;
+    waited = 0;
+    while (cmd_ready !== 1'b1 && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (cmd_ready === 1'b1) begin
+      bench.note($sformatf("cmd_ready %0.1f ns after iso_en fell", $realtime - lowered));
+    end else begin
+      bench.note($sformatf("cmd_ready is %b %0d cycles after iso_en fell", cmd_ready, waited));
+    end
+    show_always_on("after iso_en fell");
+
+    // a ring reset with the rail up changes none of it
+    ring_reset_pulse(5);
+    show_always_on("second ring reset with pwr_good high");
+
+    // recovery: pwr_good low, and a ring reset while it is low
+    power_down();
+    ring_cycles(2);
+    ring_reset_pulse(5);
+    check_all_registers();
+    expect_register(REG_COMMIT, 64'd0, "COMMIT after the recovery");
+    expect_register(REG_SEQ, SEQ_OFF, "SEQ after the recovery");
+    write_config(cfg);
+    power_up();
+    expect_register(REG_SEQ, SEQ_RUNNING, "sequencer after the recovery");
+    bench.fill_table(cfg, 1500, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    id = 0;
+    bench.queue_random_batches(12, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+
+    // a ring reset in service keeps the configuration, as after a regular start
+    ring_reset_pulse(5);
+    check_all_registers();
+    bench.queue_random_batches(6, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+  endtask
+
+  // Power cycles in which the controller lowers iso_en late: 40 ring cycles after pwr_good,
+  // once the sequencer has released the power-on reset, and 400 ring cycles after it, far
+  // behind the time the clamps would open after a regular power-up. Commands are offered
+  // while the domain is off and while iso_en is still high.
+  task automatic test_isolate();
+    hpe_config cfg;
+    bit [63:0] stored[$];
+    int id;
+    int late[2];
+    late = '{40, 400};
+    cfg = bench.random_config(14'h03ff, 32);
+    start_up(cfg);
+    bench.fill_table(cfg, 1500, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    id = 0;
+    bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+    for (int round = 0; round < 2; round++) begin
+      power_down();
+      ring_cycles(10);
+      write_register(REG_POWER, round == 0 ? 64'(POWER_RESET) : 64'd48);
+      bench.queue_random_batches(3, 60, stored, 30, 5, 0, id);
+      wait_banks_empty(5000);
+      @(posedge ring_clk);
+      #0.3;
+      power_good_rise(late[round]);
+      bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+      wait_quiet(30000);
+      check_status();
+    end
+  endtask
+
+  // core_rst_n low for exactly the given number of cycles, from just after a rising edge, so
+  // that that many edges sample it; returns are held from the assertion to a while after the
+  // release. Outputs must be low from the third edge after the assertion until the reload.
+  task automatic core_reset_exact(int low_cycles, int high_cycles, int pulses);
+    bench.return_hold = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (pulse > 0) begin
+        core_cycles(high_cycles);
+      end
+      core_rst_n = 1'b0;
+      core_cycles(low_cycles);
+      core_rst_n = 1'b1;
+    end
+    for (int i = 1; i <= 12; i++) begin
+      core_cycles(1);
+      if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || req_valid !== '0) begin
+        bench.fail($sformatf("output not low %0d cycles after a core reset of %0d cycles: cmd_ready %b res_valid %b req_valid %b",
+                             i, low_cycles, cmd_ready, res_valid, req_valid));
+      end
+    end
+    bench.return_hold = 1'b0;
+  endtask
+
+  // ring_rst_n low for exactly the given number of ring cycles, high as long between pulses,
+  // then an access in the first ring cycle in which the stop takes flits
+  task automatic ring_reset_exact(int low_cycles, int pulses, bit write, bit [7:0] address,
+                                  bit [63:0] data, output hpe_ring_txn txn);
+    ring_reset_assert();
+    for (int pulse = 1; pulse < pulses; pulse++) begin
+      ring_cycles(low_cycles);
+      ring_rst_n = 1'b1;
+      bench.ring_release_cycle = bench.ring_cycle;
+      bench.model_ring_reset(pwr_good);
+      ring_cycles(low_cycles);
+      ring_rst_n = 1'b0;
+    end
+    ring_cycles(low_cycles - 1);
+    ring_reset_release(1'b1, write, address, data, txn);
+  endtask
+
+  // Each reset and pwr_good held at a level for exactly two cycles of the clock that samples
+  // it, in mid-traffic where it can be.
+  task automatic test_resethold();
+    hpe_config cfg;
+    hpe_config next_cfg;
+    bit [63:0] stored[$];
+    bit [63:0] keys[$];
+    hpe_ring_txn txn;
+    hpe_ring_txn lost;
+    bit error;
+    bit [63:0] value;
+    int id;
+    cfg = bench.random_config(14'h03ff, 32);
+    next_cfg = cfg.copy();
+    next_cfg.randomize_columns();
+    start_up(cfg);
+    bench.fill_table(cfg, 1500, stored);
+    bench.add_keys(next_cfg, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    id = 0;
+
+    // core_rst_n low for two cycles in mid-traffic, with new columns written but not
+    // committed, which the reload must take
+    for (int j = 0; j < 16; j++) begin
+      write_register(REG_HASH_COL + 8'(j), next_cfg.hash_col[j]);
+    end
+    write_register(REG_SCRATCH, 64'h0000_0002_0000_0002);
+    bench.queue_random_batches(30, 60, stored, 30, 5, 0, id);
+    core_cycles(400);
+    if (bench.source.size() == 0 || bench.banks_empty()) begin
+      bench.fail("bench: traffic ended before the core reset");
+    end
+    core_reset_exact(2, 0, 1);
+    bench.source_clear();
+    keys.delete();
+    for (int i = 0; i < 40; i++) begin
+      keys.push_back(bench.pick_key(stored, 80));
+    end
+    bench.queue_batch(keys, 1'b1, 8'(id), 0, 0);
+    id++;
+    bench.watch_first_ready = 1'b1;
+    bench.first_ready_cycle = -1;
+    wait_cmd_ready(5000, "a core reset of two cycles");
+    core_cycles(1);
+    wait_quiet(20000);
+    check_status();
+
+    // two such resets two cycles apart in mid-traffic: each release advances the epoch
+    bench.queue_random_batches(30, 60, stored, 30, 5, 0, id);
+    core_cycles(400);
+    core_reset_exact(2, 2, 2);
+    bench.source_clear();
+    wait_cmd_ready(5000, "two core resets of two cycles");
+    bench.queue_random_batches(6, 60, stored, 30, 5, 0, id);
+    wait_quiet(20000);
+    check_status();
+
+    // ring_rst_n low for two ring cycles in mid-traffic and mid-packet
+    bench.queue_random_batches(20, 60, stored, 30, 5, 0, id);
+    core_cycles(300);
+    lost = bench.ring_queue_access(1'b0, REG_SCRATCH, '0);
+    ring_cycles(4);
+    ring_reset_exact(2, 1, 1'b0, REG_TABLE, '0, txn);
+    ring_wait(txn);
+    if (!lost.aborted) begin
+      bench.fail("bench: the access cut by the ring reset was not marked lost");
+    end
+    bench.check_first_ring_access(txn);
+    bench.check_read(txn, bench.reg_cfg.table_word(), "first access after a ring reset of two cycles");
+    check_all_registers();
+    reg_access(1'b0, REG_STATUS_DATA, '0, error, value);
+    if (!error) begin
+      bench.fail("STATUS_DATA read without error after a ring reset of two cycles");
+    end
+    expect_register(REG_SEQ, SEQ_RUNNING, "sequencer after a ring reset of two cycles");
+    wait_quiet(30000);
+    check_status();
+
+    // two ring resets two ring cycles apart
+    bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+    write_register(REG_SCRATCH, rand64());
+    ring_reset_exact(2, 2, 1'b1, REG_SCRATCH, 64'h0000_0002_0000_0002, txn);
+    ring_wait(txn);
+    bench.check_first_ring_access(txn);
+    bench.write_done(txn);
+    check_all_registers();
+    wait_quiet(30000);
+    check_status();
+
+    // pwr_good low for two ring cycles while the engine is idle: the sequencer must see the
+    // power cycle, hold the power-on reset for POWER ring cycles and reload
+    @(posedge core_clk);
+    #0.05;
+    iso_en = 1'b1;
+    #0.1;
+    if (!outputs_clamped()) begin
+      bench.fail("switched-domain outputs not clamped at once when iso_en rose");
+    end
+    bench.power_removed();
+    ring_cycles(3);
+    #0.2;
+    pwr_good = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #0.3;
+    power_good_rise(0);
+    expect_register(REG_SEQ, SEQ_RUNNING, "sequencer after pwr_good was low for two cycles");
+    bench.queue_random_batches(10, 60, stored, 30, 5, 0, id);
+    wait_quiet(30000);
+    check_status();
+  endtask
+
   // run selection
 
   initial begin
@@ -1556,6 +2060,10 @@ module hpe_tb;
       "bist": test_bist();
       "bistfault": test_bistfault();
       "ring": test_ring();
+      "commit": test_commit();
+      "coldstart": test_coldstart();
+      "isolate": test_isolate();
+      "resethold": test_resethold();
       default: bench.fail($sformatf("unknown run %s", bench.test_name));
     endcase
     bench.note($sformatf("run ended after %0d core cycles", bench.cycle));
