@@ -1523,6 +1523,118 @@ module hpe_tb;
     check_status();
   endtask
 
+  // a random point of the next cycle, within the given share of it and 50 ps or more from
+  // its edges
+  task automatic ring_phase(real share);
+    @(posedge ring_clk);
+    #(0.05 + (ring_period_ns * share - 0.1) * real'(rand_range(0, 1000)) / 1000.0);
+  endtask
+
+  task automatic core_phase(real share);
+    @(posedge core_clk);
+    #(0.05 + (core_period_ns * share - 0.1) * real'(rand_range(0, 1000)) / 1000.0);
+  endtask
+
+  // A power cycle with iso_en and pwr_good moved at random phases. With fetch set, counter 7
+  // is asked for first and iso_en rises the given number of ring cycles after the write, so
+  // that the fetch is under way at that edge.
+  task automatic phased_power_cycle(int iso_delay, bit fetch);
+    hpe_ring_txn txn;
+    bit error;
+    bit [63:0] value;
+    if (fetch) begin
+      txn = bench.ring_queue_access(1'b1, REG_STATUS_SEL, 64'd7);
+      ring_wait(txn);
+      bench.write_done(txn);
+      ring_cycles(iso_delay);
+    end
+    ring_phase(1.0);
+    iso_en = 1'b1;
+    #0.1;
+    if (!outputs_clamped()) begin
+      bench.fail("switched-domain outputs not clamped at once when iso_en rose");
+    end
+    bench.power_removed();
+    cmd_valid = 1'b0;
+    ring_cycles(rand_range(3, 6));
+    ring_phase(1.0);
+    pwr_good = 1'b0;
+    ring_cycles(rand_range(3, 20));
+
+    bench.load_engine_config();
+    ring_phase(1.0);
+    pwr_good = 1'b1;
+    ring_cycles(rand_range(3, 24));
+    ring_phase(1.0);
+    iso_en = 1'b0;
+    wait_cmd_ready(20000, "a power-up at random phases");
+    if (fetch) begin
+      error = 1'b1;
+      for (int tries = 0; tries < 64 && error; tries++) begin
+        reg_access(1'b0, REG_STATUS_DATA, '0, error, value);
+      end
+      if (error || value != bench.expected_status(7)) begin
+        bench.fail($sformatf("counter 7 fetched across a power cycle: %016h error %0b, expected %016h",
+                             value, error, bench.expected_status(7)));
+      end
+    end
+  endtask
+
+  // Core resets, ring resets and power cycles with the asynchronous inputs moved at random
+  // phases. The resets move in the first half of a cycle only, because the bench samples
+  // them at the falling edge.
+  task automatic test_phases();
+    hpe_config cfg;
+    bit [63:0] stored[$];
+    bit fetch;
+    int id;
+    cfg = bench.random_config(14'h03ff, 32);
+    start_up(cfg);
+    bench.fill_table(cfg, 1500, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_RANDOM;
+    bench.res_ready_percent = 90;
+    fetch = $test$plusargs("fetch_at_iso");
+    id = 0;
+    for (int round = 0; round < 8; round++) begin
+      // core reset in mid-traffic
+      bench.queue_random_batches(4, 60, stored, 30, 5, 0, id);
+      core_cycles(rand_range(100, 400));
+      core_phase(0.5);
+      core_rst_n = 1'b0;
+      core_cycles(rand_range(6, 20));
+      bench.source_clear();
+      bench.return_hold = 1'b1;
+      core_cycles(3);
+      core_phase(0.5);
+      core_rst_n = 1'b1;
+      core_cycles(12);
+      bench.return_hold = 1'b0;
+      wait_cmd_ready(5000, "a core reset at a random phase");
+
+      // ring reset while batches run
+      bench.queue_random_batches(3, 60, stored, 30, 5, 0, id);
+      ring_phase(0.5);
+      ring_rst_n = 1'b0;
+      ring_cycles(rand_range(3, 8));
+      ring_phase(0.5);
+      ring_rst_n = 1'b1;
+      bench.model_ring_reset(pwr_good);
+      ring_cycles(4);
+      check_register(REG_TABLE);
+      wait_quiet(30000);
+      check_status();
+
+      // With a POWER of 2, iso_en mostly falls after the internal clamps have opened.
+      write_register(REG_POWER, round % 2 == 0 ? 64'd16 : 64'd2);
+      phased_power_cycle(round % 4, fetch);
+      bench.queue_random_batches(3, 60, stored, 30, 5, 0, id);
+      wait_quiet(30000);
+    end
+    check_all_registers();
+    check_status();
+  endtask
+
   // run selection
 
   initial begin
@@ -1556,6 +1668,7 @@ module hpe_tb;
       "bist": test_bist();
       "bistfault": test_bistfault();
       "ring": test_ring();
+      "phases": test_phases();
       default: bench.fail($sformatf("unknown run %s", bench.test_name));
     endcase
     bench.note($sformatf("run ended after %0d core cycles", bench.cycle));
