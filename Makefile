@@ -202,6 +202,9 @@ ci:
 	$(MAKE) hold_report
 	$(MAKE) bist_time
 	$(MAKE) bist_time_bad_inputs
+	$(MAKE) async_checks
+	$(MAKE) async_checks_bad_inputs
+	scripts/listed.sh async_fetch_at_iso $(MAKE) async_fetch_at_iso
 
 .PHONY: ci
 
@@ -378,6 +381,69 @@ bist_time_bad_inputs:
 	@echo "bist_time_bad_inputs: the timer failed as expected"
 
 .PHONY: bist_time bist_time_bad_inputs
+
+# The bench's power and reset runs and its phases run on the RTL, with the assertions of
+# tb/hpe_async_checks.sv bound in. In the first four the first stage of every synchronizer of
+# an asynchronous input catches each change on time or one edge early, as a hold violation
+# would make it. The phases run moves the inputs at random phases, and there the first stage
+# may also catch a change one edge late.
+ASYNC_DIR := build/async
+ASYNC_RUNS ?= power:early corereset:early ringreset:early bist:early phases:both
+ASYNC_FILES = $(BENCH_FILES) tb/hpe_async_checks.sv $(RTL_CELL_MODELS) $(MACRO_MODELS) $(DESIGN_FILES)
+
+async_checks:
+	@test -n "$(BENCH_FILES)" && test -n "$(DESIGN_FILES)" || { echo "async_checks: no bench or design files in design.json"; exit 1; }
+	@mkdir -p $(ASYNC_DIR)
+	@for entry in $(ASYNC_RUNS); do \
+	  run=$${entry%%:*}; skew=$${entry##*:}; log=$(ASYNC_DIR)/$$run.log; start=$$(date +%s); \
+	  $(call gate_sim,hpe_tb,$(ASYNC_FILES) +test=$$run +async_skew=$$skew,$$log); \
+	  status=$$?; \
+	  echo "async_checks $$run: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  grep -h '^async checks:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^ASYNC CHECKS PASS' $$log; then \
+	    grep -h -m 10 'ERROR\|FAIL' $$log; echo "async_checks $$run: FAIL"; exit 1; \
+	  fi; \
+	done
+
+# A status fetch under way at every iso_en edge of the phases run. The status word can be
+# taken through the closing clamp, and with seed 3 the acknowledge's first stage catches the
+# clamp one edge before those of iso_en and the core's ready, so that STATUS_DATA is read as
+# 0 without the error flag (runs/15_exceptions.rst). Listed in signoff/pending.
+async_fetch_at_iso:
+	@mkdir -p $(ASYNC_DIR)
+	@log=$(ASYNC_DIR)/fetch_at_iso.log; start=$$(date +%s); \
+	  $(call gate_sim,hpe_tb,$(ASYNC_FILES) +test=phases +fetch_at_iso +async_skew=both +seed=3,$$log); \
+	  status=$$?; \
+	  echo "async_fetch_at_iso: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  grep -h '^async checks:\|^ERROR' $$log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $$log && grep -q '^ASYNC CHECKS PASS' $$log
+
+# Broken variants, run:case:assertion, each forced in the testbench alone: a glitch on the
+# iso_en synchronizer's output, a pulse of the core reset synchronizer's output between edges,
+# a pwr_good first stage two edges late, a ring reset held for one edge, an iso_en edge moved
+# next to a configuration word capture, a handshake seen while isolated, and the fetch above
+# with the status guard held off. Each must fail on its own assertion.
+ASYNC_BAD_CASES := power:glitch:only_after_input power:between_edges:on_edge power:slow:follows \
+  power:held:held power:capture:capture_near_iso power:isolated:isolated_handshakes \
+  phases:trusted:trusted_near_iso
+
+async_checks_bad_inputs:
+	@mkdir -p $(ASYNC_DIR)/bad
+	@for entry in $(ASYNC_BAD_CASES); do \
+	  run=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; check=$${rest#*:}; \
+	  log=$(ASYNC_DIR)/bad/$$case.log; extra=; \
+	  if [ $$run = phases ]; then extra=+fetch_at_iso; fi; \
+	  $(call gate_sim,hpe_tb,$(ASYNC_FILES) +test=$$run $$extra +async_break=$$case,$$log); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q "async check $$check" $$log; then \
+	    grep -h -m 10 'ERROR\|FAIL' $$log; \
+	    echo "async_checks_bad_inputs: FAIL, $$case did not fail on $$check"; exit 1; \
+	  fi; \
+	  echo "async_checks_bad_inputs: $$case failed on $$check: $$(grep -h -m 1 "async check $$check" $$log | sed 's/.*async check //')"; \
+	done
+	@echo "async_checks_bad_inputs: every broken variant failed as expected"
+
+.PHONY: async_checks async_fetch_at_iso async_checks_bad_inputs
 
 # insertion delay and skew of both clock trees at both corners
 clock_report: $(RESULTS_DIR)/finish.odb
