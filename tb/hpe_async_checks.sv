@@ -475,7 +475,7 @@ module hpe_async_checks (
     core_reset_check.report();
     $display("async checks: handshake synchronizer bits changed by a clamp: early %0d, on time %0d, late %0d",
              handshake_changes[0], handshake_changes[1], handshake_changes[2]);
-    $display("async checks: %0d iso_en edges, %0d ring edges with a register enabled to take a clamped input",
+    $display("async checks: iso_en edges %0d, ring edges with a register enabled to take a clamped input %0d",
              iso_edges, take_edges);
     sync_errors = iso_check.errors + power_check.errors + ring_reset_check.errors + core_reset_check.errors;
     if (iso_check.total() == 0 || power_check.total() == 0 || ring_reset_check.total() == 0 ||
