@@ -39,6 +39,10 @@ The sign-off command runs the bench in Verilator on the RTL and on both netlists
      - every macro model reads one bit stuck at 1 (``+macro_fault``), and BIST must flag all 20 macros
    * - ``ring``
      - every register, an unmapped address, forwarding of packets with a hop count and of responses, a commit that changes the hash, the status counters against the bench's own counts
+   * - ``phases``
+     - eight rounds of a core reset in mid-traffic, a ring reset while batches run and a power cycle, with ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` moved at random phases of their clocks (the resets in the first half of a cycle, where the bench samples them at the falling edge), every other power cycle behind a ``POWER`` of 2; ``+fetch_at_iso`` starts a fetch of counter 7 before each power-down and checks it after the power-up
+
+The sign-off takes twelve runs at most, so ``phases`` is not listed in ``design.json``. It runs in ``make async_checks`` below, and passes in Verilator as well.
 
 Coverage and mutants
 --------------------
@@ -63,6 +67,36 @@ The five survivors are listed here. Each one was worked through against the RTL.
    * - ``hpe_cfg_shadow`` line 117, the state term of ``table_load``
      - The ``TABLE`` word is loaded in the cycles after the acknowledge of word 16 is seen instead of at it. The always-on side holds the same word until the next request, so the word loaded is the same, one core cycle later. Keys have been hashed before the load starts and ``cmd_ready`` is low, so only ``DEPTH_LIMIT`` for probes still following a chain during a commit load can differ, and the specification does not say which limit such a probe uses.
 
+Asynchronous inputs
+-------------------
+
+The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` inside their own clocks are cut (runs/15_exceptions.rst, Cuts inside one clock). A hold violation there makes a first stage take a change one edge early, and a setup violation one edge late. ``tb/hpe_async_checks.sv`` holds the assertions for these paths and reaches into the design, so it is not a file of the sign-off's bench. ``make async_checks`` binds it into the ``power``, ``corereset``, ``ringreset`` and ``bist`` runs, where the first stage of each of the four synchronizers catches every change on time or one edge early at random, and into ``phases``, where it may also catch it one edge late (``+async_skew=early`` or ``both``). Each bit of the handshake synchronizer is treated the same way where a clamp moves with ``iso_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - assertion
+     - holds
+   * - ``held``
+     - the bench keeps each input at a level for three edges of its clock, as interface.rst (Resets) asks
+   * - ``follows``
+     - the synchronized output takes the new level two edges after the input changes (spec.rst, Resets), one edge sooner or later where the first stage caught it early or late
+   * - ``only_after_input``
+     - the synchronized output changes only to the input's level and within three edges of its change, so exactly once for each change
+   * - ``on_edge``
+     - the synchronized output changes only at a rising edge of its clock
+   * - ``isolated_handshakes``
+     - every bit of the handshake synchronizer reads 0 once ``iso_en`` has been high for three ring edges
+   * - ``capture_near_iso``
+     - ``status_value``, ``bist_value``, ``cfg_word_data`` and ``response`` are not enabled to take a clamped input at a ring edge within one ring cycle of an ``iso_en`` edge
+   * - ``trusted_near_iso``
+     - a status word or BIST result taken at such an edge is not made fresh (a BIST result reported as aborted is allowed)
+
+The first four are checked on each of the four synchronizers. ``make async_checks_bad_inputs`` sees each assertion fail on a variant forced in the testbench alone: a one-cycle glitch on the ``iso_en`` synchronizer's output, a pulse of the core reset synchronizer's output between edges, a ``pwr_good`` first stage two edges late, a ring reset held low for one edge, an ``iso_en`` edge moved next to a configuration word capture, a handshake bit raised while isolated, and the fetch below with its guard held off.
+
+``make async_fetch_at_iso`` runs ``phases`` with ``+fetch_at_iso`` and seed 3, and fails. ``status_value`` is enabled at the ring edge before or after an ``iso_en`` rise four times, and where the acknowledge's first stage catches the closing clamp one edge before those of ``iso_en`` and the core's ready, ``STATUS_DATA`` is made fresh with the clamp's 0 and counter 7 reads 0 without the error flag after the power-up. The run is listed in ``signoff/pending`` as a miss of the frozen RTL (runs/15_exceptions.rst, finding 5).
+
 Not checked by the bench
 ------------------------
 
@@ -70,5 +104,7 @@ Not checked by the bench
 - Counter wrap of the status counters.
 - ``cmd_ready`` low because both key batch buffers are full or four batches are open is reached but not asserted on its own.
 - A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (interface.rst, Registers, loads and commits). The runs change ``TABLE`` only while the engine is quiet.
+- A first stage that catches the release of ``ring_rst_n`` one edge late (a setup violation) makes the stop take flits from the fourth edge, so an access at the third edge, which interface.rst (Register ring) allows, is lost. ``ringreset`` with late catches (``+async_skew=both``) fails this way with seeds 1 and 4. The third edge is exact only where the release meets setup at the first edge, as it does from a ``ring_clk`` register within the 4 ns bound. An early catch, which is what a hold violation gives, passes.
+- No run ends a BIST at an ``iso_en`` edge or powers down during a configuration load, which the idle flag does not exclude.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain, with the lengths and inversions of the scan hand-off file (``make scan_check``).
 - The ``bist`` run checks only that a BIST lasts at least 1,500 core cycles. The exact cycle counts of interface.rst (BIST) are held by a timer bound into the same run on the RTL (``make bist_time``), not by the bench.

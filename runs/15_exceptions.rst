@@ -257,6 +257,121 @@ argument needs: lines 34 and 41 name only the first stage of a two-stage synchro
 and line 29 names its synchronizer, the handshake synchronizer and the 214 always-on
 registers behind the clamps.
 
+The testbench now holds assertions for the three cuts, in ``tb/hpe_async_checks.sv``,
+which ``make async_checks`` binds into the ``power``, ``corereset``, ``ringreset``,
+``bist`` and ``phases`` runs on the RTL. A hold violation on one of these paths makes a
+first stage take a change at the edge before the one that it would otherwise take. The
+checker overwrites each first stage so that it catches every change of its input on time
+or one edge early, drawn at random (in ``phases`` also one edge late), and does the same
+for each bit of the handshake synchronizer where a clamp moves with ``iso_en``. The
+``phases`` run moves all four inputs at random phases of their clocks. Each assertion
+fails on a broken variant in ``make async_checks_bad_inputs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - cut
+     - assertion
+     - runs that hold it
+   * - ``crossings.sdc:29``
+     - ``u_ao/u_iso_sync``: ``held``, ``follows``, ``only_after_input`` and ``on_edge``
+       (the output changes once, two edges after the input, one edge sooner or later
+       after an early or late catch, and only at a rising edge); handshake synchronizer:
+       ``isolated_handshakes`` (every bit 0 after three edges of ``iso_en`` high);
+       ``status_value``, ``bist_value``, ``cfg_word_data`` and ``response``:
+       ``capture_near_iso`` (no enable within one ring cycle of an ``iso_en`` edge) and
+       ``trusted_near_iso`` (a word taken there is not made fresh)
+     - all five pass; ``capture_near_iso`` and ``trusted_near_iso`` fail in
+       ``make async_fetch_at_iso`` (finding 5)
+   * - ``crossings.sdc:34``
+     - ``u_ao/u_power_good_sync``: ``held``, ``follows``, ``only_after_input``,
+       ``on_edge``
+     - all five pass
+   * - ``crossings.sdc:41``
+     - ``u_ao/u_ring_reset_sync`` and ``u_core_reset_sync``: ``held``, ``follows``,
+       ``only_after_input``, ``on_edge``
+     - all five pass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 18 18 20
+
+   * - run
+     - first stages
+     - ``iso_en`` changes (early, on time, late)
+     - ``pwr_good``
+     - ``ring_rst_n``
+     - ``core_rst_n``
+   * - ``power``
+     - early
+     - 5 (1, 4, 0)
+     - 5 (2, 3, 0)
+     - 3 (2, 1, 0)
+     - 1 (1, 0, 0)
+   * - ``corereset``
+     - early
+     - 1 (0, 1, 0)
+     - 1 (1, 0, 0)
+     - 1 (1, 0, 0)
+     - 29 (13, 16, 0)
+   * - ``ringreset``
+     - early
+     - 1 (0, 1, 0)
+     - 1 (1, 0, 0)
+     - 5 (3, 2, 0)
+     - 1 (1, 0, 0)
+   * - ``bist``
+     - early
+     - 3 (1, 2, 0)
+     - 3 (2, 1, 0)
+     - 5 (3, 2, 0)
+     - 5 (3, 2, 0)
+   * - ``phases``
+     - early or late
+     - 17 (9, 7, 1)
+     - 17 (8, 3, 6)
+     - 17 (9, 5, 3)
+     - 17 (10, 5, 2)
+
+The existing runs move each input at one phase (``ring_rst_n`` at 0.02 of the ring cycle,
+``core_rst_n`` at 0.14 of the core cycle). In ``phases`` the changes fall between 0.20 and
+0.97 of the ring cycle for ``iso_en``, 0.06 and 0.98 for ``pwr_good``, 0.02 and 0.46 for
+``ring_rst_n`` and 0.09 and 0.41 of the core cycle for ``core_rst_n``. The resets move in
+the first half only, because the bench samples them at the falling edge. Every other power
+cycle of ``phases`` runs behind a ``POWER`` of 2, so that ``iso_en`` also falls after the
+internal clamps have opened. The five runs took 1 to 2 s each in the simulator.
+
+5. The RTL does not keep ``status_value`` and ``bist_value`` from being enabled next to
+   an ``iso_en`` edge. Each loads at the first ring edge at which its synchronized
+   acknowledge is high, whatever ``iso_en`` does, and instead marks the fetch broken
+   from the synchronized ``iso_en`` and the core's synchronized ready. That mark comes
+   through first stages of their own, so it holds only while they catch the edge no
+   later than the acknowledge's first stage. ``make async_fetch_at_iso`` runs
+   ``phases`` with a status fetch of counter 7 under way at each ``iso_en`` rise:
+   ``status_value`` is enabled four times at the ring edge before or after it. With seed 3,
+   the acknowledge's first stage caught the closing clamp one edge early (a hold
+   violation of line 29) while those of ``iso_en`` and core ready caught it one edge
+   late. The drain then ended before either was seen, ``STATUS_DATA`` was made fresh
+   with the clamp's 0, and after the power cycle counter 7 read 0 without the error
+   flag, against interface.rst (Registers), which requires a value fetched after the
+   ``STATUS_SEL`` write. One edge between the two first stages is enough, so the fault
+   does not need both a hold and a setup violation. The RTL is frozen, so the run stays
+   failing, listed in ``signoff/pending``. A fix would keep the drain open for two more
+   ring cycles after the acknowledge falls, the most by which two first stages can
+   differ. ``bist_value`` has the same structure (its abort mark), but no run ends a
+   BIST at an ``iso_en`` edge.
+
+``cfg_word_data`` and ``response`` were never enabled within a ring cycle of an
+``iso_en`` edge. The word capture waits for the word request, which passes the same clamp
+and then two stages, so it comes more than one ring cycle after an edge at which the clamp
+opens. ``response`` loads only on an address flit, when the column mux selects the ring
+address rather than the clamped word index. The engine's idle flag does not cover a
+configuration load, so a power-down during a load could meet a word capture. That word
+goes only to the core being switched off, and no run drives the case. The comments in
+``crossings.sdc`` were left as they were, because a change there, even to a comment,
+changes the synthesis inputs and would rebuild the layout.
+
 Not checked
 -----------
 
@@ -270,3 +385,8 @@ since buffer and register names change with each layout. The proposed forms were
 counted by the report, not timed for slack or run through sign-off, and
 ``constraints/`` is unchanged. The derates, and the zero input delays that give the
 asynchronous inputs an arrival, remove no check and were not counted.
+
+The assertions on the asynchronous inputs run on the RTL, where the checker overwrites the
+first stages. No netlist was simulated with them and no path delay was modelled, so an
+early or late catch stands for any hold or setup violation on these paths. A BIST ending at
+an ``iso_en`` edge and a power-down during a configuration load were not driven.
