@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout flow at full size through detailed routing, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view, clock tree and BIST timing checks (a dry run on a clean clone took 17 minutes). `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views and the scan chain file into `build/hpe/views/` (doc/integration.rst, Hand-off views and Scan test), `make signoff` runs the whole sign-off, `make clock_report` measures the clock trees, `make bist_time` times the BIST in the bench's run (doc/integration.rst, Memory BIST), and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout flow at full size through detailed routing, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view, clock tree and BIST timing checks, and the assertions on the asynchronous inputs (a dry run on a clean clone took 17 minutes). `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views and the scan chain file into `build/hpe/views/` (doc/integration.rst, Hand-off views and Scan test), `make signoff` runs the whole sign-off, `make clock_report` measures the clock trees, `make bist_time` times the BIST in the bench's run (doc/integration.rst, Memory BIST), `make async_checks` runs the bench's power, reset and phases runs with the assertions on the asynchronous inputs bound in (doc/verification.rst, Asynchronous inputs), and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
 
 Required tools: the installed `signoff` command (the project's sign-off), OpenROAD, KLayout, Verilator, Yosys, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
