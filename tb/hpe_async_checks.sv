@@ -368,16 +368,19 @@ module hpe_async_checks (
     end
   end
 
-  // none of them is enabled within one ring cycle either side of an iso_en edge
+  // Neither the configuration word nor the response is enabled within one ring cycle either
+  // side of an iso_en edge. A status fetch or BIST can be under way at any edge of the
+  // asynchronous iso_en, so their captures there are allowed, and held below to never being
+  // read as fresh.
   capture_after_iso: assert property (@(posedge ring_clk) disable iff (!ring_armed)
-      takes != '0 |-> $stable(hpe_tb.dut.iso_en))
+      takes[3:2] != '0 |-> $stable(hpe_tb.dut.iso_en))
     else fail("capture_near_iso", $sformatf("%s enabled at the first ring edge after an iso_en edge",
-                                            take_names(takes_now)));
+                                            take_names(takes_now & 4'b1100)));
 
   capture_before_iso: assert property (@(posedge ring_clk) disable iff (!ring_armed)
-      takes != '0 |=> $stable(hpe_tb.dut.iso_en))
+      takes[3:2] != '0 |=> $stable(hpe_tb.dut.iso_en))
     else fail("capture_near_iso", $sformatf("%s enabled at the last ring edge before an iso_en edge",
-                                            take_names(takes_before)));
+                                            take_names(takes_before & 4'b1100)));
 
   // A status word or BIST result taken within one ring cycle of an iso_en edge may be the
   // clamp's 0, so that fetch must be repeated, or its result reported as aborted, rather than
