@@ -400,7 +400,7 @@ gate_bad_inputs: $(GATE_NETLIST) $(GATE_DEF)
 BIST_DIR := build/bist
 BIST_BUSY_CYCLES ?= 2577
 BIST_MARCH_CYCLES ?= 2560
-BIST_RUNNING_CYCLES ?= 484
+BIST_RUNNING_CYCLES ?= 486
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   asap7sc7p5t_SEQ_RVT_TT_220101.v)

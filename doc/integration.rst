@@ -289,4 +289,4 @@ Each access is a request packet with a hop count that reaches this stop (interfa
 
 At ``core_clk`` 1.35 GHz the test holds ``cmd_ready`` low for 1.91 us, and at ``ring_clk`` 250 MHz ``BIST_CTRL`` reads as running for 1.94 us from the ring cycle of the write. The cycle counts behind these times are derived from the march and the macro depths in interface.rst (BIST). At these clocks a test program can therefore wait 2 us after the write of step 3 and then read ``BIST_CTRL`` once. Steps 3 to 5 then take about 2.1 us at the stop, since each packet holds it for ten ring cycles, plus the ring's own transit.
 
-``make bist_time`` runs the bench's ``bist`` run on the RTL with a timer bound into it (``tests/bist/hpe_bist_timer.sv``). In that run, at commit d89ae2e, each of the three marches gave the counts of interface.rst (BIST) exactly: 2,577 core cycles busy, 2,560 march cycles with 1,280 reads and 1,280 writes, and ``cmd_ready`` low for the same 2,577 cycles. ``BIST_CTRL`` read as running for 484 ring cycles around each of the two marches that were answered. The third march was cut from the ring side by a ring reset, as the run intends. The target fails unless every march gives these counts, and ``make bist_time_bad_inputs`` shows it failing on a count one short. The bench itself checks only that a run lasts at least 1,500 core cycles, because its reads of ``BIST_CTRL`` see the run about 65 core cycles apart.
+``make bist_time`` runs the bench's ``bist`` run on the RTL with a timer bound into it (``tests/bist/hpe_bist_timer.sv``). In that run, on the RTL of the change that judges a BIST two ring cycles after its acknowledge falls, each of the three marches gave the counts of interface.rst (BIST) exactly: 2,577 core cycles busy, 2,560 march cycles with 1,280 reads and 1,280 writes, and ``cmd_ready`` low for the same 2,577 cycles. ``BIST_CTRL`` read as running for 486 ring cycles around each of the two marches that were answered. The third march was cut from the ring side by a ring reset, as the run intends. The target fails unless every march gives these counts, and ``make bist_time_bad_inputs`` shows it failing on a count one short. The bench itself checks only that a run lasts at least 1,500 core cycles, because its reads of ``BIST_CTRL`` see the run about 65 core cycles apart.

@@ -353,7 +353,7 @@ Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ri
 
 Loads and commits. The engine holds a core-clock copy of the configuration. It loads that copy after every release of a core reset, before it raises ``cmd_ready``, and again when ``COMMIT`` is written. For a commit, ``cmd_ready`` goes low after the write of ``COMMIT``, the load starts once every key already accepted has been hashed, and ``cmd_ready`` returns after the load. This stretch of low ``cmd_ready`` divides the keys, within a batch too. Every key of a beat accepted before it is hashed with the old matrix and ``TABLE``, also when it is still waiting in a key batch memory, and every key of a beat accepted after it with the new ones. A batch that is open at a commit is therefore hashed partly with each, so software commits between batches if every key of a batch must see one matrix. A probe that is still following its chain when the load changes ``DEPTH_LIMIT`` is held to the new limit from that load on, so a commit that changes the limit is made while the engine is idle (counter 7, bit 0) if every probe of a batch must see one limit. A write to a configuration register while a load is in progress is refused.
 
-Status counters, read by writing their number to ``STATUS_SEL`` and then reading ``STATUS_DATA``. The read has the error flag until the fetch is done, and always while the switched domain is off or isolated. A fetch that the engine answers without action, because its request was held across a core reset, is made again, so a read without the error flag gives a value fetched after the ``STATUS_SEL`` write. Counters are 64 bits, cleared by either core reset, and wrap.
+Status counters, read by writing their number to ``STATUS_SEL`` and then reading ``STATUS_DATA``. The read has the error flag until the fetch is done, and always while the switched domain is off or isolated. A fetch that the engine answers without action, because its request was held across a core reset, or that an isolation cuts, is made again, so a read without the error flag gives a value fetched after the ``STATUS_SEL`` write. A fetch is judged two ring cycles after its acknowledge falls, so that an isolation seen by the synchronizers an edge apart is still counted. Counters are 64 bits, cleared by either core reset, and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +416,7 @@ A write of 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all 20 macros at s
 
 The march runs on every macro at once, over one sequence of 256 addresses, the depth of the key batch memories. The 64-word macros skip the addresses above 63. Each address takes ten operations, one a core cycle, in six elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. The march therefore takes 2,560 core cycles, 1,280 of them reads. The engine is claimed for 8 cycles before it, 1 cycle clears the fail bits, and 8 cycles after it drain the read compare. ``cmd_ready`` is low for exactly these 2,577 core cycles.
 
-``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and five ring cycles in which the acknowledge is synchronized, the result is taken and the handshake returns to idle. At 1.35 GHz and 250 MHz this is 484 ring cycles (1,936 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 486 ring cycles. A read of ``BIST_RESULT`` has the error flag until then.
+``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and seven ring cycles in which the acknowledge is synchronized, the result is taken, the handshake returns to idle and two more cycles pass in which an isolation that cut the test would be seen. At 1.35 GHz and 250 MHz this is 486 ring cycles (1,944 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 488 ring cycles. A read of ``BIST_RESULT`` has the error flag until then.
 
 .. list-table::
    :header-rows: 1

@@ -647,10 +647,11 @@ module hpe_ao
   end
 
   // status fetch
-  logic status_wanted;
-  logic status_drain;
-  logic status_broken;
-  logic status_unsafe;
+  logic       status_wanted;
+  logic       status_drain;
+  logic       status_broken;
+  logic       status_unsafe;
+  logic [1:0] status_settle;
 
   // a fetch that overlaps a reset or an isolation of the switched domain may
   // have been answered without a capture, so it is repeated instead of trusted
@@ -664,6 +665,7 @@ module hpe_ao
       status_sel <= '0;
       status_drain <= 1'b0;
       status_broken <= 1'b0;
+      status_settle <= '0;
       status_value <= '0;
       status_fresh <= 1'b0;
     end else begin
@@ -673,10 +675,19 @@ module hpe_ao
           status_value <= fetched_status;
           status_req <= 1'b0;
           status_drain <= 1'b1;
+          status_settle <= '0;
         end
       end else if (status_drain) begin
         status_broken <= status_broken | status_unsafe;
-        if (!status_ack_seen) begin
+
+        // The acknowledge and iso_en pass synchronizers of their own, which can see one
+        // closing clamp an edge apart each way. The fetch is judged two edges after the
+        // acknowledge falls, so that an isolation that cut it is seen.
+        if (status_ack_seen) begin
+          status_settle <= '0;
+        end else if (status_settle != 2'd2) begin
+          status_settle <= status_settle + 2'd1;
+        end else begin
           status_drain <= 1'b0;
           if (status_broken || status_unsafe) begin
             status_wanted <= 1'b1;
@@ -699,9 +710,10 @@ module hpe_ao
   end
 
   // bist start and result
-  logic bist_wanted;
-  logic bist_drain;
-  logic bist_broken;
+  logic       bist_wanted;
+  logic       bist_drain;
+  logic       bist_broken;
+  logic [1:0] bist_settle;
 
   assign bist_running = bist_wanted | bist_req | bist_drain;
 
@@ -711,6 +723,7 @@ module hpe_ao
       bist_req <= 1'b0;
       bist_drain <= 1'b0;
       bist_broken <= 1'b0;
+      bist_settle <= '0;
       bist_value <= '0;
       bist_fresh <= 1'b0;
     end else begin
@@ -720,10 +733,17 @@ module hpe_ao
           bist_value <= fetched_bist;
           bist_req <= 1'b0;
           bist_drain <= 1'b1;
+          bist_settle <= '0;
         end
       end else if (bist_drain) begin
         bist_broken <= bist_broken | switched_down;
-        if (!bist_ack_seen) begin
+
+        // judged two edges after the acknowledge falls, as for a status fetch
+        if (bist_ack_seen) begin
+          bist_settle <= '0;
+        end else if (bist_settle != 2'd2) begin
+          bist_settle <= bist_settle + 2'd1;
+        end else begin
           bist_drain <= 1'b0;
           bist_fresh <= 1'b1;
           if (bist_broken || switched_down) begin
