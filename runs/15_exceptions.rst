@@ -292,11 +292,10 @@ fails on a broken variant in ``make async_checks_bad_inputs``.
        (the output changes once, two edges after the input, one edge sooner or later
        after an early or late catch, and only at a rising edge); handshake synchronizer:
        ``isolated_handshakes`` (every bit 0 after three edges of ``iso_en`` high);
-       ``status_value``, ``bist_value``, ``cfg_word_data`` and ``response``:
-       ``capture_near_iso`` (no enable within one ring cycle of an ``iso_en`` edge) and
+       ``cfg_word_data`` and ``response``: ``capture_near_iso`` (no enable within one
+       ring cycle of an ``iso_en`` edge); ``status_value`` and ``bist_value``:
        ``trusted_near_iso`` (a word taken there is not made fresh)
-     - all five pass; ``capture_near_iso`` and ``trusted_near_iso`` fail in
-       ``make async_fetch_at_iso`` (finding 5)
+     - all five pass, and ``make async_fetch_at_iso`` since commit 040be1d (finding 5)
    * - ``crossings.sdc:34``
      - ``u_ao/u_power_good_sync``: ``held``, ``follows``, ``only_after_input``,
        ``on_edge``
@@ -369,11 +368,18 @@ internal clamps have opened. The five runs took 1 to 2 s each in the simulator.
    with the clamp's 0, and after the power cycle counter 7 read 0 without the error
    flag, against interface.rst (Registers), which requires a value fetched after the
    ``STATUS_SEL`` write. One edge between the two first stages is enough, so the fault
-   does not need both a hold and a setup violation. The RTL is frozen, so the run stays
-   failing, listed in ``signoff/pending``. A fix would keep the drain open for two more
-   ring cycles after the acknowledge falls, the most by which two first stages can
-   differ. ``bist_value`` has the same structure (its abort mark), but no run ends a
-   BIST at an ``iso_en`` edge.
+   does not need both a hold and a setup violation. ``bist_value`` has the same
+   structure (its abort mark), but no run ends a BIST at an ``iso_en`` edge.
+
+   Commit 040be1d changes the always-on unit with this failing run as its reason: the
+   drain of a status fetch and of a BIST result stays open two ring cycles after the
+   acknowledge falls, the most by which two first stages can differ, and the fetch is
+   judged at its end. ``make async_fetch_at_iso`` then passes, ``trusted_near_iso``
+   fails as before when the status guard is held off (``make async_checks_bad_inputs``),
+   and ``BIST_CTRL`` reads as running two ring cycles longer (486). A capture next to an
+   ``iso_en`` edge cannot be avoided, since a fetch can be under way at any edge of an
+   asynchronous input, so ``capture_near_iso`` now holds only ``cfg_word_data`` and
+   ``response``, and the status word and BIST result are held to ``trusted_near_iso``.
 
 ``cfg_word_data`` and ``response`` were never enabled within a ring cycle of an
 ``iso_en`` edge. The word capture waits for the word request, which passes the same clamp
