@@ -256,9 +256,11 @@ ci:
 
 .PHONY: ci
 
-# the whole sign-off of the finished layout, then the project's own checks
+# the whole sign-off of the finished layout, then the project's own checks;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: finish
-	$(SIGNOFF) run signoff/hpe.toml
+	$(SIGNOFF) run signoff/hpe.toml $(SIGNOFF_FLAGS)
 	scripts/listed.sh bench $(MAKE) bench
 	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
