@@ -271,6 +271,10 @@ signoff: finish
 	scripts/listed.sh offcheck $(MAKE) offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400
 	scripts/listed.sh clock_report $(MAKE) clock_report
 	$(MAKE) hold_report
+	scripts/listed.sh async_checks $(MAKE) async_checks
+	scripts/listed.sh async_fetch_at_iso $(MAKE) async_fetch_at_iso
+	scripts/listed.sh bist_time $(MAKE) bist_time
+	scripts/listed.sh exceptions_report $(MAKE) exceptions_report
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
 
