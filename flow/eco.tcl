@@ -11,16 +11,18 @@ foreach corner {slow fast} {
 read_constraints_behind_tree
 report_stage eco_before
 
-# The route stage repairs hold on global-route estimates, and the short bank ready
-# paths lost up to 10 ps of hold slack to extraction. Hold is repaired here again on
-# the extracted wires, which need only a small setup margin.
-set standing {}
+# The route stage repairs timing on global-route estimates, and extraction moves the
+# short bank ready paths by up to 10 ps of hold and the mesh ready paths by up to 20 ps
+# of setup. Setup, then hold, are repaired here again on the extracted wires, which
+# need only small margins.
+set standing [dict create]
 foreach inst [$block getInsts] {
   if {![$inst isFixed]} {
-    lappend standing $inst
+    dict set standing [$inst getName] [[$inst getMaster] getName]
   }
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_cell_moves
 unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
 
@@ -60,13 +62,18 @@ foreach name $short {
 puts "eco: $patched cells ahead of ends that the hold repair left"
 set_dont_use $HOLD_CELLS
 
-# only the new cells move in legalization
-foreach inst $standing {
-  $inst setPlacementStatus LOCKED
+# only new and resized cells move in legalization
+set locked {}
+dict for {name master} $standing {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 keep_domains
 detailed_placement
-foreach inst $standing {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
