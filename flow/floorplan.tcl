@@ -28,9 +28,19 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $CORE_ASPECT_RATIO / ($row_height * 2)) * $row_height * 2}]
+set sized_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
+set sized_width [expr {ceil($sized_width / $site_width) * $site_width}]
+set sized_height [expr {ceil($sized_width * $CORE_ASPECT_RATIO / ($row_height * 2)) * $row_height * 2}]
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um" $sized_width $sized_height]
+
+# The outline of the RTL freeze is a locked limit, so the core keeps that size once
+# it is set, and the starting utilization follows from the netlist.
+if {[llength $CORE_SIZE] == 2} {
+  lassign $CORE_SIZE core_width core_height
+} else {
+  set core_width $sized_width
+  set core_height $sized_height
+}
 set core_x0 $CORE_MARGIN
 set core_y0 $CORE_MARGIN
 set core_x1 [expr {$core_x0 + $core_width}]
