@@ -422,6 +422,8 @@ The core is a rectangle 1.5 times as tall as wide, sized at the first synthesis 
 
 The macros then take a third of the core.
 
+The first synthesis at four lanes set the core at 185.058 by 278.100 um (die 189.378 by 282.420 um, 53,484 um2), and that outline has been a limit of the specification since the RTL freeze. Later netlists keep it, and the starting utilization follows from their area.
+
 Regions
 ~~~~~~~
 
