@@ -1,7 +1,7 @@
 Specification
 =============
 
-The hash-probe engine (top module ``hpe``) serves one slice of the server processor's last-level cache. Software builds hash tables in reserved ways of the slice and sends join and lookup commands through the slice's mesh stop. The engine hashes each 64-bit key with a programmable H3-class matrix, reads the key's first bucket from one of the slice's four banks, compares the seven keys of the bucket line at once, follows the bucket chain, and returns match records packed eight to a line. It is built in ASAP7 for 1.35 GHz, with about 78,000 placed cells and 20 SRAM macros. The engine's logic runs on a supply that the package regulator switches (``VDD_SW``). The register ring, the configuration with the hash matrix, the clamps and the power sequencer stay on an always-on supply (``VDD_AO``).
+The hash-probe engine (top module ``hpe``) serves one slice of the server processor's last-level cache. Software builds hash tables in reserved ways of the slice and sends join and lookup commands through the slice's mesh stop. The engine hashes each 64-bit key with a programmable H3-class matrix, reads the key's first bucket from one of the slice's four banks, compares the seven keys of the bucket line at once, follows the bucket chain, and returns match records packed eight to a line. It is built in ASAP7 for 1.35 GHz, with about 124,000 placed cells and 20 SRAM macros. The engine's logic runs on a supply that the package regulator switches (``VDD_SW``). The register ring, the configuration with the hash matrix, the clamps and the power sequencer stay on an always-on supply (``VDD_AO``).
 
 What is seen at the ports and registers is specified in interface.rst, which governs wherever the two documents differ. This document gives the structure behind it, with the floorplan and the clocking. The hash follows "Design of Special Function Units in Modern Microprocessors", section 5.3.2, and the bucket compare section 5.3.3 of the same document.
 
@@ -577,7 +577,7 @@ Budgets
      - 2.4% per rail at peak
      - sign-off on the workload activity
    * - cells
-     - about 78,000 placed
+     - about 124,000 placed (Sizing)
      - ceiling of 156,000 in the sign-off limits
      - synthesis and placement runs
 
@@ -588,7 +588,195 @@ Sizing
 
 ``LANES`` sets the number of probe lanes, planned at 4. The requirements accept 2 to 5, but each lane owns one bank, so only 2 to 4 can be built in this architecture. A build with fewer lanes has ``LANES`` bank ports and 12 + 2 x ``LANES`` macros, takes the bank as ``h[15:14]`` modulo ``LANES``, holds the requests of its unused banks at 0 and ignores their returns. Its peak is ``LANES`` lines a cycle, and the throughput target stays as it is.
 
-Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced. If it is far below 78,000 cells, the planned cell count is corrected and the function is left as it is.
+Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced.
+
+The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of run 16 has 93,551. Placement, the clock trees, timing repair and hold repair bring the layout of run 16 to 123,690 standard cells, with 8,396 taps and the 20 memories beside them (132,106 placed instances before fillers and decaps). The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition: the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``).
+
+The table gives the placed cells of run 16 by unit and kind, as ``make cell_breakdown`` writes it from the finished layout. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - probe lanes
+     - bank ports
+     - hash lanes
+     - dispatch
+     - key batch
+     - packer and result buffer
+     - always-on
+     - other units
+     - between units
+     - no unit
+     - all
+   * - logic
+     - 16,482
+     - 275
+     - 9,677
+     - 16,108
+     - 2,839
+     - 8,960
+     - 3,274
+     - 4,612
+     - 43
+     - 0
+     - 62,270
+   * - registers
+     - 7,872
+     - 2,112
+     - 752
+     - 8,600
+     - 1,120
+     - 5,056
+     - 1,512
+     - 2,653
+     - 0
+     - 0
+     - 29,677
+   * - clock gates
+     - 264
+     - 0
+     - 0
+     - 0
+     - 0
+     - 21
+     - 16
+     - 16
+     - 0
+     - 0
+     - 317
+   * - clock tree buffers
+     - 181
+     - 68
+     - 4
+     - 244
+     - 29
+     - 241
+     - 544
+     - 112
+     - 568
+     - 0
+     - 1,991
+   * - hold cells
+     - 2,463
+     - 4,244
+     - 174
+     - 1,214
+     - 220
+     - 6,115
+     - 845
+     - 558
+     - 0
+     - 0
+     - 15,833
+   * - port buffers
+     - 1
+     - 232
+     - 2
+     - 5
+     - 0
+     - 2
+     - 647
+     - 221
+     - 0
+     - 0
+     - 1,110
+   * - other repair buffers
+     - 2,359
+     - 238
+     - 380
+     - 2,368
+     - 1,309
+     - 2,170
+     - 1,703
+     - 1,359
+     - 8
+     - 0
+     - 11,894
+   * - taps and tie cells
+     - 572
+     - 0
+     - 0
+     - 0
+     - 0
+     - 19
+     - 1
+     - 6
+     - 0
+     - 8,396
+     - 8,994
+   * - memories
+     - 8
+     - 0
+     - 0
+     - 0
+     - 8
+     - 4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 20
+   * - not classified
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - placed cells
+     - 30,202
+     - 7,169
+     - 10,989
+     - 28,539
+     - 5,525
+     - 22,588
+     - 8,542
+     - 9,537
+     - 619
+     - 8,396
+     - 132,106
+   * - of which unit by name
+     - 8,730
+     - 2,112
+     - 752
+     - 8,600
+     - 1,136
+     - 5,104
+     - 6,221
+     - 2,675
+     - 0
+     - 0
+     - 35,330
+   * - fillers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 62,824
+     - 62,824
+   * - decaps
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 76,053
+     - 76,053
 
 References
 ----------
