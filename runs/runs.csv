@@ -13,3 +13,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 11_case_ports_free,2026-12-21,288a912,finish,16.4,0,4.6,48 edges over adjusted capacity (0 over tracks),0,18824.1,119724,63.23,sign-off slack (+25.8 / +4.3 ps) electrical and parasitics pass; clamp check pass; SLVT 5.79%
 12_power_grid,2026-12-21,e72ad90,finish,17.5,0,4.4,39 edges over adjusted capacity (0 over tracks),0,18507.4,119042,63.09,static IR at 267 mW VDD_SW 3.01% VSS 3.21% VDD_AO 0.21% (limit 2.4%); feed squares on every own-net M9 strap under each pad; M8/M9 2.0 um; ground two thirds of M9; M7 pairs every 5.4 um; macro M5 straps 0.408 um; sign-off slack/DRC/LVS not run
 13_dense_grid,2026-12-21,3b33dc2,finish,16.6,0,4.6,190 edges over adjusted capacity (0 over tracks),0,18627.0,120152,63.32,static IR VDD_SW 2.06% VSS 2.08% VDD_AO 0.13% at 268.8 mW; whole sign-off 28 passed (slack +24.1 / +2.1 ps) and clocks failed on port skew 37.77 ps against 37.04 ps at one register; M6/M7 pairs every 2.7 um; macro M5 every 1.35 um; south ground straps on M7; SLVT 5.28%
+14_port_skew,2026-12-21,a443ec8,finish,5.0,0,5.3,271 edges over adjusted capacity (0 over tracks),0,18769.9,123209,63.60,tree skew bound 30 ps; change order stage repairs hold on extracted wires (margin 5 ps); core_clk port registers +20.7/-14.8 ps about their mean at SS (run 13: +35.7); whole sign-off stopped after 24 passed checks (slack +6.2 / +6.1 ps)
+15_exceptions,2026-12-21,ba50c3f,report,,,,,,,,,19 exceptions against their reasons on run 13's layout; three reasons narrower than their coverage mended; BIST enable case held on the multiplexer pins; three hold cuts inside one clock without an assertion (added later in the record)

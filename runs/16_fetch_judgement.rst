@@ -1,0 +1,92 @@
+16 Fetch judgement in the always-on unit, setup in the change order, frozen outline
+===================================================================================
+
+Run 15's assertions on the asynchronous inputs found that a status fetch cut by an
+isolation could be read as fresh with the clamp's 0 (runs/15_exceptions.rst, finding 5).
+The always-on unit now judges a status fetch and a BIST result two ring cycles after the
+acknowledge falls (commit 040be1d), with that failing run as the reason. The change adds
+four flops to the always-on chains (754 to 756 each) and a little logic, and the
+new netlist took the flow to a different layout, on which three things had to be mended.
+
+Outline
+-------
+
+The floorplan sized the core from the netlist at 58%, and the new netlist asked for
+185.220 um of width, which widens the die to 189.540 um and 53,530 um2, over the locked
+limit of 53,500 um2 that the outline of the RTL freeze became. The core now keeps that
+outline (``CORE_SIZE`` in ``flow/settings.tcl``), and the floorplan reports the size that
+the netlist asks for beside it. The starting utilization is 57.98%.
+
+Setup on the mesh ready paths
+-----------------------------
+
+On the first layout of the new netlist the route stage ended at -18.5 ps of setup at SS
+on ``res_ready`` into the result registers, after its repair on global-route estimates
+had reached -8.1 ps:
+
+::
+
+    333.00  894.47 ^ input external delay
+    48.41   942.87 ^ res_ready (in)
+    ...
+    45.23  1216.83 ^ hold38079/Y (BUFx2_ASAP7_75t_R)
+     0.04  1216.87 ^ u_result_buf.res_data[197]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)
+    -18.54   slack (VIOLATED)
+
+The change order stage now repairs setup on the extracted wires before hold, resizing
+only (no cell moves), and lets resized cells move with the new ones in legalization. On
+that layout it took setup to +1.3 ps. On the layout with the frozen outline the route
+stage ended at -9.7 ps on the bank 1 return paths, and one threshold swap took it to
++9.0 ps before the reroute:
+
+::
+
+    [INFO RSZ-0094] Found 22 endpoints with setup violations.
+        0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -9.717 |     -159.4 |     22 | g_lane\[1\].u_bank_port.re...
+    final |       0 |       1 |        0 |      0 |     0 |    +0.0% |    9.040 |        0.0 |      0 | g_lane\[1\].u_bank_port.re...
+    [INFO RSZ-9495] 4442 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+    [INFO RSZ-0032] Inserted 3309 hold buffers.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, extracted)
+     - run 14
+     - run 16
+   * - worst setup at SS / hold at FF
+     - +5.0 / +5.3 ps
+     - +6.8 / +9.3 ps
+   * - core_clk port registers against their mean at SS, latest and earliest
+     - +20.74 / -14.84 ps
+     - +14.63 / -8.35 ps
+   * - ring_clk port registers against their mean at SS
+     - +9.32 / -2.25 ps
+     - +3.31 / -8.81 ps
+   * - core_clk insertion at SS, rise, and skew
+     - 477.0 to 549.3 ps, 72.3 ps
+     - 455.1 to 513.3 ps, 58.1 ps
+   * - core_clk insertion at FF, rise, and skew
+     - 247.4 to 300.2 ps, 52.7 ps
+     - 241.8 to 284.2 ps, 42.4 ps
+   * - hold cells: input, scan, register to register (total)
+     - 4,294 / 8,433 / 2,305 (15,032)
+     - 3,977 / 9,704 / 2,152 (15,833)
+   * - standard cells, utilization, SLVT share
+     - 123,209, 63.60%, 5.06%
+     - 123,690, 63.81%, 5.48%
+   * - router violations
+     - 0
+     - 0
+
+Distribution of the 2,844 core_clk port registers about their mean at SS, in 5 ps bins:
+
+::
+
+    -10..-5 210, -5..+0 1360, +0..+5 901, +5..+10 372, +10..+15 1
+
+The build of a clean clone of commit cb9ce52, with an empty build folder, gave the same
+synthesized netlist, DEF, final netlist and parasitics as the working build, byte for
+byte, so the figures here come from committed files alone.
