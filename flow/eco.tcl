@@ -22,7 +22,28 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_cell_moves
+
+# The placement's setup repair can take out the buffer of a port and hang logic on the
+# port itself. Each port that meets logic gets a buffer again, ahead of the repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $CLOCK_PORTS [$bterm getName]] >= 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $ECO_PORT_BUFFER -net [get_nets [$net getName]] -buffer_name eco_port -net_name eco_port
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers ports given a buffer again"
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_cell_moves -skip_buffer_removal
 unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
 

@@ -95,6 +95,8 @@ set FILL_CELLS {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx
 # sign-off's extraction gave 2.5 ps less hold slack than the flow's in run 13
 set ECO_HOLD_MARGIN 5
 set ECO_SETUP_MARGIN 5
+set ECO_PORT_BUFFER BUFx4_ASAP7_75t_R
+set CLOCK_PORTS {core_clk ring_clk}
 set ECO_HOLD_CELLS {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R}
 
 # run-time overrides
