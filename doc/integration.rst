@@ -137,7 +137,7 @@ The models carry the clock tree. Each clock pin has its insertion delay as clock
 
 The setup and hold arcs include the block's 5% OCV derate and the 10% derate of the memories. The clock-to-output and input-to-output arcs have no derate, so the top applies its own 5% OCV to cell delays (not to checks). Neither kind carries the clock uncertainty, which the top adds as its own 22 ps for setup and 8 ps for hold.
 
-These figures are from ``make views`` at commit 4dcb67f, on the finished layout of commit 547cb4c (``build/hpe``, whose ``reports/finish.rpt`` holds the block's slack). Each is the first table entry, at zero input transition and the smallest load.
+These figures are from the views of run 16, written by ``make views`` at commit cb9ce52 (``build/hpe``, whose ``reports/finish.rpt`` holds the block's own slack). Each is the first table entry, at zero input transition and the smallest load, as the Liberty files give it.
 
 .. list-table::
    :header-rows: 1
@@ -147,22 +147,24 @@ These figures are from ``make views`` at commit 4dcb67f, on the finished layout 
      - slow
      - fast
    * - ``core_clk`` insertion delay, rise, least and most
-     - 359.6 and 411.2
-     - 193.1 and 224.7
+     - 374.77 and 431.46
+     - 210.27 and 252.17
    * - ``core_clk`` minimum period
-     - 691.0
-     - 476.8
-   * - ``bank3_rsp_data[434]`` setup to ``core_clk``, rise and fall
-     - -190.0 and -187.0
-     - -114.7 and -116.8
-   * - ``bank3_rsp_data[434]`` hold to ``core_clk``, rise and fall
-     - 281.7 and 287.9
-     - 163.9 and 170.6
+     - 713.18
+     - 486.41
+   * - ``bank0_rsp_data[75]`` setup to ``core_clk``, rise and fall
+     - -191.83 and -199.65
+     - -124.84 and -129.66
+   * - ``bank0_rsp_data[75]`` hold to ``core_clk``, rise and fall
+     - 285.45 and 300.60
+     - 176.03 and 184.62
    * - ``bank0_req_valid`` from ``core_clk``, rise, early and late
-     - 598.1 and 627.4
-     - 309.9 and 323.0
+     - 567.26 and 593.73
+     - 311.04 and 324.01
 
-The input is the one with the least setup slack in the block's own report (17.48 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period at SS is the 740.7 ps period less the worst setup slack between registers, 49.66 ps. The models were compared once with flat timing, outside the flow: each was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank3_rsp_data[434]`` and a zero delay with 10 fF on ``bank0_req_valid``. The setup and hold slacks matched those of the routed block with its SPEF and the same constraints to 0.01 ps at the input and to 0.6 ps at the output, at both corners. Without the top's derate the output's setup slack came out 32 ps (SS) and 17 ps (FF) better than the block's.
+The input is the one with the least setup slack in the block's own report (6.80 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF.
+
+The models of run 16 were compared once with flat timing, outside the flow, in sessions of the router's timer. Each model was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank0_rsp_data[75]`` and a zero delay with 10 fF on ``bank0_req_valid``. The routed block was timed with its SPEF and the constraints that the models are written from, with the same two port delays in place of the budgets. At both corners the setup and hold slacks agreed to 0.01 ps at the input and to 0.52 ps at the output, where the model's slack was always the smaller. Without the top's derate the output's setup slack came out 30.8 ps (SS) and 16.7 ps (FF) better than the block's.
 
 The views leave out the following.
 
