@@ -255,7 +255,7 @@ Scan hand-off file
    * - two spaces, then ``INSTANCE POLARITY``
      - one line a flop, from the scan input to the scan output: the instance name as ``hpe.v`` spells it, and ``+`` where the flop holds the bit shifted in at the scan input or ``-`` where it holds its complement
 
-A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges of the chain's clock, inverted where INVERSIONS is odd. On the finished layout of run 13 the file lists 16 chains of 1,760 or 1,761 flops and 2 of 754, 29,673 flops in all.
+A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges of the chain's clock, inverted where INVERSIONS is odd. On the finished layout of run 16 (commit cb9ce52) the file lists 16 chains of 1,760 or 1,761 flops and 2 of 756, 29,677 flops in all.
 
 ``make scan_check`` holds the file to the final netlist ``finish.v`` (``scripts/check_scan_handoff.py``). It follows each chain forward from its scan input through the netlist's connections to its scan output, and fails unless every scan flop is on exactly one chain of the file, each chain lists the flops in the order in which the scan data passes them, and the lengths, ports, inversions, polarities, clocks and domains agree. It then simulates a shift through every chain of the netlist with the file's lengths and inversions. ``make scan_bad_inputs`` runs the check on a small netlist and a hand-off file with ten faults in ``tests/cases/``, and passes only when it reports exactly those faults.
 
