@@ -195,7 +195,7 @@ SDC modes
      - scan shift at 100 MHz on both clock ports
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Domain off is a state of the supplies and has no SDC. The port budgets (spec.rst, Port budgets) apply in ``func`` and ``bist``. They count from the mean clock arrival at the block's port registers, and the Liberty model carries the insertion delay, so the top times the ports from the clock pins. ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous and have no budget at the ports. Inside the block their paths are bounded to one ``core_clk`` period (spec.rst, Port budgets).
+Domain off is a state of the supplies and has no SDC. The port budgets (spec.rst, Port budgets) apply in ``func`` and ``bist``. They count from the mean clock arrival at the block's port registers, and the Liberty model carries the insertion delay, so the top times the ports from the clock pins. ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous and have no budget at the ports. Inside the block each of them has a bound of its own, given in the Specification, Clocks and modes.
 
 Scan test
 ---------
