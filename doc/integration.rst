@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The hash-probe engine ``hpe`` is one hard block for each slice of the last-level cache. It connects to the slice's four banks on its west and east edges and to the slice's mesh stop, the register ring and the power controller on its south edge. Its ports, formats, registers and resets are specified in interface.rst, and its floorplan, clocking and budgets in spec.rst. This page gives what the chip must do for the block to work.
+The hash-probe engine ``hpe`` is one hard block for each slice of the last-level cache. It connects to the slice's four banks on its west and east edges and to the slice's mesh stop, the register ring and the power controller on its south edge. Its ports, formats, registers and resets are specified in the Interface specification, and its floorplan, clocking and budgets in the Specification. This page gives what the chip must do for the block to work.
 
 Bank interface
 --------------
@@ -21,8 +21,8 @@ Table layout
 
 Software builds the tables in reserved ways of the slice, so that a 14-bit bucket index names one set and way of a bank directly. Tables must follow these rules.
 
-- A key's first bucket is the bank and index given by the hash in interface.rst (Hash and bucket index), with the matrix and ``TABLE`` as configured. With fewer than four lanes the bank is taken modulo the number of lanes, and tables must be built with that mapping.
-- Every bucket line has the layout of interface.rst (Bucket line).
+- A key's first bucket is the bank and index given by the hash of the Interface specification, Hash and bucket index, with the matrix and ``TABLE`` as configured. With fewer than four lanes the bank is taken modulo the number of lanes, and tables must be built with that mapping.
+- Every bucket line has the layout of the Interface specification, Bucket line.
 - A chain never leaves its bank. The next-bucket index is an index in the bank that holds the line, and the engine has no way to follow a chain into another bank.
 - A chain longer than ``DEPTH_LIMIT`` buckets is cut there and flagged, and so is a looped chain.
 - A table is not written while an open batch probes it, because each chain step reads the bank afresh and a chain changed during a probe can be followed partly old and partly new.
@@ -78,12 +78,12 @@ The block is brought to its reset state by a power cycle: with ``iso_en`` high, 
 Clamp values
 ------------
 
-While the switched domain is isolated or off, every output that comes from it is 0. The list of these outputs is given in interface.rst (Power sequence). ``ring_out`` and ``scan_out[17:16]`` come from the always-on domain and are never clamped. In ``test_mode`` only ``iso_en`` clamps.
+While the switched domain is isolated or off, every output that comes from it is 0. The list of these outputs is given in the Interface specification, Power sequence. ``ring_out`` and ``scan_out[17:16]`` come from the always-on domain and are never clamped. In ``test_mode`` only ``iso_en`` clamps.
 
 Floorplan and bumps
 -------------------
 
-The block is a rectangle about 1.5 times as tall as wide, with the always-on strip along its south edge. The pin sides are given in spec.rst (Pins). Signals use M1 to M7, and M8 and M9 carry the block's own power grid. The block leaves a keep-out for the slice's thermal sensor and droop detector (spec.rst, Regions), with no cells and no routing on M1 to M4.
+The block is a rectangle about 1.5 times as tall as wide, with the always-on strip along its south edge. The pin sides are given in the Specification, Pins. Signals use M1 to M7, and M8 and M9 carry the block's own power grid. The block leaves a keep-out for the slice's thermal sensor and droop detector (Specification, Regions), with no cells and no routing on M1 to M4.
 
 The block must be placed on the chip's 50 um bump grid so that the south row of bumps over it lies over the always-on strip. That row carries ``VDD_AO``, and the rows above it alternate ``VDD_SW`` and ``VSS``, starting with ``VDD_SW``. The block's IR-drop budget covers its own grid from these bumps down, so no share of it is left for a top-level grid.
 
@@ -170,10 +170,10 @@ The views leave out the following.
 
 - The memories have a typical view only (0.7 V, 25 C), used at both corners with a 10% derate, so every arc that rests on them, and the minimum period, is an estimate. The fast model takes the memories at their typical delays.
 - The models hold no power and no noise data, and they time the ``func`` mode only. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
-- Bits 511:470 of each ``bankN_rsp_data`` and bits 271:270 of ``cmd_data`` are ignored (interface.rst, Bucket line and Command beats), so they have no arcs.
+- Bits 511:470 of each ``bankN_rsp_data`` and bits 271:270 of ``cmd_data`` are ignored (Interface specification, Bucket line and Command beats), so they have no arcs.
 - The models leave out exceptions given with ``-to`` or ``-through``. The crossing bounds between ``core_clk`` and ``ring_clk`` and from ``iso_en`` (``set_max_delay -ignore_clock_latency`` in ``hpe.sdc``) must be given at the top, because the models have arcs from ``ring_clk`` and from ``iso_en`` to outputs on ``core_clk``.
 - The kit has no layouts of the memories, so their cells in ``hpe.gds`` are empty and the top's GDS merge must allow that.
-- The abstract has no antenna data. Its obstructions cover every layer that the block uses, except the sensor keep-out on M1 to M4 (spec.rst, Regions), which is left open so that the slice can place its sensor there.
+- The abstract has no antenna data. Its obstructions cover every layer that the block uses, except the sensor keep-out on M1 to M4 (Specification, Regions), which is left open so that the slice can place its sensor there.
 
 SDC modes
 ---------
@@ -195,7 +195,7 @@ SDC modes
      - scan shift at 100 MHz on both clock ports
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Domain off is a state of the supplies and has no SDC. The port budgets (spec.rst, Port budgets) apply in ``func`` and ``bist``. They count from the mean clock arrival at the block's port registers, and the Liberty model carries the insertion delay, so the top times the ports from the clock pins. ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous and have no budget at the ports. Inside the block each of them has a bound of its own, given in the Specification, Clocks and modes.
+Domain off is a state of the supplies and has no SDC. The port budgets (Specification, Port budgets) apply in ``func`` and ``bist``. They count from the mean clock arrival at the block's port registers, and the Liberty model carries the insertion delay, so the top times the ports from the clock pins. ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous and have no budget at the ports. Inside the block each of them has a bound of its own, given in the Specification, Clocks and modes.
 
 Scan test
 ---------
@@ -235,9 +235,9 @@ The block is fully scanned with the kit's scan flops, which have an inverting ou
 
 ``test_mode`` also makes the sequencer's clamp holds ineffective. The holds are scan flops on chains 16 and 17 and take shifted values, so without this the clamps would cut chains 0 to 15 at random. In test mode the clamps therefore pass unless ``iso_en`` is high. ``iso_en`` still clamps at once, and because ``scan_out[15:0]`` leave ``PD_SW`` through port clamps it would force them to 0. The top must hold ``iso_en`` low and keep ``VDD_SW`` up while it tests the block. ``scan_out[17:16]`` come from ``PD_AO`` and are never clamped.
 
-With the clamps open, every output of the block follows the flops being shifted. The top must ignore ``bankN_req_*``, ``cmd_ready``, ``res_*`` and ``ring_out`` while ``test_mode`` is high, so that the banks, the mesh stop and the ring master take no request from a shift. The memories' inputs also follow the shifted flops, so their contents are lost after a scan test. Every register then holds shifted data, the configuration registers and the sequencer included. The configuration registers are cleared only by a ring reset while ``pwr_good`` is low (interface.rst, Registers), so the top returns the block to use through the power-down and power-up of the Power sequence above, with a ring reset while ``pwr_good`` is low, and then writes the configuration again. This return from test mode has not been simulated.
+With the clamps open, every output of the block follows the flops being shifted. The top must ignore ``bankN_req_*``, ``cmd_ready``, ``res_*`` and ``ring_out`` while ``test_mode`` is high, so that the banks, the mesh stop and the ring master take no request from a shift. The memories' inputs also follow the shifted flops, so their contents are lost after a scan test. Every register then holds shifted data, the configuration registers and the sequencer included. The configuration registers are cleared only by a ring reset while ``pwr_good`` is low (Interface specification, Registers), so the top returns the block to use through the power-down and power-up of the Power sequence above, with a ring reset while ``pwr_good`` is low, and then writes the configuration again. This return from test mode has not been simulated.
 
-Both clock ports carry the 100 MHz shift clock (10 ns). The chains of one clock never feed those of the other, so the two ports need no phase relation, and one tester clock can drive both. The scan ports are timed in the ``shift`` mode against the shift clocks, with the budgets of spec.rst (Port budgets). ``scan_en`` and ``test_mode`` are held constant by case analysis in every mode (SDC modes), so no path from them is timed. They must change only while both clocks are stopped, and the flow reports no figure for the settling time of the ``scan_en`` tree. A capture cycle runs the functional paths, which are timed in the ``func`` mode at 1.35 GHz with ``test_mode`` low. Capture with ``test_mode`` high has no mode of its own and has not been timed. The project writes no test patterns.
+Both clock ports carry the 100 MHz shift clock (10 ns). The chains of one clock never feed those of the other, so the two ports need no phase relation, and one tester clock can drive both. The scan ports are timed in the ``shift`` mode against the shift clocks, with the budgets of the Specification, Port budgets. ``scan_en`` and ``test_mode`` are held constant by case analysis in every mode (SDC modes), so no path from them is timed. They must change only while both clocks are stopped, and the flow reports no figure for the settling time of the ``scan_en`` tree. A capture cycle runs the functional paths, which are timed in the ``func`` mode at 1.35 GHz with ``test_mode`` low. Capture with ``test_mode`` high has no mode of its own and has not been timed. The project writes no test patterns.
 
 Scan hand-off file
 ~~~~~~~~~~~~~~~~~~
@@ -262,7 +262,7 @@ A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges
 Memory BIST
 -----------
 
-BIST tests all 20 macros at once at speed on ``core_clk``. It is started and read over the register ring, on ``ring_clk``, once the engine is powered up and ready (``SEQ`` bit 4), with ``scan_en`` and ``test_mode`` low. The registers, the result bits and the cycle counts are specified in interface.rst (Registers, BIST).
+BIST tests all 20 macros at once at speed on ``core_clk``. It is started and read over the register ring, on ``ring_clk``, once the engine is powered up and ready (``SEQ`` bit 4), with ``scan_en`` and ``test_mode`` low. The registers, the result bits and the cycle counts are specified in the Interface specification, Registers and BIST.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +287,8 @@ BIST tests all 20 macros at once at speed on ``core_clk``. It is started and rea
      - read ``BIST_RESULT`` (0x16)
      - bit 32 set and bits 19:0 zero is a pass, each set bit of 19:0 names a failing macro, and bit 33 a start that was refused or aborted
 
-Each access is a request packet with a hop count that reaches this stop (interface.rst, Register ring). Before step 1, software stops sending commands and lets every result line be taken, as before a power-down. Commands may follow step 5 at once, because the engine needs no reset after BIST. The contents of the memories are lost, while the configuration, which lives in ``PD_AO``, is kept.
+Each access is a request packet with a hop count that reaches this stop (Interface specification, Register ring). Before step 1, software stops sending commands and lets every result line be taken, as before a power-down. Commands may follow step 5 at once, because the engine needs no reset after BIST. The contents of the memories are lost, while the configuration, which lives in ``PD_AO``, is kept.
 
-At ``core_clk`` 1.35 GHz the test holds ``cmd_ready`` low for 1.91 us, and at ``ring_clk`` 250 MHz ``BIST_CTRL`` reads as running for 1.94 us from the ring cycle of the write. The cycle counts behind these times are derived from the march and the macro depths in interface.rst (BIST). At these clocks a test program can therefore wait 2 us after the write of step 3 and then read ``BIST_CTRL`` once. Steps 3 to 5 then take about 2.1 us at the stop, since each packet holds it for ten ring cycles, plus the ring's own transit.
+At ``core_clk`` 1.35 GHz the test holds ``cmd_ready`` low for 1.91 us, and at ``ring_clk`` 250 MHz ``BIST_CTRL`` reads as running for 1.94 us from the ring cycle of the write. The cycle counts behind these times are derived from the march and the macro depths in the Interface specification, BIST. At these clocks a test program can therefore wait 2 us after the write of step 3 and then read ``BIST_CTRL`` once. Steps 3 to 5 then take about 2.1 us at the stop, since each packet holds it for ten ring cycles, plus the ring's own transit.
 
-``make bist_time`` runs the bench's ``bist`` run on the RTL with a timer bound into it (``tests/bist/hpe_bist_timer.sv``). In that run, on the RTL of the change that judges a BIST two ring cycles after its acknowledge falls, each of the three marches gave the counts of interface.rst (BIST) exactly: 2,577 core cycles busy, 2,560 march cycles with 1,280 reads and 1,280 writes, and ``cmd_ready`` low for the same 2,577 cycles. ``BIST_CTRL`` read as running for 486 ring cycles around each of the two marches that were answered. The third march was cut from the ring side by a ring reset, as the run intends. The target fails unless every march gives these counts, and ``make bist_time_bad_inputs`` shows it failing on a count one short. The bench itself checks only that a run lasts at least 1,500 core cycles, because its reads of ``BIST_CTRL`` see the run about 65 core cycles apart.
+``make bist_time`` runs the bench's ``bist`` run on the RTL with a timer bound into it (``tests/bist/hpe_bist_timer.sv``). In that run, on the RTL of the change that judges a BIST two ring cycles after its acknowledge falls, each of the three marches gave exactly the counts that the Interface specification gives under BIST: 2,577 core cycles busy, 2,560 march cycles with 1,280 reads and 1,280 writes, and ``cmd_ready`` low for the same 2,577 cycles. ``BIST_CTRL`` read as running for 486 ring cycles around each of the two marches that were answered. The third march was cut from the ring side by a ring reset, as the run intends. The target fails unless every march gives these counts, and ``make bist_time_bad_inputs`` shows it failing on a count one short. The bench itself checks only that a run lasts at least 1,500 core cycles, because its reads of ``BIST_CTRL`` see the run about 65 core cycles apart.
