@@ -3,7 +3,7 @@ Specification
 
 The hash-probe engine (top module ``hpe``) serves one slice of the server processor's last-level cache. Software builds hash tables in reserved ways of the slice and sends join and lookup commands through the slice's mesh stop. The engine hashes each 64-bit key with a programmable H3-class matrix, reads the key's first bucket from one of the slice's four banks, compares the seven keys of the bucket line at once, follows the bucket chain, and returns match records packed eight to a line. It is built in ASAP7 for 1.35 GHz, with about 124,000 placed cells and 20 SRAM macros. The engine's logic runs on a supply that the package regulator switches (``VDD_SW``). The register ring, the configuration with the hash matrix, the clamps and the power sequencer stay on an always-on supply (``VDD_AO``).
 
-What is seen at the ports and registers is specified in interface.rst, which governs wherever the two documents differ. This document gives the structure behind it, with the floorplan and the clocking. The hash follows "Design of Special Function Units in Modern Microprocessors", section 5.3.2, and the bucket compare section 5.3.3 of the same document.
+What is seen at the ports and registers is specified in the Interface specification, which governs wherever the two documents differ. This document gives the structure behind it, with the floorplan and the clocking. The hash follows "Design of Special Function Units in Modern Microprocessors", section 5.3.2, and the bucket compare section 5.3.3 of the same document.
 
 Units
 -----
@@ -122,7 +122,7 @@ With four lanes the macro area is 8 x 702.2 + 8 x 234.1 + 4 x 1,556.1 = 13,715 u
 Batches
 -------
 
-The beat format and the limits of a batch are given in interface.rst (Command beats). Inside the engine, a batch occupies one group of key batch memories from its first beat until its last key has been read into the hash lanes, and the group is then free for the next batch. A batch is open from its first beat until its batch-end record has entered the packer. The first beat of a batch is accepted only while fewer than four batches are open, a group is free, and the result room rule allows it.
+The beat format and the limits of a batch are given in the Interface specification, Command beats. Inside the engine, a batch occupies one group of key batch memories from its first beat until its last key has been read into the hash lanes, and the group is then free for the next batch. A batch is open from its first beat until its batch-end record has entered the packer. The first beat of a batch is accepted only while fewer than four batches are open, a group is free, and the result room rule allows it.
 
 A batch-end record is made when the last probe of its batch has ended and every record of that batch has entered the packer. It carries the batch's key count and its count of probes ended by the depth limit. Batch-end records are made in batch order, and each one flushes the line that holds it, the rest of the line being padded with empty records.
 
@@ -178,12 +178,12 @@ Errors and counters
      -
      - the macro's fail bit in ``BIST_RESULT``
 
-The counters, their numbers and their reset are listed in interface.rst (Registers). They live in ``hpe_status`` and are read through the status handshake.
+The counters, their numbers and their reset are listed in the Interface specification, Registers. They live in ``hpe_status`` and are read through the status handshake.
 
 Resets
 ------
 
-What each reset alone does at the ports and registers is given by the reset table of interface.rst (Resets). This section gives how the design does it.
+What each reset alone does at the ports and registers is given by the reset table of the Interface specification, Resets. This section gives how the design does it.
 
 Every register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each reset input passes a ``hpe_reset_sync``, which synchronizes both edges. The synchronized reset follows its input by two cycles of its own clock, and only while that clock runs.
 
@@ -198,7 +198,7 @@ A reset of one domain never starts an action in the other. The handshake rules t
 Power-up and power-down
 -----------------------
 
-The power controller's side of the sequence is given in interface.rst (Power sequence) and in integration.rst. The sequencer in ``u_ao`` runs on ``ring_clk`` and drives two clamp holds: one for the ports and one for the signals that enter ``PD_AO`` from ``PD_SW``.
+The power controller's side of the sequence is given in the Interface specification, Power sequence, and in the Integration notes, Power sequence. The sequencer in ``u_ao`` runs on ``ring_clk`` and drives two clamp holds: one for the ports and one for the signals that enter ``PD_AO`` from ``PD_SW``.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +228,12 @@ A low synchronized ``pwr_good`` returns the sequencer to the off state from any 
 Register ring and registers
 ---------------------------
 
-The ring stop and all registers are in ``u_ao``, so the ring and the configuration work with the switched domain off. The flit and packet formats, the forwarding rule and the register map are given in interface.rst (Register ring, Registers). Inside the engine, the configuration registers are the source of the configuration load, ``STATUS_SEL`` and ``STATUS_DATA`` drive the status handshake to ``hpe_status``, ``BIST_CTRL`` and ``BIST_RESULT`` drive the BIST handshake to ``hpe_mbist``, and ``SEQ`` shows the sequencer.
+The ring stop and all registers are in ``u_ao``, so the ring and the configuration work with the switched domain off. The flit and packet formats, the forwarding rule and the register map are given in the Interface specification, Register ring and Registers. Inside the engine, the configuration registers are the source of the configuration load, ``STATUS_SEL`` and ``STATUS_DATA`` drive the status handshake to ``hpe_status``, ``BIST_CTRL`` and ``BIST_RESULT`` drive the BIST handshake to ``hpe_mbist``, and ``SEQ`` shows the sequencer.
 
 Memory BIST
 -----------
 
-``hpe_mbist`` runs a March C- test on all 20 macros at once, at speed on ``core_clk``. It broadcasts one control word to every memory wrapper. While BIST runs, each wrapper's input multiplexer selects the BIST side, addresses past the macro's depth are skipped, and the wrapper compares its own read data and keeps its own fail bit. A start arrives over the BIST handshake, and the serving side refuses it unless the engine is idle. The start first waits a few cycles with ``cmd_ready`` low, so that beats already accepted reach the idle flag. The fail bits and the refused or aborted flag return as the handshake's held data. Their layout in ``BIST_RESULT`` is given in interface.rst (BIST). A BIST destroys the contents of every macro.
+``hpe_mbist`` runs a March C- test on all 20 macros at once, at speed on ``core_clk``. It broadcasts one control word to every memory wrapper. While BIST runs, each wrapper's input multiplexer selects the BIST side, addresses past the macro's depth are skipped, and the wrapper compares its own read data and keeps its own fail bit. A start arrives over the BIST handshake, and the serving side refuses it unless the engine is idle. The start first waits a few cycles with ``cmd_ready`` low, so that beats already accepted reach the idle flag. The fail bits and the refused or aborted flag return as the handshake's held data. Their layout in ``BIST_RESULT`` is given in the Interface specification, BIST. A BIST destroys the contents of every macro.
 
 Clocks and modes
 ----------------
