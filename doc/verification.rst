@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified by a self-checking top-level testbench (``tb/hpe_tb.sv``, top ``hpe_tb``) written from ``interface.rst``, with an untimed reference model (``tb/hpe_ref_model.sv``). The model gives the records of each batch from the configuration, the bucket tables and the commands. The bench compares the records that leave ``res_data`` with the model as a set for each batch, and checks that each batch-end record follows every record of its batch, that batch-end records come in batch order, that padding is all zeros and only follows a batch-end record, and that the records of one join come in chain order.
+The block is verified by a self-checking top-level testbench (``tb/hpe_tb.sv``, top ``hpe_tb``) written from the Interface specification, with an untimed reference model (``tb/hpe_ref_model.sv``). The model gives the records of each batch from the configuration, the bucket tables and the commands. The bench compares the records that leave ``res_data`` with the model as a set for each batch, and checks that each batch-end record follows every record of its batch, that batch-end records come in batch order, that padding is all zeros and only follows a batch-end record, and that the records of one join come in chain order.
 
 The bench drives four bank models (random latency, out-of-order returns, no backpressure on returns, random ``bankN_req_ready`` where a run asks for it), a mesh-stop model (command source and result sink), a ring master and the power controller. The bank models check that no tag is reused while in flight, that every request index lies in its own bank, and that no request changes while it waits. A watchdog ends every run.
 
@@ -83,7 +83,7 @@ The five survivors are listed here. Each one was worked through against the RTL.
 Asynchronous inputs
 -------------------
 
-The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` inside their own clocks are cut (runs/15_exceptions.rst, Cuts inside one clock). A hold violation there makes a first stage take a change one edge early, and a setup violation one edge late. ``tb/hpe_async_checks.sv`` holds the assertions for these paths and reaches into the design, so it is not a file of the sign-off's bench. ``make async_checks`` binds it into the ``power``, ``corereset``, ``ringreset`` and ``bist`` runs, where the first stage of each of the four synchronizers catches every change on time or one edge early at random, and into ``phases``, where it may also catch it one edge late (``+async_skew=early`` or ``both``). Each bit of the handshake synchronizer is treated the same way where a clamp moves with ``iso_en``.
+The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` inside their own clocks are cut (run record "15 Timing exceptions on run 13's layout", Cuts inside one clock). A hold violation there makes a first stage take a change one edge early, and a setup violation one edge late. ``tb/hpe_async_checks.sv`` holds the assertions for these paths and reaches into the design, so it is not a file of the sign-off's bench. ``make async_checks`` binds it into the ``power``, ``corereset``, ``ringreset`` and ``bist`` runs, where the first stage of each of the four synchronizers catches every change on time or one edge early at random, and into ``phases``, where it may also catch it one edge late (``+async_skew=early`` or ``both``). Each bit of the handshake synchronizer is treated the same way where a clamp moves with ``iso_en``.
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +92,9 @@ The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` i
    * - assertion
      - holds
    * - ``held``
-     - the bench keeps each input at a level for three edges of its clock, as interface.rst (Resets) asks
+     - the bench keeps each input at a level for three edges of its clock, as the Interface specification, Resets, asks
    * - ``follows``
-     - the synchronized output takes the new level two edges after the input changes (spec.rst, Resets), one edge sooner or later where the first stage caught it early or late
+     - the synchronized output takes the new level two edges after the input changes (Specification, Resets), one edge sooner or later where the first stage caught it early or late
    * - ``only_after_input``
      - the synchronized output changes only to the input's level and within three edges of its change, so exactly once for each change
    * - ``on_edge``
@@ -108,7 +108,7 @@ The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` i
 
 The first four are checked on each of the four synchronizers. ``make async_checks_bad_inputs`` sees each assertion fail on a variant forced in the testbench alone: a one-cycle glitch on the ``iso_en`` synchronizer's output, a pulse of the core reset synchronizer's output between edges, a ``pwr_good`` first stage two edges late, a ring reset held low for one edge, an ``iso_en`` edge moved next to a configuration word capture, a handshake bit raised while isolated, and the fetch below with its guard held off.
 
-``make async_fetch_at_iso`` runs ``phases`` with ``+fetch_at_iso`` and seed 3, and fails. ``status_value`` is enabled at the ring edge before or after an ``iso_en`` rise four times, and where the acknowledge's first stage catches the closing clamp one edge before those of ``iso_en`` and the core's ready, ``STATUS_DATA`` is made fresh with the clamp's 0 and counter 7 reads 0 without the error flag after the power-up. The run is listed in ``signoff/pending`` as a miss of the frozen RTL (runs/15_exceptions.rst, finding 5).
+``make async_fetch_at_iso`` runs ``phases`` with ``+fetch_at_iso`` and seed 3, and fails. ``status_value`` is enabled at the ring edge before or after an ``iso_en`` rise four times, and where the acknowledge's first stage catches the closing clamp one edge before those of ``iso_en`` and the core's ready, ``STATUS_DATA`` is made fresh with the clamp's 0 and counter 7 reads 0 without the error flag after the power-up. The run is listed in ``signoff/pending`` as a miss of the frozen RTL (run record "15 Timing exceptions on run 13's layout", finding 5).
 
 Not checked by the bench
 ------------------------
@@ -116,11 +116,11 @@ Not checked by the bench
 - The chain step's priority over a new probe on the same bank is not observed directly.
 - Counter wrap of the status counters.
 - ``cmd_ready`` low because both key batch buffers are full or four batches are open is reached but not asserted on its own.
-- A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (interface.rst, Registers, loads and commits). The ``commit`` run changes the mask and base of ``TABLE`` in mid-batch but keeps the limit, and the other runs change ``TABLE`` only while the engine is quiet.
+- A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (Interface specification, Registers, loads and commits). The ``commit`` run changes the mask and base of ``TABLE`` in mid-batch but keeps the limit, and the other runs change ``TABLE`` only while the engine is quiet.
 - The time from the write of ``COMMIT`` to the fall of ``cmd_ready``, which the specification does not bound.
 - The outcome of a cold start with ``pwr_good`` high, which the ``coldstart`` run prints but does not check, because it depends on the power-up state. Only the recovery is checked.
 - The four runs of ``[[extra_bench]]`` are not simulated on the netlists.
-- A first stage that catches the release of ``ring_rst_n`` one edge late (a setup violation) makes the stop take flits from the fourth edge, so an access at the third edge, which interface.rst (Register ring) allows, is lost. ``ringreset`` with late catches (``+async_skew=both``) fails this way with seeds 1 and 4. The third edge is exact only where the release meets setup at the first edge, as it does from a ``ring_clk`` register within the 4 ns bound. An early catch, which is what a hold violation gives, passes.
+- A first stage that catches the release of ``ring_rst_n`` one edge late (a setup violation) makes the stop take flits from the fourth edge, so an access at the third edge, which the Interface specification allows under Register ring, is lost. ``ringreset`` with late catches (``+async_skew=both``) fails this way with seeds 1 and 4. The third edge is exact only where the release meets setup at the first edge, as it does from a ``ring_clk`` register within the 4 ns bound. An early catch, which is what a hold violation gives, passes.
 - No run ends a BIST at an ``iso_en`` edge or powers down during a configuration load, which the idle flag does not exclude.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain, with the lengths and inversions of the scan hand-off file (``make scan_check``).
-- The ``bist`` run checks only that a BIST lasts at least 1,500 core cycles. The exact cycle counts of interface.rst (BIST) are held by a timer bound into the same run on the RTL (``make bist_time``), not by the bench.
+- The ``bist`` run checks only that a BIST lasts at least 1,500 core cycles. The exact cycle counts that the Interface specification gives under BIST are held by a timer bound into the same run on the RTL (``make bist_time``), not by the bench.
