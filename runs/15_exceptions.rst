@@ -203,13 +203,13 @@ Findings
    commit, power-on reset and clamp holds, it bounds the status fetch (``status_req``
    into ``u_status.u_request_sync``, and the counter number ``status_sel`` into
    ``u_status.status_data`` and ``fetch_carry``, 66 endpoints) and the BIST start
-   (``bist_req`` into ``u_mbist.u_request_sync``, 1 endpoint). These are crossings of the
-   specification (Crossings), so the scope is right and the reason is short. Proposed
+   (``bist_req`` into ``u_mbist.u_request_sync``, 1 endpoint). These are crossings that the
+   Specification lists under Crossings, so the scope is right and the reason is short. Proposed
    form: the same command under the comment "ring to core: configuration words, commit,
    status fetch with its counter number, BIST start, power-on reset, port release and
    clamp holds, bounded", with the same 1,752 endpoints.
 2. ``crossings.sdc:9`` names ``cfg_load_active`` and ``cfg_ready`` among its startpoints,
-   which the specification (Crossings) lists as levels through ``hpe_sync``, not
+   which the Specification lists under Crossings as levels through ``hpe_sync``, not
    handshakes. Proposed form: the same command under "core to ring: status word, BIST
    result, handshakes, load-active and loaded levels and word index, bounded", with the
    same 220 endpoints.
@@ -223,7 +223,7 @@ Findings
    A copy of ``hpe_bist.sdc`` in that form, counted by the same report, covers 2,292
    endpoints (the 2,272 macro pins and 20 ``bist_read_q``, started by the same 220
    wrapper registers), and bist then times 62,483 setup endpoints like func.
-4. The specification (Clocks and modes, Port budgets) says that the paths of all four
+4. The Specification, Clocks and modes (Port budgets), says that the paths of all four
    asynchronous inputs are bounded to one ``core_clk`` period. The constraints bound
    ``core_rst_n``, and ``iso_en`` to the outputs, at 740.7 ps, but ``iso_en`` to the
    registers, ``pwr_good`` and ``ring_rst_n`` at one ``ring_clk`` period (4 ns), as
@@ -238,7 +238,7 @@ Changes
 -------
 
 Findings 1, 2 and 4 were mended in the comments of ``constraints/crossings.sdc`` and in
-the specification (Clocks and modes), which now gives each asynchronous input its own
+the Specification, Clocks and modes, which now gives each asynchronous input its own
 bound. Finding 3 was applied as proposed: ``constraints/hpe_bist.sdc`` holds the loads of
 each BIST enable through buffers and inverters and leaves every ``SI`` pin out. The
 narrower ``-to [get_clocks ring_clk]`` on line 27 was tried and taken back, because
@@ -260,9 +260,9 @@ an assertion for any of them.
 - Gap 2, ``crossings.sdc:34``: the hold check of ``u_ao/u_power_good_sync.meta``.
 - Gap 3, ``crossings.sdc:41``: the hold checks of both reset synchronizers' first stages.
 
-What the repository has is an argument and function checks. The specification (Clocks
-and modes, Port budgets) states that these inputs reach only synchronizers and the
-clamps, and the interface specification (Resets) asks that each of them stays at a
+What the repository has is an argument and function checks. The Specification, Clocks
+and modes (Port budgets), states that these inputs reach only synchronizers and the
+clamps, and the Interface specification, Resets, asks that each of them stays at a
 level for at least three cycles of the clock that samples it. The testbench checks
 that every switched output is 0 at once when ``iso_en`` rises and while it is high, but
 nothing on the hold side of these paths. The report above shows the structure that the
@@ -366,7 +366,7 @@ internal clamps have opened. The five runs took 1 to 2 s each in the simulator.
    violation of line 29) while those of ``iso_en`` and core ready caught it one edge
    late. The drain then ended before either was seen, ``STATUS_DATA`` was made fresh
    with the clamp's 0, and after the power cycle counter 7 read 0 without the error
-   flag, against interface.rst (Registers), which requires a value fetched after the
+   flag, against the Interface specification, Registers, which requires a value fetched after the
    ``STATUS_SEL`` write. One edge between the two first stages is enough, so the fault
    does not need both a hold and a setup violation. ``bist_value`` has the same
    structure (its abort mark), but no run ends a BIST at an ``iso_en`` edge.
