@@ -162,7 +162,7 @@ These figures are from the views of run 16, written by ``make views`` at commit 
      - 567.26 and 593.73
      - 311.04 and 324.01
 
-The input is the one with the least setup slack in the block's own report (6.80 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF.
+The input is the one with the least setup slack in the block's own report (6.80 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF in the flat timing below.
 
 The models of run 16 were compared once with flat timing, outside the flow, in sessions of the router's timer. Each model was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank0_rsp_data[75]`` and a zero delay with 10 fF on ``bank0_req_valid``. The routed block was timed with its SPEF and the constraints that the models are written from, with the same two port delays in place of the budgets. At both corners the setup and hold slacks agreed to 0.01 ps at the input and to 0.52 ps at the output, where the model's slack was always the smaller. Without the top's derate the output's setup slack came out 30.8 ps (SS) and 16.7 ps (FF) better than the block's.
 
