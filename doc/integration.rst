@@ -166,6 +166,8 @@ The input is the one with the least setup slack in the block's own report (6.80 
 
 The models of run 16 were compared once with flat timing, outside the flow, in sessions of the router's timer. Each model was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank0_rsp_data[75]`` and a zero delay with 10 fF on ``bank0_req_valid``. The routed block was timed with its SPEF and the constraints that the models are written from, with the same two port delays in place of the budgets. At both corners the setup and hold slacks agreed to 0.01 ps at the input and to 0.52 ps at the output, where the model's slack was always the smaller. Without the top's derate the output's setup slack came out 30.8 ps (SS) and 16.7 ps (FF) better than the block's.
 
+The block's inputs are closed with a ``BUFx2_ASAP7_75t_R`` driving each one and a minimum input delay of 0 against the mean clock arrival of the port registers, while the models are written without a driver. Timed without drivers on run 16 (commit cb9ce52), some inputs miss hold: ``scan_in[2]`` by 17.1 ps at SS and 8.3 ps at FF, ``bank3_req_ready`` by 7.7 ps at SS and ``ring_in[8]`` by 1.6 and 3.0 ps. With the drivers the least hold slack is +24.5 ps at SS and +9.3 ps at FF. The top must therefore bring each input at least the delay of such a driver, which its own pin buffers normally give.
+
 The views leave out the following.
 
 - The memories have a typical view only (0.7 V, 25 C), used at both corners with a 10% derate, so every arc that rests on them, and the minimum period, is an estimate. The fast model takes the memories at their typical delays.

@@ -92,7 +92,7 @@ The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` i
    * - assertion
      - holds
    * - ``held``
-     - the bench keeps each input at a level for three edges of its clock, as the Interface specification, Resets, asks
+     - the bench keeps each input at a level for three edges of its clock, one more than the two cycles that the Interface specification, Resets, asks
    * - ``follows``
      - the synchronized output takes the new level two edges after the input changes (Specification, Resets), one edge sooner or later where the first stage caught it early or late
    * - ``only_after_input``

@@ -263,7 +263,8 @@ an assertion for any of them.
 What the repository has is an argument and function checks. The Specification, Clocks
 and modes (Port budgets), states that these inputs reach only synchronizers and the
 clamps, and the Interface specification, Resets, asks that each of them stays at a
-level for at least three cycles of the clock that samples it. The testbench checks
+level for at least two cycles of the clock that samples it (three when this record was
+first written). The testbench checks
 that every switched output is 0 at once when ``iso_en`` rises and while it is high, but
 nothing on the hold side of these paths. The report above shows the structure that the
 argument needs: lines 34 and 41 name only the first stage of a two-stage synchronizer,
