@@ -47,6 +47,19 @@ stage ended at -9.7 ps on the bank 1 return paths, and one threshold swap took i
     [INFO RSZ-9495] 4442 endpoints meet hold too narrowly for coupling and variation. They are padded ...
     [INFO RSZ-0032] Inserted 3309 hold buffers.
 
+Port buffer
+-----------
+
+The first whole sign-off of this layout failed the electrical check at one item,
+``port_buffers: 1 ports meet logic with no buffer or pad between: res_ready``. The
+placement's setup repair had taken out the input buffer of ``res_ready`` and hung an
+``OR2x6`` and a buffer on the port net. The change order stage now gives each signal port
+whose net meets a cell other than a buffer or inverter a ``BUFx4_ASAP7_75t_R`` again
+(one port here), before its repairs, and its setup repair keeps every buffer. The buffer
+put 466 result register ends at SS just under the setup margin, and five resized cells
+restored them. That run was stopped there, and the whole sign-off was started again from a
+clean clone of commit f1b78f8.
+
 Results
 -------
 
@@ -58,10 +71,10 @@ Results
      - run 16
    * - worst setup at SS / hold at FF
      - +5.0 / +5.3 ps
-     - +6.8 / +9.3 ps
+     - +4.0 / +9.3 ps
    * - core_clk port registers against their mean at SS, latest and earliest
      - +20.74 / -14.84 ps
-     - +14.63 / -8.35 ps
+     - +14.62 / -8.35 ps
    * - ring_clk port registers against their mean at SS
      - +9.32 / -2.25 ps
      - +3.31 / -8.81 ps
@@ -73,10 +86,10 @@ Results
      - 241.8 to 284.2 ps, 42.4 ps
    * - hold cells: input, scan, register to register (total)
      - 4,294 / 8,433 / 2,305 (15,032)
-     - 3,977 / 9,704 / 2,152 (15,833)
+     - 4,053 / 9,618 / 2,152 (15,823)
    * - standard cells, utilization, SLVT share
      - 123,209, 63.60%, 5.06%
-     - 123,690, 63.81%, 5.48%
+     - 123,672, 63.81%, 5.48%
    * - router violations
      - 0
      - 0
@@ -85,8 +98,9 @@ Distribution of the 2,844 core_clk port registers about their mean at SS, in 5 p
 
 ::
 
-    -10..-5 210, -5..+0 1360, +0..+5 901, +5..+10 372, +10..+15 1
+    -10..-5 210, -5..+0 1365, +0..+5 892, +5..+10 376, +10..+15 1
 
-The build of a clean clone of commit cb9ce52, with an empty build folder, gave the same
-synthesized netlist, DEF, final netlist and parasitics as the working build, byte for
-byte, so the figures here come from committed files alone.
+The figures are from commit f1b78f8. The build of a clean clone of that commit, with an
+empty build folder, gave the same synthesized netlist, DEF of every stage, final netlist
+and parasitics as the working build, byte for byte (as it had for commit cb9ce52), so they
+come from committed files alone.
