@@ -590,7 +590,7 @@ Sizing
 
 Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced.
 
-The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of run 16 has 93,551. Placement, the clock trees, timing repair and hold repair bring the layout of run 16 to 123,690 standard cells, with 8,396 taps and the 20 memories beside them (132,106 placed instances before fillers and decaps). The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition: the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``).
+The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of run 16 has 93,551. Placement, the clock trees, timing repair and hold repair bring the layout of run 16 to 123,672 standard cells, with 8,396 taps and the 20 memories beside them (132,106 placed instances before fillers and decaps). The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition: the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``).
 
 The table gives the placed cells of run 16 by unit and kind, as ``make cell_breakdown`` writes it from the finished layout. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
 
@@ -658,29 +658,29 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 1,991
    * - hold cells
-     - 2,463
-     - 4,244
-     - 174
-     - 1,214
-     - 220
-     - 6,115
+     - 2,435
+     - 4,315
+     - 171
+     - 1,187
+     - 218
+     - 6,103
      - 845
-     - 558
+     - 549
      - 0
      - 0
-     - 15,833
+     - 15,823
    * - port buffers
      - 1
-     - 232
+     - 223
      - 2
      - 5
      - 0
-     - 2
+     - 3
      - 647
      - 221
      - 0
      - 0
-     - 1,110
+     - 1,102
    * - other repair buffers
      - 2,359
      - 238
@@ -730,17 +730,17 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 0
    * - placed cells
-     - 30,202
-     - 7,169
-     - 10,989
-     - 28,539
-     - 5,525
-     - 22,588
+     - 30,174
+     - 7,231
+     - 10,986
+     - 28,512
+     - 5,523
+     - 22,577
      - 8,542
-     - 9,537
+     - 9,528
      - 619
      - 8,396
-     - 132,106
+     - 132,088
    * - of which unit by name
      - 8,730
      - 2,112
@@ -763,8 +763,8 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 0
-     - 62,824
-     - 62,824
+     - 62,816
+     - 62,816
    * - decaps
      - 0
      - 0
@@ -775,8 +775,8 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 0
-     - 76,053
-     - 76,053
+     - 76,045
+     - 76,045
 
 References
 ----------

@@ -30,7 +30,7 @@ APART = ["fillers", "decaps"]
 
 # names that the layout steps give the cells they add
 HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
-PORT_NAME = re.compile(r"^(input|output)\d+$")
+PORT_NAME = re.compile(r"^(input|output|eco_port)\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew)\d+$")
 # logic cones that timing repair rebuilt, inverters included
 REBUILT_NAME = re.compile(r"^remap\d+$")
