@@ -137,7 +137,7 @@ The models carry the clock tree. Each clock pin has its insertion delay as clock
 
 The setup and hold arcs include the block's 5% OCV derate and the 10% derate of the memories. The clock-to-output and input-to-output arcs have no derate, so the top applies its own 5% OCV to cell delays (not to checks). Neither kind carries the clock uncertainty, which the top adds as its own 22 ps for setup and 8 ps for hold.
 
-These figures are from the views of run 16, written by ``make views`` at commit cb9ce52 (``build/hpe``, whose ``reports/finish.rpt`` holds the block's own slack). Each is the first table entry, at zero input transition and the smallest load, as the Liberty files give it.
+These figures are from the views of run 16's final layout, written by ``make views`` at commit f1b78f8 (``build/hpe``, whose ``reports/finish.rpt`` holds the block's own slack). Each is the first table entry, at zero input transition and the smallest load, as the Liberty files give it.
 
 .. list-table::
    :header-rows: 1
@@ -147,24 +147,24 @@ These figures are from the views of run 16, written by ``make views`` at commit 
      - slow
      - fast
    * - ``core_clk`` insertion delay, rise, least and most
-     - 374.77 and 431.46
-     - 210.27 and 252.17
+     - 374.77 and 431.45
+     - 210.27 and 252.16
    * - ``core_clk`` minimum period
      - 713.18
      - 486.41
-   * - ``bank0_rsp_data[75]`` setup to ``core_clk``, rise and fall
-     - -191.83 and -199.65
-     - -124.84 and -129.66
-   * - ``bank0_rsp_data[75]`` hold to ``core_clk``, rise and fall
-     - 285.45 and 300.60
-     - 176.03 and 184.62
+   * - ``bank0_rsp_data[113]`` setup to ``core_clk``, rise and fall
+     - -188.27 and -186.08
+     - -121.98 and -124.19
+   * - ``bank0_rsp_data[113]`` hold to ``core_clk``, rise and fall
+     - 285.07 and 290.92
+     - 174.23 and 180.20
    * - ``bank0_req_valid`` from ``core_clk``, rise, early and late
      - 567.26 and 593.73
      - 311.04 and 324.01
 
-The input is the one with the least setup slack in the block's own report (6.80 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF in the flat timing below.
+The input is the one with the least setup slack in the block's own report (4.03 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF in the flat timing below.
 
-The models of run 16 were compared once with flat timing, outside the flow, in sessions of the router's timer. Each model was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank0_rsp_data[75]`` and a zero delay with 10 fF on ``bank0_req_valid``. The routed block was timed with its SPEF and the constraints that the models are written from, with the same two port delays in place of the budgets. At both corners the setup and hold slacks agreed to 0.01 ps at the input and to 0.52 ps at the output, where the model's slack was always the smaller. Without the top's derate the output's setup slack came out 30.8 ps (SS) and 16.7 ps (FF) better than the block's.
+The models of run 16 were compared once with flat timing, outside the flow, in sessions of the router's timer, on the layout of commit cb9ce52, which differs from the final one by the change order's port buffer on ``res_ready`` and its hold cells; the comparison was not repeated. Each model was placed in a wrapper of one instance with the block's clocks, uncertainty and cell derates, a zero delay on ``bank0_rsp_data[75]`` and a zero delay with 10 fF on ``bank0_req_valid``. The routed block was timed with its SPEF and the constraints that the models are written from, with the same two port delays in place of the budgets. At both corners the setup and hold slacks agreed to 0.01 ps at the input and to 0.52 ps at the output, where the model's slack was always the smaller. Without the top's derate the output's setup slack came out 30.8 ps (SS) and 16.7 ps (FF) better than the block's.
 
 The block's inputs are closed with a ``BUFx2_ASAP7_75t_R`` driving each one and a minimum input delay of 0 against the mean clock arrival of the port registers, while the models are written without a driver. Timed without drivers on run 16 (commit cb9ce52), some inputs miss hold: ``scan_in[2]`` by 17.1 ps at SS and 8.3 ps at FF, ``bank3_req_ready`` by 7.7 ps at SS and ``ring_in[8]`` by 1.6 and 3.0 ps. With the drivers the least hold slack is +24.5 ps at SS and +9.3 ps at FF. The top must therefore bring each input at least the delay of such a driver, which its own pin buffers normally give.
 
