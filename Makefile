@@ -87,13 +87,6 @@ place_post = PICTURE_DEF=$(RESULTS_DIR)/place.def PICTURE_FILE=$(RESULTS_DIR)/pl
 route_post = PICTURE_DEF=$(RESULTS_DIR)/route.def PICTURE_FILE=$(RESULTS_DIR)/route.png QT_QPA_PLATFORM=offscreen \
   $(PICTURE) -no_splash -gui flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
 
-# the README's small picture of the routed layout, committed
-layout_picture: $(RESULTS_DIR)/route.odb
-	PICTURE_DEF=$(RESULTS_DIR)/route.def PICTURE_FILE=doc/layout.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE) -no_splash -gui flow/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
-
-.PHONY: layout_picture
-
 # pictures of the finished layout for the specification, committed, and its cells by kind and unit
 LAYOUT_DOC_DIR := build/layout_doc
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)

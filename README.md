@@ -2,7 +2,7 @@
 
 The hash-probe engine of a last-level cache slice. It takes batches of 64-bit keys from the slice's mesh stop, hashes each key with a programmable 64x16 H3 matrix to a bucket in one of the slice's four banks, compares the seven keys of each bucket line at once, follows the bucket chain, and returns 64-bit match records packed eight to a line. Four probe lanes, one per bank, compare four lines a cycle. The block is built in ASAP7 for 1.35 GHz, with 20 SRAM macros, a switched supply (`VDD_SW`) and an always-on domain (`VDD_AO`) that holds the register ring, the configuration, the clamps and the power sequencer.
 
-![placed and routed layout](doc/layout.png)
+<img src="doc/placement.png" alt="placement of run 16, cells coloured by unit" width="480">
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers, resets) and [doc/spec.rst](doc/spec.rst) (units, pipeline, floorplan, clocking); [doc/integration.rst](doc/integration.rst) has the integration notes and [doc/design_review.rst](doc/design_review.rst) the review table.
 
