@@ -8,7 +8,7 @@ The bench drives four bank models (random latency, out-of-order returns, no back
 Runs
 ----
 
-The sign-off's bench check takes at most twelve runs, the ones that ``design.json`` lists, and runs them in Verilator on the RTL and on both netlists. All twelve together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. The netlists were last simulated with the runs as they stood at run 11, before the ``resfull`` and ``corereset`` runs were extended. Four more runs of the same bench (``commit``, ``coldstart``, ``isolate`` and ``resethold``) are listed in ``signoff/hpe.toml`` as ``[[extra_bench]]``, so the coverage and mutant checks take them, but the bench check and the netlist simulations do not. ``make bench`` runs all sixteen on the RTL in the simulator, and ``coldstart`` again from all ones and from six random starts of the design, and CI runs it.
+The sign-off's bench check takes at most twelve runs, the ones that ``design.json`` lists, and runs them in Verilator on the RTL and on both netlists. All twelve together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. In the whole sign-off of run 16 (commit f1b78f8) the twelve runs passed on the synthesized netlist and on the final netlist of the layout (gatesim, 24 of 24 items). Four more runs of the same bench (``commit``, ``coldstart``, ``isolate`` and ``resethold``) are listed in ``signoff/hpe.toml`` as ``[[extra_bench]]``, so the coverage and mutant checks take them, but the bench check and the netlist simulations do not. ``make bench`` runs all sixteen on the RTL in the simulator, and ``coldstart`` again from all ones and from six random starts of the design, and CI runs it.
 
 .. list-table::
    :header-rows: 1
