@@ -249,11 +249,13 @@ ci:
 
 .PHONY: ci
 
-# the whole sign-off of the finished layout, then the project's own checks;
+# the whole sign-off of the finished layout, then the project's own checks, which run
+# whatever its verdict;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: finish
-	$(SIGNOFF) run signoff/hpe.toml $(SIGNOFF_FLAGS)
+	@mkdir -p $(RESULTS_DIR)
+	$(SIGNOFF) run signoff/hpe.toml $(SIGNOFF_FLAGS); echo $$? > $(RESULTS_DIR)/signoff.status
 	scripts/listed.sh bench $(MAKE) bench
 	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
@@ -270,6 +272,8 @@ signoff: finish
 	scripts/listed.sh exceptions_report $(MAKE) exceptions_report
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
+	@status=$$(cat $(RESULTS_DIR)/signoff.status); test "$$status" = 0 \
+	  || { echo "signoff: the sign-off command ended with exit $$status, see its verdict above"; exit 1; }
 
 .PHONY: signoff
 
