@@ -104,3 +104,51 @@ The figures are from commit f1b78f8. The build of a clean clone of that commit, 
 empty build folder, gave the same synthesized netlist, DEF of every stage, final netlist
 and parasitics as the working build, byte for byte (as it had for commit cb9ce52), so they
 come from committed files alone.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit f1b78f8 with an
+empty build folder. Synthesis and the flow took about 8 minutes and the sign-off command
+6,640 s, most of it the timing audit of the three modes. Every check that judges the
+design passed; clocks failed only on the two rows that ``signoff/pending`` still held:
+
+::
+
+    PASS  slack        54 of 54 items passed, 939 s
+    PASS  ir           3 of 3 items passed, 1450 s
+    PASS  drc          3 of 3 items passed, 1378 s
+    FAIL  clocks       24 of 26 items passed, 6636 s
+            fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row hpe:clocks:port_skew/func/SS/core_clk: remove the row
+            fail pending/port_skew/bist/SS/core_clk: nothing fails under the pending row hpe:clocks:port_skew/bist/SS/core_clk: remove the row
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL hpe (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 13
+     - run 16
+   * - port skew of core_clk at SS, worst of the port registers
+     - 37.77 ps (1 of 2,847 over 37.04)
+     - 8.56 ps (0 of 2,843 over)
+   * - setup at SS, func and bist / shift
+     - +24.1 / +92.8 ps
+     - +1.2 / +62.8 ps
+   * - hold at FF / SS
+     - +2.1 / +18.9 ps
+     - +9.0 / +21.2 ps
+   * - power at the workload (TT)
+     - 268.8 mW
+     - 270.0 mW
+   * - static drop VDD_SW / VSS / VDD_AO
+     - 2.06 / 2.08 / 0.13%
+     - 2.26 / 2.08 / 0.16%
+
+The port skew rows were taken out of ``signoff/pending`` (commit 6adf7d7). Setup at SS
+holds by 1.2 ps in the sign-off against 4.0 ps in the flow's own extraction, where run 14
+had read 1.2 ps more in the sign-off than in the flow; the margin is thin and rests on the
+memories' typical-only views. Because ``make signoff`` stopped at the command's failure,
+the project's own checks of the recipe were run afterwards on the same build, and the
+recipe now runs them whatever the verdict.
