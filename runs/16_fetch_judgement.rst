@@ -152,3 +152,14 @@ had read 1.2 ps more in the sign-off than in the flow; the margin is thin and re
 memories' typical-only views. Because ``make signoff`` stopped at the command's failure,
 the project's own checks of the recipe were run afterwards on the same build, and the
 recipe now runs them whatever the verdict.
+
+With the rows taken out, ``signoff run signoff/hpe.toml`` ran again at commit 6adf7d7 on
+a copy of the same clean-clone build (5,608 s) and gave SIGNOFF PASS, 30 checks passed,
+its record check within 2% of the first run's figures:
+
+::
+
+    PASS  clocks       24 of 24 items passed, 5589 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hpe: 30 passed; not applicable: frozen, antenna, levels, faults

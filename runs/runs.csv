@@ -15,4 +15,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 13_dense_grid,2026-12-21,3b33dc2,finish,16.6,0,4.6,190 edges over adjusted capacity (0 over tracks),0,18627.0,120152,63.32,static IR VDD_SW 2.06% VSS 2.08% VDD_AO 0.13% at 268.8 mW; whole sign-off 28 passed (slack +24.1 / +2.1 ps) and clocks failed on port skew 37.77 ps against 37.04 ps at one register; M6/M7 pairs every 2.7 um; macro M5 every 1.35 um; south ground straps on M7; SLVT 5.28%
 14_port_skew,2026-12-21,a443ec8,finish,5.0,0,5.3,271 edges over adjusted capacity (0 over tracks),0,18769.9,123209,63.60,tree skew bound 30 ps; change order stage repairs hold on extracted wires (margin 5 ps); core_clk port registers +20.7/-14.8 ps about their mean at SS (run 13: +35.7); whole sign-off stopped after 24 passed checks (slack +6.2 / +6.1 ps)
 15_exceptions,2026-12-21,ba50c3f,report,,,,,,,,,19 exceptions against their reasons on run 13's layout; three reasons narrower than their coverage mended; BIST enable case held on the multiplexer pins; three hold cuts inside one clock without an assertion (added later in the record)
-16_fetch_judgement,2026-12-21,f1b78f8,finish,4.0,0,9.3,137 edges over adjusted capacity (0 over tracks),0,18878.0,123672,63.81,always-on fetch judged two ring cycles after its acknowledge; frozen outline; change order repairs setup then hold and rebuffers bare ports; whole sign-off from a clean clone: every design check passed (setup +1.2 / hold +9.0 ps; port skew 8.6 ps; IR 2.26 / 2.08 / 0.16%); FAIL only on the stale port skew rows of signoff/pending
+16_fetch_judgement,2026-12-21,f1b78f8,finish,4.0,0,9.3,137 edges over adjusted capacity (0 over tracks),0,18878.0,123672,63.81,always-on fetch judged two ring cycles after its acknowledge; frozen outline; change order repairs setup then hold and rebuffers bare ports; whole sign-off from a clean clone: every design check passed (setup +1.2 / hold +9.0 ps; port skew 8.6 ps; IR 2.26 / 2.08 / 0.16%); FAIL only on the stale port skew rows of signoff/pending; with them removed (6adf7d7) SIGNOFF PASS, 30 checks, record within 2%

@@ -42,7 +42,9 @@ Figures come from run 16, the layout of commit f1b78f8, and from `make signoff S
 
 ## Status
 
-The whole sign-off of run 16 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit f1b78f8, 6,640 s for the sign-off command) passed every check that judges the design: lock, rebuilt, size, placement, design, structure, bench, coverage, grid, equiv, crossings, macros, rtl, lvs, parasitics, electrical, slack, corners, gatesim, power, drc, ir, mutants, routing, exceptions, constrained, sdc and goals (frozen, antenna, levels and faults do not apply, and the record was written to `runs/signoff.csv`). Its verdict was nevertheless SIGNOFF FAIL, on one check, clocks, whose only two failing items said that nothing failed any more under the two port skew rows that `signoff/pending` still held from run 13. Port skew itself passed at 8.6 ps against 37.04 ps. The rows were then taken out (commit 6adf7d7), so `signoff/pending` is empty and nothing is open, but no whole run has yet given SIGNOFF PASS, so the design is not yet signed off. The next whole run from a clean checkout also compares its figures with the record.
+The block is signed off: `signoff run signoff/hpe.toml` gave SIGNOFF PASS for `hpe` at commit 6adf7d7, with 30 checks passed (lock, rebuilt, size, placement, design, structure, grid, bench, coverage, equiv, crossings, macros, rtl, lvs, parasitics, electrical, slack, corners, power, gatesim, ir, drc, mutants, routing, exceptions, clocks, constrained, sdc, goals and record) and frozen, antenna, levels and faults not applicable (5,608 s). It judged the build that `make signoff SIGNOFF_FLAGS=--record` made from a clean clone of commit f1b78f8 with an empty build folder, and its record check found the figures within 2% of `runs/signoff.csv`, which that first whole run had written. Nothing is open: `signoff/pending` is empty.
+
+The first whole run (6,640 s) had passed every check that judges the design and given SIGNOFF FAIL on one check, clocks, only because `signoff/pending` still held the two port skew rows of run 13, under which nothing failed any more. The rows were taken out in commit 6adf7d7, and the second run judged the same layout. Commits after 6adf7d7 change only documents.
 
 The project's own checks of the `make signoff` recipe passed on the same build: every bench run on the RTL (23 runs), floorplan, scan plan, scan shift through all 18 chains with the scan hand-off file, clamps (719 of 719), SLVT share, clock report, hold cell report, the asynchronous input assertions with a status fetch at each `iso_en` edge, the BIST timer, the exceptions report, utilization, the hand-off views, and the four-state runs of the final netlist (`xcheck`, and `offcheck` with the domain off, which are the specification's two power-off checks with `make clamp_check`). They were run after the sign-off command, since the recipe then stopped at its failure; it now runs them whatever the verdict. CI (`.ci/run`) passed on a clean clone of commit 1bd2d8a.
 
