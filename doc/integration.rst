@@ -112,7 +112,7 @@ Hand-off views
      - netlist of the routed block, with the macros, clamps, taps and fillers as instances
      - copy of the finish stage's netlist
    * - ``hpe.spef``
-     - parasitics of the routed block, for flat timing at the top
+     - parasitics of the routed block, for flat timing at the top at both corners, because the kit's extraction rules describe a single corner
      - copy of the finish stage's extraction
    * - ``hpe.sdc``
      - constraints of the ``func`` mode as the block was closed

@@ -108,7 +108,7 @@ The hold checks of ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` i
 
 The first four are checked on each of the four synchronizers. ``make async_checks_bad_inputs`` sees each assertion fail on a variant forced in the testbench alone: a one-cycle glitch on the ``iso_en`` synchronizer's output, a pulse of the core reset synchronizer's output between edges, a ``pwr_good`` first stage two edges late, a ring reset held low for one edge, an ``iso_en`` edge moved next to a configuration word capture, a handshake bit raised while isolated, and the fetch below with its guard held off.
 
-``make async_fetch_at_iso`` runs ``phases`` with ``+fetch_at_iso`` and seed 3, and fails. ``status_value`` is enabled at the ring edge before or after an ``iso_en`` rise four times, and where the acknowledge's first stage catches the closing clamp one edge before those of ``iso_en`` and the core's ready, ``STATUS_DATA`` is made fresh with the clamp's 0 and counter 7 reads 0 without the error flag after the power-up. The run is listed in ``signoff/pending`` as a miss of the frozen RTL (run record "15 Timing exceptions on run 13's layout", finding 5).
+``make async_fetch_at_iso`` runs ``phases`` with ``+fetch_at_iso`` and seed 3. On the RTL of commit 218d20f it failed. ``status_value`` was enabled at the ring edge before or after an ``iso_en`` rise four times, and where the acknowledge's first stage caught the closing clamp one edge before those of ``iso_en`` and the core's ready, ``STATUS_DATA`` was made fresh with the clamp's 0 and counter 7 read 0 without the error flag after the power-up (run record "15 Timing exceptions on run 13's layout", finding 5). The always-on unit now judges a status fetch and a BIST result two ring cycles after the acknowledge falls (commit 040be1d), and the run passes on the RTL of run 16, in CI and in ``make signoff``.
 
 Not checked by the bench
 ------------------------

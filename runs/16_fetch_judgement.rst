@@ -2,7 +2,7 @@
 ===================================================================================
 
 Run 15's assertions on the asynchronous inputs found that a status fetch cut by an
-isolation could be read as fresh with the clamp's 0 (runs/15_exceptions.rst, finding 5).
+isolation could be read as fresh with the clamp's 0 (run record "15 Timing exceptions on run 13's layout", finding 5).
 The always-on unit now judges a status fetch and a BIST result two ring cycles after the
 acknowledge falls (commit 040be1d), with that failing run as the reason. The change adds
 four flops to the always-on chains (754 to 756 each) and a little logic, and the

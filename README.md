@@ -4,11 +4,11 @@ The hash-probe engine of a last-level cache slice. It takes batches of 64-bit ke
 
 <img src="doc/placement.png" alt="placement of run 16, cells coloured by unit" width="480">
 
-The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers, resets) and [doc/spec.rst](doc/spec.rst) (units, pipeline, floorplan, clocking); [doc/integration.rst](doc/integration.rst) has the integration notes and [doc/design_review.rst](doc/design_review.rst) the review table.
+The specification is the [Interface specification](doc/interface.rst) (ports, formats, registers, resets) with the [Specification](doc/spec.rst) (units, pipeline, floorplan, clocking). The [Integration notes](doc/integration.rst) are for the top level, the [Design review](doc/design_review.rst) keeps the review table, [Verification](doc/verification.rst) describes the testbench and its runs, and the [Release notes](doc/release.rst) describe release 1.0.
 
 ## Targets and results
 
-Figures come from run 16, the layout of commit f1b78f8, and from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder (runs/16_fetch_judgement.rst), unless a row names another run. That clone rebuilt the same netlist, DEF, final netlist and parasitics as the working build, byte for byte. Memory views are typical-only, so every figure that rests on them (macro timing, power, IR drop) is an estimate.
+Figures come from run 16, the layout of commit f1b78f8, and from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder (run record "16 Fetch judgement in the always-on unit, setup in the change order, frozen outline"), unless a row names another run. That clone rebuilt the same netlist, DEF, final netlist and parasitics as the working build, byte for byte. Memory views are typical-only, so every figure that rests on them (macro timing, power, IR drop) is an estimate.
 
 | target | limit | measured | run and source |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Figures come from run 16, the layout of commit f1b78f8, and from `make signoff S
 | every bench run on the RTL, with the runs that only coverage and mutants take | pass | 16 of 16, and `coldstart` from 7 two-state starts | run 16, `make bench` |
 | assertions on the asynchronous inputs' hold cuts | pass | 5 runs, and a status fetch at each `iso_en` edge | run 16, `make async_checks`, `make async_fetch_at_iso` |
 | coverage | 90% of lines and branches | 99.3% and 98.5% | run 16, sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (survivors listed in doc/verification.rst) | run 16, sign-off mutants |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (survivors listed in Verification, Coverage and mutants) | run 16, sign-off mutants |
 | four-state simulations of the final netlist | pass | pass: no control output unknown after reset (ring, corereset and ringreset runs); with the domain off three times, outputs at their clamp values and the ring working, then batches matching the model | run 16, `make xcheck`, `make offcheck` |
 | hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file | run 16, `make views`, `make scan_check` |
 | flat timing across a hierarchy | | does not apply: the block is one level | |
@@ -48,7 +48,7 @@ The first whole run (6,640 s) had passed every check that judges the design and 
 
 The project's own checks of the `make signoff` recipe passed on the same build: every bench run on the RTL (23 runs), floorplan, scan plan, scan shift through all 18 chains with the scan hand-off file, clamps (719 of 719), SLVT share, clock report, hold cell report, the asynchronous input assertions with a status fetch at each `iso_en` edge, the BIST timer, the exceptions report, utilization, the hand-off views, and the four-state runs of the final netlist (`xcheck`, and `offcheck` with the domain off, which are the specification's two power-off checks with `make clamp_check`). They were run after the sign-off command, since the recipe then stopped at its failure; it now runs them whatever the verdict. CI (`.ci/run`) passed on a clean clone of commit 1bd2d8a.
 
-RTL freeze was declared at commit 218d20f. The one later change to rtl/ (commit 040be1d) has a failing run as its reason (runs/15_exceptions.rst, finding 5). Figures that rest on the memories' typical-only views (macro timing, power, IR drop) are estimates. The sign-off adds `power.macro_mw` (4 mW) to each memory's own Liberty power, which is clock-pin energy of 3.8 to 7.6 mW at 1.35 GHz, so the memories count 106 mW in the drop analysis where the requirements take 80 mW.
+RTL freeze was declared at commit 218d20f. The one later change to rtl/ (commit 040be1d) has a failing run as its reason (run record "15 Timing exceptions on run 13's layout", finding 5). Figures that rest on the memories' typical-only views (macro timing, power, IR drop) are estimates. The sign-off adds `power.macro_mw` (4 mW) to each memory's own Liberty power, which is clock-pin energy of 3.8 to 7.6 mW at 1.35 GHz, so the memories count 106 mW in the drop analysis where the requirements take 80 mW.
 
 ## Building and testing
 
@@ -56,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, every bench run on the RTL (`make bench`), synthesis and the layout flow at full size through detailed routing and the change order, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view, clock tree, hold cell and BIST timing checks (a dry run on a clean clone of commit 1bd2d8a took 15 minutes). `make bench` runs the sixteen bench runs on the RTL in the simulator, the twelve that the sign-off's bench check takes and four more (Verification, Runs), `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views and the scan chain file into `build/hpe/views/` (doc/integration.rst, Hand-off views and Scan test), `make signoff` runs the whole sign-off and the project's own checks (with `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`), `make clock_report` measures the clock trees and the spread of the port registers, `make hold_report` counts the hold cells by the paths they pad, `make exceptions_report` counts the endpoints of each timing exception, `make pictures` draws the layout pictures of the specification, `make cell_breakdown` counts the placed cells by unit and kind, `make bist_time` times the BIST in the bench's run (doc/integration.rst, Memory BIST), `make async_checks` holds the asynchronous inputs' hold cuts to the bench's assertions (Verification, Asynchronous inputs), and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, every bench run on the RTL (`make bench`), synthesis and the layout flow at full size through detailed routing and the change order, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view, clock tree, hold cell and BIST timing checks (a dry run on a clean clone of commit 1bd2d8a took 15 minutes). `make bench` runs the sixteen bench runs on the RTL in the simulator, the twelve that the sign-off's bench check takes and four more (Verification, Runs), `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views and the scan chain file into `build/hpe/views/` (Integration notes, Hand-off views and Scan test), `make signoff` runs the whole sign-off and the project's own checks (with `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`), `make clock_report` measures the clock trees and the spread of the port registers, `make hold_report` counts the hold cells by the paths they pad, `make exceptions_report` counts the endpoints of each timing exception, `make pictures` draws the layout pictures of the specification, `make cell_breakdown` counts the placed cells by unit and kind, `make bist_time` times the BIST in the bench's run (Integration notes, Memory BIST), `make async_checks` holds the asynchronous inputs' hold cuts to the bench's assertions (Verification, Asynchronous inputs), and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
 
 Required tools: the installed `signoff` command (the project's sign-off), OpenROAD, KLayout, Verilator, Yosys, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
