@@ -569,6 +569,85 @@ hold_report: $(RESULTS_DIR)/finish.odb
 
 .PHONY: clock_report clock_bad_inputs hold_report
 
+# Setup and hold slack at every signal port of the routed block timed flat and of its timing
+# model timed in a wrapper, under one port condition: a zero delay on the clock of the port's
+# budget, 20 ps at each input, a grid point of every check table in the models, and 10 fF at
+# each output. Each corner and each timing has a session of its own. The target fails where a
+# model is more optimistic than flat timing by over 1 ps, an eighth of the hold uncertainty,
+# and where a port that has a path cannot be timed. The budgets session times the closed
+# budgets without port drivers, as the models are written, and lists the inputs that miss hold.
+MODEL_DIR := $(RESULTS_DIR)/model_compare
+MODEL_CORNERS ?= slow fast
+MODEL_THREADS ?= 4
+MODEL_INPUT_SLEW ?= 20
+MODEL_OUTPUT_LOAD ?= 10
+MODEL_TOLERANCE ?= 1.0
+MODEL_CLOCK_PORTS := core_clk ring_clk
+# without paths: the inputs held by case analysis, the ignored bits of bank lines and commands,
+# and the hold of the asynchronous inputs
+MODEL_UNTIMED := 'scan_en:both' 'test_mode:both' 'bank[0-3]_rsp_data\[(4[7-9][0-9]|50[0-9]|51[01])\]:both' \
+  'cmd_data\[27[01]\]:both' '(core_rst_n|iso_en|pwr_good|ring_rst_n):hold'
+MODEL_COMPARE = $(PYTHON) -B scripts/model_compare.py compare --tolerance $(MODEL_TOLERANCE) \
+  --clock-ports $(MODEL_CLOCK_PORTS) --untimed $(MODEL_UNTIMED)
+
+# one session, as $(call model_session,CORNER,SESSION,DIR,MODEL)
+model_session = start=$$(date +%s); \
+  MODEL_CORNER=$(1) MODEL_SESSION=$(2) MODEL_COMPARE_DIR=$(3) MODEL_LIBERTY=$(4) NUM_CORES=$(MODEL_THREADS) \
+  MODEL_INPUT_SLEW=$(MODEL_INPUT_SLEW) MODEL_OUTPUT_LOAD=$(MODEL_OUTPUT_LOAD) \
+  $(PNR) $(PNR_ARGS) scripts/model_compare.tcl > $(3)/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(3)/$(1)_$(2).log; echo "model_compare: the $(2) session at $(1) failed"; exit 1; }; \
+  echo "model_compare: $(2) session at $(1), $$(( $$(date +%s) - start )) s, log in $(3)/$(1)_$(2).log"
+
+model_compare:
+	@test -f $(RESULTS_DIR)/finish.odb -a -f $(RESULTS_DIR)/finish.spef \
+	  || { echo "model_compare: no finish.odb and finish.spef in $(RESULTS_DIR)"; exit 1; }
+	@for file in $(RESULTS_DIR)/views_model.sdc $(VIEW_MODELS); do \
+	  test -f $$file || { echo "model_compare: $$file is missing, make views writes it"; exit 1; }; \
+	  test ! $(RESULTS_DIR)/finish.odb -nt $$file || { echo "model_compare: $$file is older than finish.odb"; exit 1; }; \
+	done
+	@mkdir -p $(MODEL_DIR)
+	@for corner in $(MODEL_CORNERS); do \
+	  for session in flat budgets model; do \
+	    $(call model_session,$$corner,$$session,$(MODEL_DIR),$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib); \
+	  done; \
+	done
+	@$(PYTHON) -B scripts/model_compare.py input_hold --dir $(MODEL_DIR) --corners $(MODEL_CORNERS) \
+	  --clock-ports $(MODEL_CLOCK_PORTS) > $(MODEL_DIR)/input_hold.txt; \
+	  status=$$?; cat $(MODEL_DIR)/input_hold.txt; test $$status -eq 0
+	@$(MODEL_COMPARE) --dir $(MODEL_DIR) --corners $(MODEL_CORNERS) > $(MODEL_DIR)/model_compare.txt; \
+	  status=$$?; cat $(MODEL_DIR)/model_compare.txt; exit $$status
+
+# A copy of the slow model whose hold arc at one input is 5 ps smaller, written here from the
+# real model. Against the real model's comparison it must add exactly one failure, at that
+# input, by 5 ps within a tenth of that.
+MODEL_BAD_DIR := $(MODEL_DIR)/bad
+MODEL_BAD_PORT := bank0_req_ready
+MODEL_BAD_SHIFT := -5
+
+model_compare_bad_inputs:
+	@test -f $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib || { echo "model_compare_bad_inputs: no slow model, make views writes it"; exit 1; }
+	@mkdir -p $(MODEL_BAD_DIR)/real $(MODEL_BAD_DIR)/shifted
+	@$(PYTHON) -B scripts/model_compare.py shift --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib --port $(MODEL_BAD_PORT) \
+	  --arc hold_rising --by $(MODEL_BAD_SHIFT) --out $(MODEL_BAD_DIR)/$(DESIGN_NAME)_slow_shifted.lib
+	@$(call model_session,slow,flat,$(MODEL_BAD_DIR)/real,-)
+	@$(call model_session,slow,model,$(MODEL_BAD_DIR)/real,$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib)
+	@$(call model_session,slow,flat,$(MODEL_BAD_DIR)/shifted,-)
+	@$(call model_session,slow,model,$(MODEL_BAD_DIR)/shifted,$(MODEL_BAD_DIR)/$(DESIGN_NAME)_slow_shifted.lib)
+	@for case in real shifted; do \
+	  $(MODEL_COMPARE) --dir $(MODEL_BAD_DIR)/$$case --corners slow > $(MODEL_BAD_DIR)/$$case.txt; \
+	  echo $$? > $(MODEL_BAD_DIR)/$$case.status; \
+	  grep '^model_compare: FAIL' $(MODEL_BAD_DIR)/$$case.txt > $(MODEL_BAD_DIR)/$$case.fail; \
+	done; \
+	  diff $(MODEL_BAD_DIR)/real.fail $(MODEL_BAD_DIR)/shifted.fail | grep '^[<>]' > $(MODEL_BAD_DIR)/added.txt; \
+	  cat $(MODEL_BAD_DIR)/added.txt; \
+	  test "$$(cat $(MODEL_BAD_DIR)/shifted.status)" = 1 && test $$(wc -l < $(MODEL_BAD_DIR)/added.txt) -eq 1 \
+	  && grep -q '^> model_compare: FAIL slow hold $(MODEL_BAD_PORT): model optimistic by ' $(MODEL_BAD_DIR)/added.txt \
+	  && awk -v shift=$(MODEL_BAD_SHIFT) '{ by = $$10 + shift; exit !(by < 0.5 && by > -0.5) }' $(MODEL_BAD_DIR)/added.txt \
+	  || { echo "model_compare_bad_inputs: FAIL, the shifted arc was not reported alone and by its shift"; exit 1; }
+	@echo "model_compare_bad_inputs: the comparison failed as expected"
+
+.PHONY: model_compare model_compare_bad_inputs
+
 # endpoints that each timing exception covers, one session for each mode; an exception
 # that matches nothing in every mode that reads it fails
 EXCEPTION_MODES ?= func shift bist
