@@ -608,7 +608,7 @@ model_compare:
 	@mkdir -p $(MODEL_DIR)
 	@for corner in $(MODEL_CORNERS); do \
 	  for session in flat budgets model; do \
-	    $(call model_session,$$corner,$$session,$(MODEL_DIR),$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib); \
+	    $(call model_session,$${corner},$${session},$(MODEL_DIR),$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib); \
 	  done; \
 	done
 	@$(PYTHON) -B scripts/model_compare.py input_hold --dir $(MODEL_DIR) --corners $(MODEL_CORNERS) \
