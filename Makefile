@@ -215,7 +215,7 @@ clean_stages:
 
 # continuous integration: the sources, bench, mutants and coverage, every bench run on the
 # RTL, the flow at full size through detailed routing, the constraints on the placed layout,
-# equivalence of the final netlist with the RTL, and the project's own layout and netlist checks
+# equivalence of the final netlist with the RTL, and the project's own layout, netlist and view checks
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR := build/ci
@@ -236,6 +236,8 @@ ci:
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
 	$(MAKE) views_bad_inputs
+	scripts/listed.sh model_compare $(MAKE) model_compare
+	$(MAKE) model_compare_bad_inputs
 	$(MAKE) scan_bad_inputs
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
@@ -272,6 +274,7 @@ signoff: finish
 	scripts/listed.sh exceptions_report $(MAKE) exceptions_report
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) views
+	scripts/listed.sh model_compare $(MAKE) model_compare
 	@status=$$(cat $(RESULTS_DIR)/signoff.status); test "$$status" = 0 \
 	  || { echo "signoff: the sign-off command ended with exit $$status, see its verdict above"; exit 1; }
 

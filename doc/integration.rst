@@ -162,7 +162,7 @@ These figures are from the views of run 16's final layout, written by ``make vie
      - 567.26 and 593.73
      - 311.04 and 324.01
 
-The input is the one with the least setup slack in the block's own report (4.03 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF in the flat timing below.
+The input is the one with the least setup slack in the block's own report (4.03 ps at SS, on its 408 ps budget). A negative setup arc means that data may reach the pin after the clock edge at ``core_clk``, because the capturing register is clocked through about 400 ps of tree at SS. The minimum period is the 740.7 ps period less the worst setup slack between registers, which is 27.52 ps at SS (from the key register file of lane 1 to its match mask) and 254.29 ps at FF in the flat sessions of ``make model_compare`` on run 16's layout.
 
 ``make model_compare`` compares each model with flat timing, in one session for each corner and each timing. The routed block is timed with its SPEF and the constraints that the models are written from. The model is timed in a wrapper of one instance with the block's clocks propagated, its uncertainty and crossing bounds, and the top's 5% derate on cell delays. In both sessions every signal port has a zero delay on the clock of its budget in place of the budget, with a 20 ps transition at each input and 10 fF at each output. The target fails where a model's slack at a port exceeds the flat slack by more than 1 ps, and where a port that has a path cannot be timed. It takes about 10 s. ``make model_compare_bad_inputs`` moves one hold arc of the slow model by 5 ps and passes only when the comparison reports that arc alone.
 
@@ -194,9 +194,9 @@ On run 16's final layout (commit f1b78f8) the target fails at both corners. The 
      - +263.47 and +261.55
      - +137.56 and +136.61
 
-The model is more optimistic by over 1 ps at 22 inputs at SS and 23 at FF, all of them bits of ``cmd_data`` except ``scan_in[2]``, by at most 1.92 ps (``cmd_data[52]``). The setup arcs of these inputs change less with the input transition than the block does. With a zero transition (``make model_compare MODEL_INPUT_SLEW=0``) no port but the three below is more than 0.06 ps optimistic. The top must therefore allow for this optimism at ``cmd_data`` and ``scan_in[2]``, and it grows with the transition that the top brings.
+The model is more optimistic by over 1 ps at 22 inputs at SS and 23 at FF, all of them bits of ``cmd_data`` except ``scan_in[2]``, by at most 1.92 ps (``cmd_data[52]``). These inputs have long nets from the pin to their first cell (8 to 11 fF). In flat timing the wire delay of such a net grows with the transition at the pin, at ``cmd_data[52]`` from 6.13 ps with a zero transition to 8.04 ps with 20 ps, and that growth is the whole difference, since the model's setup arc follows only the cells' own dependence on the transition. With a zero transition (``make model_compare MODEL_INPUT_SLEW=0``) no port but the three below is more than 0.06 ps optimistic. The optimism grows with the transition that the top brings (about 4 ps at 40 ps), so the top must either keep that much setup margin at ``cmd_data`` and ``scan_in[2]`` or time the block flat with ``hpe.v`` and ``hpe.spef``. The comparison is listed in ``signoff/pending`` as a miss.
 
-The setup arcs of ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` are measured at the clock pin through the tree, as every arc is, while their bounds inside the block ignore clock latency (Specification, Clocks and modes). Their model slack therefore exceeds the flat slack by about the insertion delay of the synchronizer's clock, and these bounds cannot be checked from the models. ``iso_en`` agrees within 0.42 ps, because its worst path runs to the outputs.
+The setup arcs of ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` are measured at the clock pin through the tree, as every arc is, while their bounds inside the block ignore clock latency (Specification, Clocks and modes). Their model slack therefore exceeds the flat slack by about the insertion delay of the synchronizer's clock, and these bounds cannot be checked from the models. The top checks them by timing the block flat with ``hpe.v`` and ``hpe.spef``. ``iso_en`` agrees within 0.42 ps, because its worst path runs to the outputs.
 
 The block's inputs are closed with a ``BUFx2_ASAP7_75t_R`` driving each one and a minimum input delay of 0 against the mean clock arrival of the port registers, while the models are written without a driver. ``make model_compare`` also times the closed constraints without the drivers. At SS three inputs then miss hold: ``scan_in[2]`` by 17.14 ps, ``bank2_req_ready`` by 1.77 ps and ``ring_in[8]`` by 1.60 ps. At FF 58 inputs miss it: ``scan_in[2]`` by 8.31 ps, 54 bits of ``bank0_rsp_data`` and ``bank2_rsp_data`` by 1.54 to 5.58 ps, ``ring_in[8]`` by 2.98 ps, ``bank1_req_ready`` by 1.44 ps and ``bank0_req_ready`` by 0.91 ps. With the drivers every input meets hold, and the whole sign-off of run 16 gives a least hold slack of +9.0 ps. The top must therefore bring each input at least the delay of such a driver, which its own pin buffers normally give.
 

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Setup and hold slack of every signal port, the block timed flat against its timing model in a
-wrapper, both under one port condition; and the inputs that miss hold with the closed budgets
-but without port drivers."""
 import argparse
 import os
 import re

@@ -38,6 +38,7 @@ Figures come from run 16, the layout of commit f1b78f8, and from `make signoff S
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (survivors listed in Verification, Coverage and mutants) | run 16, sign-off mutants |
 | four-state simulations of the final netlist | pass | pass: no control output unknown after reset (ring, corereset and ringreset runs); with the domain off three times, outputs at their clamp values and the ring working, then batches matching the model | run 16, `make xcheck`, `make offcheck` |
 | hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file | run 16, `make views`, `make scan_check` |
+| timing models against flat timing at every signal port | model slack at most 1 ps above flat | fails: up to 1.92 ps above at the setup of 22 (SS) and 23 (FF) inputs, and at the setup of three asynchronous inputs whose bounds a model cannot carry; listed in `signoff/pending` | run 16, `make model_compare` |
 | flat timing across a hierarchy | | does not apply: the block is one level | |
 
 ## Status
