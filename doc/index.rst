@@ -17,3 +17,7 @@ The hash-probe engine of a last-level cache slice, in ASAP7 at 1.35 GHz, with an
      - bank and table rules, clocks and resets, power sequence, clamps, bumps, hand-off views and SDC modes
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
+   * - `Verification <verification.rst>`_
+     - testbench runs, coverage and mutants, assertions on the asynchronous inputs, and what the bench does not check
+   * - `Release notes <release.rst>`_
+     - release 1.0, its sign-off, figures, hand-off views and known limits

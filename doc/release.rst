@@ -1,0 +1,134 @@
+Release notes
+=============
+
+Release 1.0 of the hash-probe engine is the commit tagged ``v1.0``. It holds the RTL, the testbench, the constraints of the ``func``, ``shift`` and ``bist`` modes, the UPF, the synthesis and layout scripts and the sign-off configuration from which ``make`` rebuilds the signed-off block and its hand-off views. The layout is that of run 16 (commit f1b78f8). The commits after f1b78f8 change only documents, the sign-off's list of open items and the targets that check the views, none of which the synthesis or the layout reads, so the layout, netlists and views built at the release commit are those of run 16.
+
+Sign-off
+--------
+
+``signoff run signoff/hpe.toml --release`` gave SIGNOFF PASS for ``hpe`` at commit 5d2d31b, with 30 checks passed and frozen, antenna, levels and faults not applicable, in 5,763 s. It judged a copy of the build that ``make signoff`` had made from a clean clone of commit f1b78f8 with an empty build folder. At a release the coverage and mutant checks count only the twelve runs of the design's own bench, and they gave 99.26% of lines and 98.46% of branches, and 27 of 30 and 18 of 20 mutants (90% each, where the bars are 85% and 70%). The record check found every figure within its bounds of ``runs/signoff.csv`` (20 of 20). The release commit differs from commit 5d2d31b in documents, in the targets that compare the timing models with flat timing, and in the one row of ``signoff/pending`` that lists that comparison.
+
+The whole sign-off had passed before, at commit 6adf7d7 on the build that ``make signoff SIGNOFF_FLAGS=--record`` made from a clean clone of commit f1b78f8 with an empty build folder (run record "16 Fetch judgement in the always-on unit, setup in the change order, frozen outline"). It gave SIGNOFF PASS in 5,608 s, with 30 checks passed, and frozen, antenna, levels and faults not applicable. That clone rebuilt the same synthesized netlist, DEF of every stage, final netlist and parasitics as the working build, byte for byte. ``signoff/pending`` holds no item of the sign-off command. It lists one of the project's own checks, ``make model_compare``, which compares the timing models with flat timing and finds them up to 1.92 ps optimistic at the setup of 23 inputs (Integration notes, Timing models).
+
+The project's own checks passed on the same build. They are the two power-off checks of the specification on the final netlist and UPF, ``make offcheck`` (four-state simulation with the domain off three times, outputs at their clamp values and the ring working, then probe batches that match the reference model) and ``make clamp_check`` (719 of 719 nets that leave the switched domain pass a clamp), and also ``make xcheck``, scan shift through all 18 chains, the floorplan and scan plan checks, the SLVT share, utilization, the clock and hold cell reports, the asynchronous input assertions, the BIST timer, the exceptions report and the hand-off views. The comparison of the timing models with flat timing (``make model_compare``) was added after that run and ran on a copy of the same build, where it fails as listed below.
+
+Figures
+-------
+
+Every figure is from run 16 and its whole sign-off unless the table names another source. Memory views are typical-only, so the figures that rest on them (macro timing, power and IR drop) are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 20
+
+   * - target
+     - limit
+     - result
+     - source
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty
+     - slack at least 0
+     - +1.2 ps (``func``, ``bist``), +62.8 ps (``shift``)
+     - sign-off slack
+   * - hold at SS and FF, 8 ps uncertainty
+     - slack at least 0
+     - +9.0 ps (FF), +21.2 ps (SS)
+     - sign-off slack
+   * - port budgets (bank 408 and 296 ps, commands and results 333 ps, ring 1.6 ns)
+     - met
+     - met in every mode
+     - sign-off slack
+   * - port skew of the port registers at SS
+     - 37.04 ps
+     - 8.56 ps (``core_clk``, 2,843 registers), 4.7 ps (``ring_clk``)
+     - sign-off clocks
+   * - lines a cycle at the peak workload
+     - at least 3.9
+     - 3.969
+     - bench run ``workload``
+   * - lines a cycle on random keys
+     - recorded
+     - 2.525
+     - bench run ``random``
+   * - dependent bucket request after its line
+     - at most 6 cycles
+     - 5 cycles
+     - bench run ``chain``
+   * - SLVT share
+     - at most 28% of cells
+     - 5.48%
+     - ``scripts/slvt_share.py``
+   * - static IR drop at the peak workload (3% at 1.25 times peak)
+     - 2.4% a rail
+     - ``VDD_SW`` 2.26%, ``VSS`` 2.08%, ``VDD_AO`` 0.16% at 270.0 mW
+     - sign-off ir
+   * - die outline
+     - at most 53,500 um2
+     - 189.378 x 282.420 um, 53,484 um2
+     - sign-off goals
+   * - floorplan
+     - 1.5 to 1, 58% at the start
+     - 1.503 to 1, 57.98% placed, 63.81% routed
+     - ``make check_floorplan``, ``scripts/utilization.py``
+   * - cells
+     - about 124,000 placed (Specification, Sizing)
+     - 93,551 synthesized, 123,672 placed
+     - synthesis, ``scripts/utilization.py``
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - pass
+     - sign-off drc, lvs
+   * - equivalence of the final netlist with the RTL
+     - proved
+     - equivalent
+     - sign-off equiv
+   * - bench on the RTL and both netlists
+     - every run passes
+     - 12 of 12 on each
+     - sign-off bench, gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.3% and 98.5%
+     - sign-off coverage
+   * - mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 27 of 30, 18 of 20
+     - sign-off mutants
+   * - clamps on nets leaving the switched domain
+     - every net
+     - 719 of 719
+     - ``make clamp_check``
+   * - four-state simulation with the domain off
+     - clamp values, ring working, batch matches the model
+     - pass
+     - ``make offcheck``
+   * - scan shift
+     - every chain
+     - 18 of 18
+     - ``make scan_check``
+   * - timing models against flat timing, every signal port
+     - model slack at most 1 ps above flat slack
+     - up to 1.92 ps above at the setup of 23 inputs, and at three asynchronous inputs (listed miss)
+     - ``make model_compare``
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/hpe/views/`` from the finished database of the layout and checks them against each other (Integration notes, Hand-off views). They are the GDS, the final netlist with the macros, clamps, taps and fillers as instances, the UPF, the abstract (LEF), a timing model of the ``func`` mode at SS and one at FF, each written in a session that loads only its own corner, the parasitics, the constraints as the block was closed, and the scan chain file (Integration notes, Scan hand-off file). One parasitics file serves both corners, because the kit's extraction rules describe a single corner. The BIST sequence and its times are given in the Integration notes, Memory BIST. No view is committed.
+
+Rebuilding the release
+----------------------
+
+From a clean checkout with an empty build folder, ``make signoff`` synthesizes the RTL, builds the layout to GDS through the change order stage, runs the whole sign-off and then the project's own checks. On this machine it took about 2 h 20 min for run 16: about 8 minutes to the GDS with 8 threads, 6,640 s for the sign-off command, most of it the timing audit of the three modes, and about 18 minutes for the own checks. ``make signoff SIGNOFF_FLAGS=--release`` runs the whole sign-off with its release bars. The test command of CI, ``make ci``, takes about 15 minutes.
+
+Known limits
+------------
+
+- The memories have typical views only. Their timing at SS and FF, the power and the IR drop rest on them and are estimates. The constraints derate their cell delays by 10% at both corners (Specification, Memories).
+- Setup at SS holds by 1.2 ps in the sign-off, against 4.0 ps in the flow's own extraction, so a change to the layout must be signed off again in full.
+- The power analysis counts each memory's Liberty clock-pin energy (3.8 to 7.6 mW at 1.35 GHz) and the specification's 4 mW a macro on top of it, 106 mW for the 20 memories against the specification's 80 mW. The drop passes with this overstatement, so nothing is open for it.
+- Random keys give 2.525 lines a cycle, against 3.969 at the peak workload, because keys spread at random over the banks cannot keep every bank busy every cycle (Specification, Pipeline).
+- At a cold start, ``pwr_good`` must be low through the first ring reset (Integration notes, Power sequence). If it is high, the configuration, ``POWER`` and the sequencer keep their power-up state, and a power cycle with a ring reset brings the block to its reset state.
+- Five mutants survive: three in ``hpe_cfg_shadow`` and ``hpe_packer`` and two in ``hpe_ao``. Each changes only a latency that the specification leaves free, or a value that no allowed input can reach (Verification, Coverage and mutants).
+- The zero minimum input delays of the block are met only with a driver like ``BUFx2`` at each input (Integration notes, Timing models).
+- The four extra bench runs (``commit``, ``coldstart``, ``isolate``, ``resethold``) and ``phases`` run on the RTL only, not on the netlists.
+- The timing models are more optimistic than flat timing by over 1 ps at the setup of 22 inputs at SS and 23 at FF (``cmd_data`` bits and ``scan_in[2]``, at most 1.92 ps with a 20 ps transition), because their arcs do not follow the growth of a long input net's wire delay with the transition. The bounds of ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` inside the block ignore clock latency and cannot be carried by a model. The top keeps a setup margin at those inputs or times the block flat with its netlist and parasitics (Integration notes, Timing models). ``make model_compare`` fails on these ports and is listed in ``signoff/pending``.
