@@ -6,7 +6,7 @@ Release 1.0 of the hash-probe engine is the commit tagged ``v1.0``. It holds the
 Sign-off
 --------
 
-``signoff run signoff/hpe.toml --release`` gave SIGNOFF PASS for ``hpe`` at commit 5d2d31b, with 30 checks passed and frozen, antenna, levels and faults not applicable, in 5,763 s. It judged a copy of the build that ``make signoff`` had made from a clean clone of commit f1b78f8 with an empty build folder. At a release the coverage and mutant checks count only the twelve runs of the design's own bench, and they gave 99.26% of lines and 98.46% of branches, and 27 of 30 and 18 of 20 mutants (90% each, where the bars are 85% and 70%). The record check found every figure within its bounds of ``runs/signoff.csv`` (20 of 20). The release commit differs from commit 5d2d31b in documents, in the targets that compare the timing models with flat timing, and in the one row of ``signoff/pending`` that lists that comparison.
+``signoff run signoff/hpe.toml --release`` gave SIGNOFF PASS for ``hpe`` at commit 5d2d31b, with 30 checks passed and frozen, antenna, levels and faults not applicable, in 5,763 s. It judged a copy of the build that ``make signoff`` had made from a clean clone of commit f1b78f8 with an empty build folder. At a release the coverage and mutant checks count only the twelve runs of the design's own bench, and they gave 99.26% of lines and 98.46% of branches, and 27 of 30 and 18 of 20 mutants (90% each, where the bars are 85% and 70%). The record check found every figure within its bounds of ``runs/signoff.csv`` (20 of 20). The release commit differs from commit 5d2d31b in documents, in the targets that compare the timing models with flat timing, and in the one row of ``signoff/pending`` that lists that comparison. The same release run at the release commit, e0f0c06, on another copy of that build, gave SIGNOFF PASS with the same 30 checks in 6,228 s, and its record check passed 20 of 20.
 
 The whole sign-off had passed before, at commit 6adf7d7 on the build that ``make signoff SIGNOFF_FLAGS=--record`` made from a clean clone of commit f1b78f8 with an empty build folder (run record "16 Fetch judgement in the always-on unit, setup in the change order, frozen outline"). It gave SIGNOFF PASS in 5,608 s, with 30 checks passed, and frozen, antenna, levels and faults not applicable. That clone rebuilt the same synthesized netlist, DEF of every stage, final netlist and parasitics as the working build, byte for byte. ``signoff/pending`` holds no item of the sign-off command. It lists one of the project's own checks, ``make model_compare``, which compares the timing models with flat timing and finds them up to 1.92 ps optimistic at the setup of 23 inputs (Integration notes, Timing models).
 

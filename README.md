@@ -43,7 +43,7 @@ Figures come from run 16, the layout of commit f1b78f8, and from `make signoff S
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, described in the [Release notes](doc/release.rst). `signoff run signoff/hpe.toml --release` gave SIGNOFF PASS for `hpe` at commit 5d2d31b, with 30 checks passed (lock, rebuilt, size, placement, design, structure, grid, bench, coverage, equiv, crossings, macros, rtl, lvs, parasitics, electrical, slack, corners, power, gatesim, ir, drc, mutants, routing, exceptions, clocks, constrained, sdc, goals and record) and frozen, antenna, levels and faults not applicable (5,763 s). It judged a copy of the build that `make signoff SIGNOFF_FLAGS=--record` had made from a clean clone of commit f1b78f8 with an empty build folder, and its record check found every figure within its bounds of `runs/signoff.csv`. Before it, the whole sign-off without the release bars had given SIGNOFF PASS on the same build at commit 6adf7d7 (5,608 s). The commits after f1b78f8 change no file that synthesis or the layout reads.
+Release 1.0 is commit e0f0c06, tagged `v1.0`, described in the [Release notes](doc/release.rst). `signoff run signoff/hpe.toml --release` gave SIGNOFF PASS for `hpe` at that commit in 6,228 s, and before it at commit 5d2d31b in 5,763 s. Each time 30 checks passed (lock, rebuilt, size, placement, design, structure, grid, bench, coverage, equiv, crossings, macros, rtl, lvs, parasitics, electrical, slack, corners, power, gatesim, ir, drc, mutants, routing, exceptions, clocks, constrained, sdc, goals and record), and frozen, antenna, levels and faults were not applicable. Each run judged a copy of the build that `make signoff SIGNOFF_FLAGS=--record` had made from a clean clone of commit f1b78f8 with an empty build folder, and the record check found every figure within its bounds of `runs/signoff.csv`. Before them, the whole sign-off without the release bars had given SIGNOFF PASS on the same build at commit 6adf7d7 (5,608 s). The commits after f1b78f8 change no file that synthesis or the layout reads, and the commits after e0f0c06 change only documents.
 
 The project's own checks of the `make signoff` recipe passed on the same build: every bench run on the RTL (23 runs), floorplan, scan plan, scan shift through all 18 chains with the scan hand-off file, clamps (719 of 719), SLVT share, clock report, hold cell report, the asynchronous input assertions with a status fetch at each `iso_en` edge, the BIST timer, the exceptions report, utilization, the hand-off views, and the four-state runs of the final netlist (`xcheck`, and `offcheck` with the domain off, which are the specification's two power-off checks with `make clamp_check`).
 
