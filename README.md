@@ -45,7 +45,7 @@ Figures come from run 16, the layout of commit f1b78f8, and from `make signoff S
 
 Release 1.0 is commit e0f0c06, tagged `v1.0`, described in the [Release notes](doc/release.rst). `signoff run signoff/hpe.toml --release` gave SIGNOFF PASS for `hpe` at that commit in 6,228 s, and before it at commit 5d2d31b in 5,763 s. Each time 30 checks passed (lock, rebuilt, size, placement, design, structure, grid, bench, coverage, equiv, crossings, macros, rtl, lvs, parasitics, electrical, slack, corners, power, gatesim, ir, drc, mutants, routing, exceptions, clocks, constrained, sdc, goals and record), and frozen, antenna, levels and faults were not applicable. Each run judged a copy of the build that `make signoff SIGNOFF_FLAGS=--record` had made from a clean clone of commit f1b78f8 with an empty build folder, and the record check found every figure within its bounds of `runs/signoff.csv`. Before them, the whole sign-off without the release bars had given SIGNOFF PASS on the same build at commit 6adf7d7 (5,608 s). The commits after f1b78f8 change no file that synthesis or the layout reads, and the commits after e0f0c06 change only documents.
 
-The project's own checks of the `make signoff` recipe passed on the same build: every bench run on the RTL (23 runs), floorplan, scan plan, scan shift through all 18 chains with the scan hand-off file, clamps (719 of 719), SLVT share, clock report, hold cell report, the asynchronous input assertions with a status fetch at each `iso_en` edge, the BIST timer, the exceptions report, utilization, the hand-off views, and the four-state runs of the final netlist (`xcheck`, and `offcheck` with the domain off, which are the specification's two power-off checks with `make clamp_check`).
+The project's own checks of the `make signoff` recipe passed on the same build: every bench run on the RTL (23 runs), floorplan, scan plan, scan shift through all 18 chains with the scan hand-off file, clamps (719 of 719), SLVT share, clock report, hold cell report, the asynchronous input assertions with a status fetch at each `iso_en` edge, the BIST timer, the exceptions report, utilization, the hand-off views, and the four-state runs of the final netlist (`xcheck`, and `offcheck` with the domain off, which are the specification's two power-off checks with `make clamp_check`). CI (`.ci/run`) passed on a clean clone of commit e0f0c06 in 869 s.
 
 One check is open, and it is the project's own: `make model_compare`, which compares the timing models with flat timing at every signal port, fails and is listed in `signoff/pending`. The models are up to 1.92 ps more optimistic than flat timing at the setup of 22 inputs at SS and 23 at FF, because their arcs do not follow the growth of a long input net's wire delay with the transition, and they cannot carry the bounds of `core_rst_n`, `pwr_good` and `ring_rst_n`, which ignore clock latency inside the block. The Integration notes, Timing models, give the top's remedy. No item of the sign-off command is open.
 
@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, every bench run on the RTL (`make bench`), synthesis and the layout flow at full size through detailed routing and the change order, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view, timing model, clock tree, hold cell and BIST timing checks (a dry run on a clean clone of commit 1bd2d8a took 15 minutes). `make bench` runs the sixteen bench runs on the RTL in the simulator, the twelve that the sign-off's bench check takes and four more (Verification, Runs), `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views and the scan chain file into `build/hpe/views/` (Integration notes, Hand-off views and Scan test), `make model_compare` compares the timing models with flat timing (Integration notes, Timing models), `make signoff` runs the whole sign-off and the project's own checks (with `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`, and with `SIGNOFF_FLAGS=--release` it applies the release bars), `make clock_report` measures the clock trees and the spread of the port registers, `make hold_report` counts the hold cells by the paths they pad, `make exceptions_report` counts the endpoints of each timing exception, `make pictures` draws the layout pictures of the specification, `make cell_breakdown` counts the placed cells by unit and kind, `make bist_time` times the BIST in the bench's run (Integration notes, Memory BIST), `make async_checks` holds the asynchronous inputs' hold cuts to the bench's assertions (Verification, Asynchronous inputs), and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, every bench run on the RTL (`make bench`), synthesis and the layout flow at full size through detailed routing and the change order, the early sign-off on the placed layout, equivalence of the final netlist, and the project's own floorplan, scan, clamp, SLVT, utilization, hand-off view, timing model, clock tree, hold cell and BIST timing checks (a dry run on a clean clone of commit e0f0c06 took 869 s). `make bench` runs the sixteen bench runs on the RTL in the simulator, the twelve that the sign-off's bench check takes and four more (Verification, Runs), `make finish` builds the layout to GDS (`build/hpe/finish.gds`), `make views` writes the hand-off views and the scan chain file into `build/hpe/views/` (Integration notes, Hand-off views and Scan test), `make model_compare` compares the timing models with flat timing (Integration notes, Timing models), `make signoff` runs the whole sign-off and the project's own checks (with `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`, and with `SIGNOFF_FLAGS=--release` it applies the release bars), `make clock_report` measures the clock trees and the spread of the port registers, `make hold_report` counts the hold cells by the paths they pad, `make exceptions_report` counts the endpoints of each timing exception, `make pictures` draws the layout pictures of the specification, `make cell_breakdown` counts the placed cells by unit and kind, `make bist_time` times the BIST in the bench's run (Integration notes, Memory BIST), `make async_checks` holds the asynchronous inputs' hold cuts to the bench's assertions (Verification, Asynchronous inputs), and `make scan_check`, `clamp_check`, `scan_plan_check`, `xcheck` and `offcheck` run the project's own netlist checks. `build/` may be a link to a scratch disk; every result is rebuilt from the committed files.
 
 Required tools: the installed `signoff` command (the project's sign-off), OpenROAD, KLayout, Verilator, Yosys, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
