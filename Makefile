@@ -242,6 +242,7 @@ ci:
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
 	$(MAKE) hold_report
+	$(MAKE) hold_report_bad_inputs
 	$(MAKE) bist_time
 	$(MAKE) bist_time_bad_inputs
 	$(MAKE) cell_breakdown_bad_inputs
@@ -560,17 +561,33 @@ clock_bad_inputs:
 	  echo "clock_bad_inputs: FAIL, the bad port register table passed"; exit 1; fi
 	@echo "clock_bad_inputs: the check failed as expected"
 
-# hold cells by the kind of path that they pad, from the worst hold path through each
+# hold cells by the kind of path that they pad, from the worst hold path through each,
+# with the first buffer of each port apart
 hold_report: $(RESULTS_DIR)/finish.odb
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	$(PNR) $(PNR_ARGS) flow/hold_report.tcl > $(LOG_DIR)/hold_report.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/hold_report.log; exit 1; }
-	@awk -F'\t' 'NR > 1 { count[$$3]++; total++ } \
-	  END { if (!total) { print "hold_report: FAIL, no hold cells listed"; exit 1 } \
-	        for (kind in count) printf "hold_report: %-9s %6d\n", kind, count[kind]; \
-	        printf "hold_report: total     %6d\n", total }' $(REPORTS_DIR)/hold_cells.tsv
+	@$(PYTHON) -B scripts/hold_summary.py --cells $(REPORTS_DIR)/hold_cells.tsv --ports $(REPORTS_DIR)/port_buffers.tsv
 
-.PHONY: clock_report clock_bad_inputs hold_report
+# a small table that must pass, then the same with a kind that is not known, with a broken
+# line and with no rows, on each of which the summary must fail for its own reason
+HOLD_CASES := tests/cases/hold_cells
+hold_report_bad_inputs:
+	@mkdir -p build
+	@$(PYTHON) -B scripts/hold_summary.py --cells $(HOLD_CASES)_good.tsv --ports $(HOLD_CASES)_ports.tsv \
+	  > build/hold_summary_good.log 2>&1 \
+	  || { cat build/hold_summary_good.log; echo "hold_report_bad_inputs: FAIL, the good table failed"; exit 1; }
+	@for case in unknown_kind:'unknown kind' broken_line:'not understood' empty:'no rows'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=build/hold_summary_$$name.log; \
+	  if $(PYTHON) -B scripts/hold_summary.py --cells $(HOLD_CASES)_$$name.tsv --ports $(HOLD_CASES)_ports.tsv \
+	    > $$log 2>&1; then \
+	    cat $$log; echo "hold_report_bad_inputs: FAIL, the table $$name passed"; exit 1; fi; \
+	  cat $$log; \
+	  grep -q "$$expected" $$log || { echo "hold_report_bad_inputs: FAIL, $$name not for its defect"; exit 1; }; \
+	done
+	@echo "hold_report_bad_inputs: the summary failed as expected"
+
+.PHONY: clock_report clock_bad_inputs hold_report hold_report_bad_inputs
 
 # Setup and hold slack at every signal port of the routed block timed flat and of its timing
 # model timed in a wrapper, under one port condition: a zero delay on the clock of the port's
