@@ -115,20 +115,25 @@ pictures: $(RESULTS_DIR)/finish.def $(REPORTS_DIR)/route_congestion_repaired.rpt
 	$(call draw_drop,VSS,vss)
 	$(call draw_drop,VDD_AO,vdd_ao)
 
+CLOCK_PORTS := $(shell sed -n 's/^set CLOCK_PORTS {\(.*\)}$$/\1/p' flow/settings.tcl)
+BREAKDOWN = $(PYTHON) -B scripts/cell_breakdown.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) \
+  $(if $(CLOCK_PORTS),--clock-ports $(CLOCK_PORTS),$(error no CLOCK_PORTS in flow/settings.tcl))
+
 cell_breakdown: $(RESULTS_DIR)/finish.def
 	@mkdir -p $(LAYOUT_DOC_DIR)
-	$(PYTHON) -B scripts/cell_breakdown.py --def $< --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) \
-	  --out $(LAYOUT_DOC_DIR)/cell_breakdown.rst
+	$(BREAKDOWN) --def $< --out $(LAYOUT_DOC_DIR)/cell_breakdown.rst
 
-# a DEF with a component line that can't be read, on which the breakdown must fail
+# a DEF with a component line that can't be read, and one with an input port whose net
+# meets two buffers, on each of which the breakdown must fail for its own reason
 cell_breakdown_bad_inputs:
 	@mkdir -p build
-	@if $(PYTHON) -B scripts/cell_breakdown.py --def tests/cases/cell_breakdown_bad.def --lef $(CELL_LEF) \
-	  --liberty $(CELL_LIBERTY) > build/cell_breakdown_bad.log 2>&1; then \
-	  cat build/cell_breakdown_bad.log; echo "cell_breakdown_bad_inputs: FAIL, the bad DEF was read"; exit 1; fi
-	@cat build/cell_breakdown_bad.log
-	@grep -q 'component not understood' build/cell_breakdown_bad.log \
-	  || { echo "cell_breakdown_bad_inputs: FAIL, not for the bad line"; exit 1; }
+	@for case in cell_breakdown_bad:'component not understood' cell_breakdown_two_port_buffers:'first buffer is not decided'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=build/$$name.log; \
+	  if $(BREAKDOWN) --def tests/cases/$$name.def > $$log 2>&1; then \
+	    cat $$log; echo "cell_breakdown_bad_inputs: FAIL, $$name was read"; exit 1; fi; \
+	  cat $$log; \
+	  grep -q "$$expected" $$log || { echo "cell_breakdown_bad_inputs: FAIL, $$name not for its defect"; exit 1; }; \
+	done
 	@echo "cell_breakdown_bad_inputs: the breakdown failed as expected"
 
 .PHONY: pictures cell_breakdown cell_breakdown_bad_inputs

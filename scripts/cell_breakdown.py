@@ -31,6 +31,7 @@ APART = ["fillers", "decaps"]
 # names that the layout steps give the cells they add
 HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 PORT_NAME = re.compile(r"^(input|output|eco_port)\d+$")
+PORT_BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew)\d+$")
 # logic cones that timing repair rebuilt, inverters included
 REBUILT_NAME = re.compile(r"^remap\d+$")
@@ -135,11 +136,11 @@ def liberty_role(cell):
 
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
 RECT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-SECTION = re.compile(r"^(COMPONENTS|NETS|REGIONS|BLOCKAGES)\s+(\d+)\s*;$")
+SECTION = re.compile(r"^(COMPONENTS|PINS|NETS|REGIONS|BLOCKAGES)\s+(\d+)\s*;$")
 
 
 def read_def(path, nets=True):
-    layout = {"dbu": None, "die": None, "components": [], "nets": [], "regions": {}, "blockages": []}
+    layout = {"dbu": None, "die": None, "components": [], "pins": {}, "nets": [], "regions": {}, "blockages": []}
     section = None
     expected = {}
     statements = Counter()
@@ -190,6 +191,12 @@ def read_def(path, nets=True):
                     raise ParseError(f"{path}:{number}: net statement not understood: {text[:120]}")
                 if net is not None and "+ USE " in text:
                     net["use"] = text.split("+ USE ", 1)[1].split()[0]
+            elif section == "PINS":
+                statement += " " + text
+                if not text.endswith(";"):
+                    continue
+                read_pin(statement, layout["pins"], path, number)
+                statement = ""
             else:
                 statement += " " + text
                 if not text.endswith(";"):
@@ -211,7 +218,7 @@ def read_def(path, nets=True):
         raise ParseError(f"{path}: section {section} has no END")
     if layout["dbu"] is None or layout["die"] is None:
         raise ParseError(f"{path}: no UNITS or DIEAREA")
-    found = {"COMPONENTS": len(layout["components"]), "REGIONS": statements["REGIONS"],
+    found = {"COMPONENTS": len(layout["components"]), "PINS": len(layout["pins"]), "REGIONS": statements["REGIONS"],
              "BLOCKAGES": statements["BLOCKAGES"], "NETS": len(layout["nets"]) if nets else None}
     for name, count in expected.items():
         if found.get(name) is not None and found[name] != count:
@@ -221,6 +228,17 @@ def read_def(path, nets=True):
     for net in layout["nets"]:
         net.pop("open", None)
     return layout
+
+
+def read_pin(statement, pins, path, number):
+    words = statement.split()
+    if len(words) < 2 or words[0] != "-":
+        raise ParseError(f"{path}:{number}: pin statement not understood: {statement.strip()[:120]}")
+    pin = {"direction": None, "use": "SIGNAL"}
+    for index, word in enumerate(words[:-1]):
+        if word == "+" and words[index + 1] in ("DIRECTION", "USE") and index + 2 < len(words):
+            pin[words[index + 1].lower()] = words[index + 2].rstrip(";")
+    pins[unescape(words[1])] = pin
 
 
 def read_connections(words, net, path, number):
@@ -242,6 +260,52 @@ def unit_by_name(name):
     return None
 
 
+def first_buffers(layout, masters):
+    # The buffer next to a signal port is its port buffer whatever its master or name,
+    # because hold repair resizes port buffers to hold cells and can place its own cell on
+    # a port's net. Ports on clock nets lead into their own trees.
+    components = {name: master for name, master, *_rest in layout["components"]}
+    buffers = {}
+    clock_ports = set()
+    for net in layout["nets"]:
+        ports = [pin for instance, pin in net["pins"] if instance == "PIN"]
+        if not ports or net["use"] in ("POWER", "GROUND"):
+            continue
+        for port in ports:
+            if port not in layout["pins"]:
+                raise ParseError(f"net {net['name']} connects port {port}, which is not in PINS")
+            if net["use"] == "CLOCK":
+                clock_ports.add(port)
+                continue
+            direction = layout["pins"][port]["direction"]
+            if direction not in ("INPUT", "OUTPUT"):
+                raise ParseError(f"port {port} has direction {direction}, which has no port buffer rule")
+            found = []
+            for instance, pin in net["pins"]:
+                if instance == "PIN":
+                    continue
+                if instance not in components:
+                    raise ParseError(f"net {net['name']} connects {instance}, which is not a component")
+                master = components[instance]
+                if master not in masters:
+                    raise ParseError(f"master {master} of {instance} is in no LEF")
+                if pin not in masters[master]["pins"]:
+                    raise ParseError(f"net {net['name']} connects pin {pin}, which {instance} does not have")
+                if PORT_BUFFER_MASTER.match(master) and masters[master]["pins"][pin]["direction"] == direction:
+                    found.append(instance)
+            if len(found) > 1:
+                raise ParseError(f"port {port} has {len(found)} buffers on its net ({', '.join(found)}), "
+                                 "so its first buffer is not decided")
+            if found:
+                buffers.setdefault(found[0], port)
+    signal_ports = [port for port, pin in layout["pins"].items()
+                    if pin["use"] not in ("POWER", "GROUND") and port not in clock_ports]
+    if not signal_ports:
+        raise ParseError("no signal ports in PINS")
+    unbuffered = sorted(set(signal_ports) - set(buffers.values()))
+    return buffers, sorted(clock_ports), unbuffered
+
+
 def classify(layout, masters, liberty):
     components = layout["components"]
     index = {}
@@ -249,6 +313,7 @@ def classify(layout, masters, liberty):
         if master not in masters:
             raise ParseError(f"master {master} of {name} is in no LEF")
         index[name] = number
+    port_buffers, _, _ = first_buffers(layout, masters)
 
     drivers = defaultdict(list)
     loads = defaultdict(list)
@@ -301,7 +366,7 @@ def classify(layout, masters, liberty):
                 unit = NO_UNIT
         units.append(unit)
 
-    kinds = [kind_of(component, masters, liberty, number in clock_driven)
+    kinds = [kind_of(component, masters, liberty, number in clock_driven, component[0] in port_buffers)
              for number, component in enumerate(components)]
     return units, kinds, [unit is not None for unit in named]
 
@@ -333,7 +398,7 @@ def reach(named, graph):
     return found
 
 
-def kind_of(component, masters, liberty, drives_clock):
+def kind_of(component, masters, liberty, drives_clock, port_buffer):
     name, master = component[0], component[1]
     category = masters[master]["class"]
     leaf = name.rsplit("/", 1)[-1]
@@ -352,15 +417,16 @@ def kind_of(component, masters, liberty, drives_clock):
         return "registers"
     if role == "logic":
         return "logic"
+    if port_buffer:
+        return "port buffers"
     if master.startswith("HB"):
         return "hold cells"
     if drives_clock:
         return "clock tree buffers"
     if HOLD_NAME.match(leaf):
         return "hold cells"
-    if PORT_NAME.match(leaf):
-        return "port buffers"
-    if REPAIR_NAME.match(leaf):
+    # a port's own buffer behind a hold cell on the port's net is no longer first
+    if REPAIR_NAME.match(leaf) or PORT_NAME.match(leaf):
         return "other repair buffers"
     if SYNTHESIS_NAME.match(leaf) or REBUILT_NAME.match(leaf) or "." in leaf:
         return "logic"
@@ -393,6 +459,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--clock-ports", nargs="+", required=True)
     parser.add_argument("--title", default="")
     parser.add_argument("--out")
     args = parser.parse_args()
@@ -402,6 +469,10 @@ def main():
         liberty = read_liberty(args.liberty)
         layout = read_def(args.def_file)
         units, kinds, by_name = classify(layout, masters, liberty)
+        port_buffers, clock_ports, unbuffered = first_buffers(layout, masters)
+        if clock_ports != sorted(args.clock_ports):
+            raise ParseError(f"ports on clock nets are {' '.join(clock_ports) or 'none'}, "
+                             f"not the clock ports {' '.join(sorted(args.clock_ports))}")
     except (OSError, ParseError, UnicodeDecodeError) as error:
         print(f"cell_breakdown: FAIL, {error}")
         return 1
@@ -416,6 +487,8 @@ def main():
                     for kind, unit, known in zip(kinds, units, by_name))
     print(f"cell_breakdown: {placed:,} placed cells, {len(kinds) - placed:,} fillers and decaps; "
           f"{connected:,} placed cells take their unit from the cells they drive or are driven by")
+    print(f"cell_breakdown: {len(port_buffers):,} port buffers, the first buffer of a port whatever its master; "
+          f"{len(unbuffered):,} ports without a buffer, clock ports apart")
     unclassified = kinds.count("not classified")
     if unclassified:
         print(f"cell_breakdown: {unclassified:,} cells of no known kind, listed as not classified")
