@@ -83,10 +83,12 @@ def read_lef(paths):
 
 LIB_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
 LIB_PIN = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)")
+LIB_BUS = re.compile(r"^\s*(bus|bundle)\s*\(")
 LIB_DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)")
 LIB_FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
 LIB_STORAGE = re.compile(r"^\s*(ff|latch|ff_bank|latch_bank)\s*\(")
 LIB_GATE = re.compile(r"^\s*clock_gating_integrated_cell\s*:")
+LIB_CLOCK = re.compile(r"^\s*clock\s*:\s*\"?true\b")
 
 
 def read_liberty(paths):
@@ -105,7 +107,10 @@ def read_liberty(paths):
                     continue
                 match = LIB_PIN.match(line)
                 if match:
-                    pin = cell["pins"].setdefault(match.group(1), {"direction": None, "function": None})
+                    pin = cell["pins"].setdefault(match.group(1), {"direction": None, "function": None, "clock": False})
+                elif LIB_BUS.match(line):
+                    # the memories' buses are not read, and their attributes must not reach the pin before them
+                    pin = None
                 elif LIB_STORAGE.match(line):
                     cell["storage"] = True
                 elif LIB_GATE.match(line):
@@ -114,6 +119,8 @@ def read_liberty(paths):
                     pin["direction"] = LIB_DIRECTION.match(line).group(1)
                 elif pin is not None and LIB_FUNCTION.match(line):
                     pin["function"] = LIB_FUNCTION.match(line).group(1)
+                elif pin is not None and LIB_CLOCK.match(line):
+                    pin["clock"] = True
     if not cells:
         raise ParseError("no cells in " + " ".join(paths))
     return cells
@@ -135,11 +142,12 @@ def liberty_role(cell):
 
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
 RECT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-SECTION = re.compile(r"^(COMPONENTS|NETS|REGIONS|BLOCKAGES)\s+(\d+)\s*;$")
+SECTION = re.compile(r"^(COMPONENTS|PINS|NETS|REGIONS|BLOCKAGES)\s+(\d+)\s*;$")
+PIN_PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_def(path, nets=True):
-    layout = {"dbu": None, "die": None, "components": [], "nets": [], "regions": {}, "blockages": []}
+    layout = {"dbu": None, "die": None, "components": [], "pins": {}, "nets": [], "regions": {}, "blockages": []}
     section = None
     expected = {}
     statements = Counter()
@@ -197,6 +205,12 @@ def read_def(path, nets=True):
                 words = statement.split()
                 if not words or words[0] != "-":
                     raise ParseError(f"{path}:{number}: {section.lower()} statement not understood: {statement[:120]}")
+                if section == "PINS":
+                    statements[section] += 1
+                    placed = PIN_PLACED.search(statement)
+                    layout["pins"][unescape(words[1])] = tuple(map(int, placed.groups())) if placed else None
+                    statement = ""
+                    continue
                 rects = [tuple(map(int, rect)) for rect in RECT.findall(statement)]
                 if not rects:
                     raise ParseError(f"{path}:{number}: {section.lower()} statement without a rectangle")
@@ -211,7 +225,7 @@ def read_def(path, nets=True):
         raise ParseError(f"{path}: section {section} has no END")
     if layout["dbu"] is None or layout["die"] is None:
         raise ParseError(f"{path}: no UNITS or DIEAREA")
-    found = {"COMPONENTS": len(layout["components"]), "REGIONS": statements["REGIONS"],
+    found = {"COMPONENTS": len(layout["components"]), "PINS": statements["PINS"], "REGIONS": statements["REGIONS"],
              "BLOCKAGES": statements["BLOCKAGES"], "NETS": len(layout["nets"]) if nets else None}
     for name, count in expected.items():
         if found.get(name) is not None and found[name] != count:
