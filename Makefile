@@ -96,6 +96,9 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+# the memories' own Liberty marks their clock pins
+CLOCK_LIBERTY := $(CELL_LIBERTY) \
+  $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 DRAW = $(PYTHON) -B scripts/layout_pictures.py
 # static drop of one rail from the sign-off's ir check
 draw_drop = $(DRAW) drop --def $< --lef $(CELL_LEF) --voltages $(SIGNOFF_OUT)/ir/$(1).voltage.csv \
@@ -114,6 +117,9 @@ pictures: $(RESULTS_DIR)/finish.def $(REPORTS_DIR)/route_congestion_repaired.rpt
 	$(call draw_drop,VDD_SW,vdd_sw)
 	$(call draw_drop,VSS,vss)
 	$(call draw_drop,VDD_AO,vdd_ao)
+	$(DRAW) clock --def $< --lef $(CELL_LEF) --liberty $(CLOCK_LIBERTY) --out doc/clock_tree.png \
+	  > $(LAYOUT_DOC_DIR)/clock_tree.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/clock_tree.log; exit 1; }
+	@cat $(LAYOUT_DOC_DIR)/clock_tree.log
 
 cell_breakdown: $(RESULTS_DIR)/finish.def
 	@mkdir -p $(LAYOUT_DOC_DIR)
@@ -131,7 +137,27 @@ cell_breakdown_bad_inputs:
 	  || { echo "cell_breakdown_bad_inputs: FAIL, not for the bad line"; exit 1; }
 	@echo "cell_breakdown_bad_inputs: the breakdown failed as expected"
 
-.PHONY: pictures cell_breakdown cell_breakdown_bad_inputs
+# a DEF whose core_clk tree passes a NAND gate, and a DEF that is not there
+CLOCK_CASE := tests/cases/clock_picture_bad.def
+clock_picture_bad_inputs:
+	@mkdir -p build
+	@rm -f build/clock_picture_bad.png
+	@if $(DRAW) clock --def $(CLOCK_CASE) --lef $(CELL_LEF) --liberty $(CLOCK_LIBERTY) --out build/clock_picture_bad.png \
+	  > build/clock_picture_bad.log 2>&1; then \
+	  cat build/clock_picture_bad.log; echo "clock_picture_bad_inputs: FAIL, the bad DEF was drawn"; exit 1; fi
+	@cat build/clock_picture_bad.log
+	@grep -q 'reaches u_bad_gate (NAND2xp33_ASAP7_75t_R), which is not a buffer' build/clock_picture_bad.log \
+	  || { echo "clock_picture_bad_inputs: FAIL, not for the NAND gate"; exit 1; }
+	@if $(DRAW) clock --def build/no_such.def --lef $(CELL_LEF) --liberty $(CLOCK_LIBERTY) --out build/clock_picture_bad.png \
+	  > build/clock_picture_missing.log 2>&1; then \
+	  cat build/clock_picture_missing.log; echo "clock_picture_bad_inputs: FAIL, a missing DEF was drawn"; exit 1; fi
+	@cat build/clock_picture_missing.log
+	@grep -q 'No such file' build/clock_picture_missing.log \
+	  || { echo "clock_picture_bad_inputs: FAIL, not for the missing DEF"; exit 1; }
+	@test ! -e build/clock_picture_bad.png || { echo "clock_picture_bad_inputs: FAIL, a picture was written"; exit 1; }
+	@echo "clock_picture_bad_inputs: the picture failed as expected"
+
+.PHONY: pictures cell_breakdown cell_breakdown_bad_inputs clock_picture_bad_inputs
 
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
@@ -245,6 +271,7 @@ ci:
 	$(MAKE) bist_time
 	$(MAKE) bist_time_bad_inputs
 	$(MAKE) cell_breakdown_bad_inputs
+	$(MAKE) clock_picture_bad_inputs
 	$(MAKE) async_checks
 	$(MAKE) async_checks_bad_inputs
 	scripts/listed.sh async_fetch_at_iso $(MAKE) async_fetch_at_iso

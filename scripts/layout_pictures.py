@@ -3,11 +3,13 @@ import argparse
 import math
 import re
 import sys
+from collections import Counter
 
 import klayout.db as db
 import klayout.lay as lay
 
-from cell_breakdown import BETWEEN_UNITS, NO_UNIT, UNIT_COLUMNS, ParseError, classify, read_def, read_lef, read_liberty
+from cell_breakdown import (BETWEEN_UNITS, NO_UNIT, UNIT_COLUMNS, ParseError, classify, liberty_role, read_def,
+                            read_lef, read_liberty)
 
 UNIT_COLOURS = {
     "probe lanes": 0x1f77b4,
@@ -62,11 +64,18 @@ class Picture:
         text.size = height
         self.top.shapes(layer).insert(text)
 
-    def legend(self, swatch, label_layer, label, size):
+    def legend(self, swatch, label_layer, label, size, symbol=None):
         left = self.die.right + round(8 * self.dbu)
         self.legend_y -= round(size * 1.6)
-        self.box(swatch, left, self.legend_y, left + 2 * size, self.legend_y + size)
+        if symbol is None:
+            self.box(swatch, left, self.legend_y, left + 2 * size, self.legend_y + size)
+        else:
+            self.top.shapes(swatch).insert(symbol(db.Point(left + size, self.legend_y + size // 2), size))
         self.text(label_layer, label, left + round(2.6 * size), self.legend_y, size)
+
+    def heading(self, label_layer, label, size):
+        self.legend_y -= round(size * 1.6)
+        self.text(label_layer, label, self.die.right + round(8 * self.dbu), self.legend_y, size)
 
     def save(self, path, width):
         right = self.die.right + round(82 * self.dbu)
@@ -330,12 +339,220 @@ def draw_routed(args, masters, layout_data):
     picture.save(args.out, args.width)
 
 
+# colours of the tree levels, root first, in one family for each clock
+LEVEL_COLOURS = [
+    [0x440154, 0x482878, 0x3e4989, 0x31688e, 0x26828e, 0x1f9e89, 0x35b779, 0x6ece58, 0xb5de2b],
+    [0x67000d, 0x99000d, 0xcb181d, 0xef3b2c, 0xf46d43, 0xfd8d3c, 0xf0a30a, 0xc88a00],
+]
+REGISTER_COLOURS = [0xd4d4d4, 0xf6d2ad]
+MEMORY_BUFFER = re.compile(r"^(.*)\.\w+_buffer$")
+
+
+def square(centre, size):
+    half = size // 2
+    return db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+
+
+def diamond(centre, size):
+    half = size // 2
+    return db.Polygon([db.Point(centre.x - half, centre.y), db.Point(centre.x, centre.y + half),
+                       db.Point(centre.x + half, centre.y), db.Point(centre.x, centre.y - half)])
+
+
+def disc(centre, size):
+    return db.Polygon.ellipse(square(centre, size), 24)
+
+
+def circle(centre, size):
+    return db.Region(disc(centre, size)) - db.Region(disc(centre, round(size * 0.6)))
+
+
+def arrow(centre, size):
+    half = size // 2
+    return db.Polygon([db.Point(centre.x - half, centre.y - half), db.Point(centre.x + half, centre.y - half),
+                       db.Point(centre.x, centre.y + half)])
+
+
+def level_colour(family, level, depth):
+    colours = LEVEL_COLOURS[family]
+    return colours[round((level - 1) * (len(colours) - 1) / max(depth - 1, 1))]
+
+
+def trace_clock(port, layout_data, masters, liberty, components, net_of, reached):
+    if ("PIN", port) not in net_of:
+        raise ParseError(f"{port}: no net on the clock port")
+    nets = layout_data["nets"]
+    levels = []
+    sinks = []
+    frontier = [(net_of[("PIN", port)], ("PIN", port))]
+    while frontier:
+        cells = []
+        following = []
+        for number, driver in frontier:
+            net = nets[number]
+            for instance, pin in net["pins"]:
+                if (instance, pin) == driver:
+                    continue
+                where = f"{port}: net {net['name']} reaches"
+                if instance == "PIN":
+                    raise ParseError(f"{where} the port {pin}")
+                if instance not in components:
+                    raise ParseError(f"{where} {instance}, which is not a component")
+                master = components[instance][1]
+                cell = liberty.get(master)
+                if cell is None or pin not in cell["pins"]:
+                    raise ParseError(f"{where} {instance}/{pin} ({master}), which no Liberty file describes")
+                if cell["pins"][pin]["direction"] != "input":
+                    raise ParseError(f"{where} {instance}/{pin} ({master}), which is not an input")
+                if (instance, pin) in reached:
+                    raise ParseError(f"{where} {instance}/{pin} a second time")
+                reached.add((instance, pin))
+                role = "memory" if masters[master]["class"].startswith("BLOCK") else liberty_role(cell)
+                if role == "logic":
+                    raise ParseError(f"{where} {instance} ({master}), which is not a buffer, inverter, clock gate, "
+                                     "register or memory")
+                if role != "buffer" and not cell["pins"][pin]["clock"]:
+                    raise ParseError(f"{where} {instance}/{pin} ({master}), which is not a clock pin")
+                if role in ("memory", "register"):
+                    sinks.append((instance, role, len(levels)))
+                    continue
+                outputs = [name for name, info in cell["pins"].items() if info["direction"] == "output"]
+                if role == "buffer" and cell["pins"][outputs[0]]["function"].lstrip().startswith("!"):
+                    role = "inverter"
+                cells.append((instance, role))
+                for output in outputs:
+                    if (instance, output) not in net_of:
+                        raise ParseError(f"{port}: {instance}/{output} ({master}) of the tree drives no net")
+                    following.append((net_of[(instance, output)], (instance, output)))
+        if cells:
+            levels.append(cells)
+        frontier = following
+    if not sinks:
+        raise ParseError(f"{port}: the tree reaches no register or memory")
+    return levels, sinks
+
+
+def counted(count, noun):
+    return f"{count:,} {noun}" if count == 1 else f"{count:,} {noun}s"
+
+
+def level_summary(cells):
+    roles = Counter(role for _, role in cells)
+    return ", ".join(counted(roles[role], noun) for role, noun in
+                     (("buffer", "buffer"), ("inverter", "inverter"), ("clock gate", "gate")) if roles[role])
+
+
+def draw_clock(args, masters, layout_data):
+    liberty = read_liberty(args.liberty)
+    components = {component[0]: component for component in layout_data["components"]}
+    memories = {name for name, (_, master, *_rest) in components.items()
+                if masters[master]["class"].startswith("BLOCK")}
+    net_of = {}
+    for number, net in enumerate(layout_data["nets"]):
+        if net["use"] not in ("POWER", "GROUND"):
+            for connection in net["pins"]:
+                net_of[connection] = number
+    reached = set()
+    trees = [trace_clock(port, layout_data, masters, liberty, components, net_of, reached) for port in args.clocks]
+
+    # what was found
+    memory_buffers = set()
+    for port, (levels, sinks) in zip(args.clocks, trees):
+        cells = [cell for level in levels for cell in level]
+        memory_pins = [sink for sink in sinks if sink[1] == "memory"]
+        print(f"layout_pictures: {port}: {counted(len(levels), 'level')}, {counted(len(cells), 'cell')} "
+              f"({level_summary(cells)}), {counted(len(sinks) - len(memory_pins), 'register')} "
+              f"and {counted(len(memory_pins), 'memory clock pin')}")
+        for level, level_cells in enumerate(levels, 1):
+            print(f"layout_pictures: {port} level {level}: {level_summary(level_cells)}")
+        for role in ("register", "memory"):
+            leaves = Counter(level for _, kind, level in sinks if kind == role)
+            if leaves:
+                print(f"layout_pictures: {port} {role} clock pins by the level of their driver: "
+                      + ", ".join(f"{leaves[level]:,} at {level}" for level in sorted(leaves)))
+        for name, role in cells:
+            match = MEMORY_BUFFER.match(name)
+            if role == "buffer" and match and match.group(1) in memories:
+                memory_buffers.add(name)
+    print(f"layout_pictures: {counted(len(memory_buffers), 'memory clock buffer')}")
+
+    picture = Picture(layout_data)
+    dbu = layout_data["dbu"]
+
+    def centre(name):
+        _, master, x, y, orient = components[name]
+        width, height = oriented_size(master, orient, masters, dbu)
+        return db.Point(x + width // 2, y + height // 2)
+
+    # registers under the floorplan's outlines, the trees over them
+    register_layers = [picture.layer(fill=colour) for colour in REGISTER_COLOURS[:len(trees)]]
+    dot = round(0.6 * dbu)
+    for layer, (levels, sinks) in zip(register_layers, trees):
+        for name, role, _ in sinks:
+            if role == "register":
+                picture.top.shapes(layer).insert(square(centre(name), dot))
+    macro_layer, strip_layer, keepout_layer, label_layer = floorplan(picture, layout_data, masters, 2.2)
+
+    # deepest level first, so that the trunk is drawn on top
+    cell_layers = {}
+    for family, (levels, _) in enumerate(trees):
+        for level in reversed(range(1, len(levels) + 1)):
+            cell_layers[(family, level)] = picture.layer(fill=level_colour(family, level, len(levels)))
+    gate_layers = {}
+    for family, (levels, _) in enumerate(trees):
+        for level in reversed(range(1, len(levels) + 1)):
+            gate_layers[(family, level)] = picture.layer(fill=level_colour(family, level, len(levels)),
+                                                          frame=0x000000)
+    # buffers and inverters shrink from 2.5 um at the root to 1.5 um at the leaves, so that the trunk stands out
+    symbols = {"buffer": square, "inverter": disc, "clock gate": diamond}
+    for family, (levels, _) in enumerate(trees):
+        for level, cells in enumerate(levels, 1):
+            scale = 1.5 + (len(levels) - level) / max(len(levels) - 1, 1)
+            for name, role in cells:
+                layer = gate_layers if role == "clock gate" else cell_layers
+                size = round((3.0 if role == "clock gate" else scale) * dbu)
+                picture.top.shapes(layer[(family, level)]).insert(symbols[role](centre(name), size))
+    memory_buffer_layer = picture.layer(fill=0x000000)
+    for name in memory_buffers:
+        picture.top.shapes(memory_buffer_layer).insert(circle(centre(name), round(4.2 * dbu)))
+    port_layer = picture.layer(fill=0x000000)
+    port_size = round(7 * dbu)
+    for port in args.clocks:
+        if layout_data["pins"].get(port) is None:
+            raise ParseError(f"{port}: the clock port is not placed")
+        x, y = layout_data["pins"][port]
+        picture.top.shapes(port_layer).insert(arrow(db.Point(x, y + port_size // 2), port_size))
+
+    size = round(3.2 * dbu)
+    for family, (port, (levels, _)) in enumerate(zip(args.clocks, trees)):
+        picture.heading(label_layer, f"{port} levels", size)
+        for level, cells in enumerate(levels, 1):
+            picture.legend(cell_layers[(family, level)], label_layer, f"{level}: {level_summary(cells)}", size)
+        picture.legend_y -= size // 2
+    roles = {role for levels, _ in trees for level in levels for _, role in level}
+    key_layer = picture.layer(fill=0xffffff, frame=0x000000)
+    for role, label in (("buffer", "buffer"), ("inverter", "inverter"), ("clock gate", "clock gate (ICG)")):
+        if role in roles:
+            picture.legend(key_layer, label_layer, label, size, symbols[role])
+    picture.legend(memory_buffer_layer, label_layer, counted(len(memory_buffers), "memory clock buffer"), size, circle)
+    picture.legend(port_layer, label_layer, "clock port, the root", size, arrow)
+    for port, layer, (_, sinks) in zip(args.clocks, register_layers, trees):
+        registers = sum(role == "register" for _, role, _ in sinks)
+        picture.legend(layer, label_layer, f"{registers:,} {port} registers", size)
+    picture.legend_y -= size // 2
+    picture.legend(macro_layer, label_layer, "memory", size)
+    picture.legend(strip_layer, label_layer, "always-on region", size)
+    picture.legend(keepout_layer, label_layer, "keep-out", size)
+    picture.save(args.out, args.width)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("picture", choices=["placement", "routed", "congestion", "drop"])
+    parser.add_argument("picture", choices=["placement", "routed", "congestion", "drop", "clock"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+")
+    parser.add_argument("--clocks", nargs="+", default=["core_clk", "ring_clk"])
     parser.add_argument("--report")
     parser.add_argument("--voltages")
     parser.add_argument("--solver-log")
@@ -344,17 +561,21 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    needed = {"placement": ["liberty"], "routed": [], "congestion": ["report"], "drop": ["voltages", "solver_log"]}
+    needed = {"placement": ["liberty"], "routed": [], "congestion": ["report"], "drop": ["voltages", "solver_log"],
+              "clock": ["liberty"]}
     for option in needed[args.picture]:
         if getattr(args, option) is None:
             parser.error(f"{args.picture} needs --{option.replace('_', '-')}")
+    if len(args.clocks) > len(LEVEL_COLOURS):
+        parser.error(f"at most {len(LEVEL_COLOURS)} clocks, one for each colour family")
 
     try:
         masters = read_lef(args.lef)
-        layout_data = read_def(args.def_file, nets=args.picture == "placement")
-        drawings = {"placement": draw_placement, "routed": draw_routed, "congestion": draw_congestion, "drop": draw_drop}
+        layout_data = read_def(args.def_file, nets=args.picture in ("placement", "clock"))
+        drawings = {"placement": draw_placement, "routed": draw_routed, "congestion": draw_congestion, "drop": draw_drop,
+                    "clock": draw_clock}
         drawings[args.picture](args, masters, layout_data)
-    except (OSError, ParseError) as error:
+    except (OSError, UnicodeDecodeError, ParseError) as error:
         print(f"layout_pictures: FAIL, {error}")
         return 1
     print(f"layout_pictures: {args.out}")
