@@ -276,6 +276,13 @@ Domain off is a state of the supplies, not a timing mode. The switched registers
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and at FF (0.77 V, 0 C). Clock uncertainty is 22 ps for setup and 8 ps for hold.
 
+Each clock has a tree of its own from its port on the south edge, with the clock gates inside it. Every memory clock pin is driven by a buffer of its own placed beside the memory. The figure below shows both trees.
+
+.. figure:: clock_tree.png
+   :width: 100%
+
+   Clock trees of run 16, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 9 levels with 1,748 cells and ``ring_clk`` has 8 levels with 560 cells, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
+
 Port budgets
 ~~~~~~~~~~~~
 
