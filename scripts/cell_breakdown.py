@@ -84,10 +84,12 @@ def read_lef(paths):
 
 LIB_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
 LIB_PIN = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)")
+LIB_BUS = re.compile(r"^\s*(bus|bundle)\s*\(")
 LIB_DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)")
 LIB_FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
 LIB_STORAGE = re.compile(r"^\s*(ff|latch|ff_bank|latch_bank)\s*\(")
 LIB_GATE = re.compile(r"^\s*clock_gating_integrated_cell\s*:")
+LIB_CLOCK = re.compile(r"^\s*clock\s*:\s*\"?true\b")
 
 
 def read_liberty(paths):
@@ -106,7 +108,10 @@ def read_liberty(paths):
                     continue
                 match = LIB_PIN.match(line)
                 if match:
-                    pin = cell["pins"].setdefault(match.group(1), {"direction": None, "function": None})
+                    pin = cell["pins"].setdefault(match.group(1), {"direction": None, "function": None, "clock": False})
+                elif LIB_BUS.match(line):
+                    # the memories' buses are not read, and their attributes must not reach the pin before them
+                    pin = None
                 elif LIB_STORAGE.match(line):
                     cell["storage"] = True
                 elif LIB_GATE.match(line):
@@ -115,6 +120,8 @@ def read_liberty(paths):
                     pin["direction"] = LIB_DIRECTION.match(line).group(1)
                 elif pin is not None and LIB_FUNCTION.match(line):
                     pin["function"] = LIB_FUNCTION.match(line).group(1)
+                elif pin is not None and LIB_CLOCK.match(line):
+                    pin["clock"] = True
     if not cells:
         raise ParseError("no cells in " + " ".join(paths))
     return cells
@@ -137,6 +144,7 @@ def liberty_role(cell):
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
 RECT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SECTION = re.compile(r"^(COMPONENTS|PINS|NETS|REGIONS|BLOCKAGES)\s+(\d+)\s*;$")
+PIN_PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_def(path, nets=True):
@@ -238,6 +246,8 @@ def read_pin(statement, pins, path, number):
     for index, word in enumerate(words[:-1]):
         if word == "+" and words[index + 1] in ("DIRECTION", "USE") and index + 2 < len(words):
             pin[words[index + 1].lower()] = words[index + 2].rstrip(";")
+    placed = PIN_PLACED.search(statement)
+    pin["position"] = tuple(map(int, placed.groups())) if placed else None
     pins[unescape(words[1])] = pin
 
 
