@@ -164,6 +164,45 @@ clock_picture_bad_inputs:
 
 .PHONY: pictures cell_breakdown cell_breakdown_bad_inputs clock_picture_bad_inputs
 
+# power at the workload by group of cells, from the sign-off's power table of the same DEF
+POWER_SPLIT = $(PYTHON) -B scripts/power_split.py --lef $(CELL_LEF) --liberty $(CLOCK_LIBERTY) --config signoff/hpe.toml
+
+power_split: $(RESULTS_DIR)/finish.def $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json
+	@mkdir -p $(LAYOUT_DOC_DIR)
+	$(POWER_SPLIT) --def $< --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --out $(LAYOUT_DOC_DIR)/power_split.rst
+
+# A small layout with its power table and report must pass. Each case then breaks one of
+# them, as table:report:message, and must fail for its own reason: an instance that the DEF
+# lacks, a placed cell that the table lacks, another cell for one instance, a decap with
+# power, a line that can't be read, a total 0.2 mW off, a report of another DEF, and a table
+# that is not there.
+POWER_CASE := tests/cases/power_split
+POWER_BAD_CASES := extra:good:'not in the DEF' missing:good:'not in the power table' \
+  other_cell:good:'with another cell' filler_power:good:'which no group takes' \
+  broken:good:'line not understood' good:off:'which disagree' good:other_def:'is not the DEF' \
+  absent:good:'No such file'
+
+power_split_bad_inputs:
+	@mkdir -p build/power_split
+	@$(POWER_SPLIT) --def $(POWER_CASE).def --instances $(POWER_CASE)_good.tsv --report $(POWER_CASE)_good.json \
+	  > build/power_split/good.log 2>&1 \
+	  || { cat build/power_split/good.log; echo "power_split_bad_inputs: FAIL, the good case failed"; exit 1; }
+	@cat build/power_split/good.log
+	@for case in $(POWER_BAD_CASES); do \
+	  table=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=build/power_split/$$table-$$report.log; \
+	  if $(POWER_SPLIT) --def $(POWER_CASE).def --instances $(POWER_CASE)_$$table.tsv \
+	    --report $(POWER_CASE)_$$report.json > $$log 2>&1; then \
+	    cat $$log; echo "power_split_bad_inputs: FAIL, table $$table with report $$report passed"; exit 1; fi; \
+	  cat $$log; \
+	  grep -q "$$expected" $$log \
+	    || { echo "power_split_bad_inputs: FAIL, table $$table with report $$report not for its defect"; exit 1; }; \
+	done
+	@echo "power_split_bad_inputs: the split failed as expected"
+
+.PHONY: power_split power_split_bad_inputs
+
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
@@ -278,6 +317,7 @@ ci:
 	$(MAKE) bist_time_bad_inputs
 	$(MAKE) cell_breakdown_bad_inputs
 	$(MAKE) clock_picture_bad_inputs
+	$(MAKE) power_split_bad_inputs
 	$(MAKE) async_checks
 	$(MAKE) async_checks_bad_inputs
 	scripts/listed.sh async_fetch_at_iso $(MAKE) async_fetch_at_iso
@@ -291,6 +331,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish
 	@mkdir -p $(RESULTS_DIR)
 	$(SIGNOFF) run signoff/hpe.toml $(SIGNOFF_FLAGS); echo $$? > $(RESULTS_DIR)/signoff.status
+	scripts/listed.sh power_split $(MAKE) power_split
 	scripts/listed.sh bench $(MAKE) bench
 	scripts/listed.sh floorplan_check $(MAKE) check_floorplan
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
