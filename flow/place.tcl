@@ -13,6 +13,46 @@ global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY
 # a buffer at every port but the clocks; those behind the output clamps join the strip
 buffer_ports
 keep_domains
+
+# Each input's buffer is placed at its pin, and its pin net is kept from repair, so that the
+# net stays short. A long pin net's wire delay grows with the input transition, which the
+# block's timing models cannot follow.
+set block [ord::get_db_block]
+set strip [lindex [[$block findRegion $AO_REGION] getBoundaries] 0]
+set core [$block getCoreArea]
+set pin_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in $CLOCK_PORTS || $name in $CASE_PORTS} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    error "place: input $name has no buffer of its own"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set pin_box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  if {[$buffer getGroup] eq "NULL"} {
+    set y [expr {max($y, [$strip yMax])}]
+  } else {
+    set y [expr {min($y, [$strip yMax] - 2 * $height)}]
+  }
+  $buffer setLocation $x $y
+  lappend pin_buffers $buffer
+}
+detailed_placement
+foreach buffer $pin_buffers {
+  [[$buffer findITerm A] getNet] setDoNotTouch 1
+}
+puts "place: [llength $pin_buffers] input buffers at their pins"
 estimate_parasitics -placement
 repair_electrical
 keep_domains
