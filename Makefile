@@ -31,7 +31,7 @@ synth_inputs := $(sort $(wildcard rtl/*.sv macros/*.sv constraints/*.sdc tools/s
 floorplan_inputs := $(NETLIST) $(SDC_INPUTS) $(SETTINGS) flow/floorplan.tcl flow/scan_insert.tcl \
   flow/macro_place.tcl flow/pdn.tcl flow/power_sources.tcl
 place_inputs := $(SDC_INPUTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl
-cts_inputs := $(SDC_INPUTS) $(SETTINGS) flow/cts.tcl
+cts_inputs := $(SDC_INPUTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl
 route_inputs := $(SDC_INPUTS) $(SETTINGS) flow/route.tcl
 finish_inputs := $(SDC_INPUTS) $(SETTINGS) flow/finish.tcl flow/merge_gds.py
 eco_inputs := $(SDC_INPUTS) $(SETTINGS) flow/eco.tcl
@@ -284,7 +284,7 @@ signoff: finish
 DFT_DIR := build/dft
 DFT_NETLIST ?= $(RESULTS_DIR)/finish.v
 DFT_DEF ?= $(RESULTS_DIR)/finish.def
-DFT_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
+DFT_CHAINS ?= $(RESULTS_DIR)/scan_chains_cts.txt
 DFT_UPF ?= upf/hpe.upf
 DFT_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \

@@ -50,6 +50,7 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST -sink_clust
 
 keep_domains
 detailed_placement
+source $FLOW_DIR/scan_order.tcl
 estimate_parasitics -placement
 read_constraints_behind_tree
 report_clock_skew -setup -corner slow > $REPORTS_DIR/cts_skew.rpt

@@ -1,0 +1,269 @@
+# Chains are cut again behind the tree so that neighbours share the driver of their clock
+# pins. Their shift paths then see no skew between branches and need far fewer hold cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc clock_port {net} {
+  global clock_cache
+  if {[info exists clock_cache($net)]} {
+    return $clock_cache($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port [$bterm getName]
+    }
+  }
+  set driver [driver_of $net]
+  if {$port eq "" && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set inputs [signal_inputs $inst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      set port [clock_port [[$inst findITerm CLK] getNet]]
+    } elseif {[llength $inputs] == 1} {
+      set port [clock_port [[lindex $inputs 0] getNet]]
+    }
+  }
+  set clock_cache($net) $port
+  return $port
+}
+
+# the input on the way to a scan output that the chain's last flop drives, through the
+# port buffer, repair buffers and the clamp
+proc chain_end_pin {net last depth} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || $depth > 16} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {![is_buffer $inst] && ![regexp {^AND2} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [signal_inputs $inst] {
+    set source [driver_of [$iterm getNet]]
+    if {$source ne "NULL" && [$source getInst] eq $last} {
+      return $iterm
+    }
+    set found [chain_end_pin [$iterm getNet] $last [expr {$depth + 1}]]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+proc shared_clocks {members} {
+  set shared 0
+  foreach first [lrange $members 0 end-1] second [lrange $members 1 end] {
+    if {[[$first findITerm CLK] getNet] eq [[$second findITerm CLK] getNet]} {
+      incr shared
+    }
+  }
+  return $shared
+}
+
+# Groups of flops on one clock net are walked in a serpentine over their centres, and the
+# flops of a group along the direction of travel. The band height h minimises the length of
+# the walk, about W*H/h across the bands and n*h/3 within them for n groups in W by H.
+proc clock_walk {flops} {
+  global dbu
+  foreach inst $flops {
+    lappend groups([[[$inst findITerm CLK] getNet] getName]) $inst
+  }
+  set centres {}
+  foreach net [lsort [array names groups]] {
+    set x 0
+    set y 0
+    foreach inst $groups($net) {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $groups($net)]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
+  }
+  set xs [lmap centre $centres {lindex $centre 0}]
+  set ys [lmap centre $centres {lindex $centre 1}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - $bottom)}]
+  set band [expr {max($dbu, round(sqrt(3.0 * $area / [llength $centres])))}]
+  puts [format "scan order: %d clock nets, band %.1f um" [llength $centres] [expr {double($band) / $dbu}]]
+
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre x y net
+    set row [expr {($y - $bottom) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $net]
+  }
+  set walk {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lassign $item row key net
+    set inside {}
+    foreach inst $groups($net) {
+      lassign [$inst getLocation] x y
+      lappend inside [list [expr {$row % 2 ? -$x : $x}] $y $inst]
+    }
+    lappend walk {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $inside]] {lindex $entry 2}]
+  }
+  return $walk
+}
+
+# a net left without loads goes, with the buffers and inverters that fed only it
+proc drop_unloaded {name} {
+  global removed_cells removed_nets
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {[llength [$net getITerms]] > ($driver ne "NULL")} {
+      return
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      incr removed_nets
+      return
+    }
+    set inst [$driver getInst]
+    set inputs [signal_inputs $inst]
+    if {![is_buffer $inst] || [llength $inputs] != 1 || [$inst isDoNotTouch]} {
+      return
+    }
+    set input_net [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_cells
+    incr removed_nets
+    set net $input_net
+  }
+}
+
+# chains as placement stitched them
+set previous_order $RESULTS_DIR/scan_chains.txt
+set file [open $previous_order]
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain (\d+) (\w+) (\w+) \d+ } $line -> chain domain clock]} {
+    set before($chain) {}
+    set before_key($chain) $domain,$clock
+  } elseif {[regexp {^  (\S+)$} $line -> name] && [info exists chain]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan order: $name of chain $chain in $previous_order is not in the design"
+    }
+    lappend before($chain) $inst
+  } else {
+    error "scan order: line not understood in $previous_order: $line"
+  }
+}
+close $file
+
+# the net at the head of each chain and the pin at its end stay where they are
+set chains [lsort -integer [array names before]]
+set shared_before 0
+foreach chain $chains {
+  set head($chain) [[[lindex $before($chain) 0] findITerm SI] getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan order: scan_out\[$chain\] is missing or unconnected"
+  }
+  set tail($chain) [chain_end_pin [$port getNet] [lindex $before($chain) end] 0]
+  if {$head($chain) eq "NULL" || $tail($chain) eq "NULL"} {
+    error "scan order: chain $chain has no head net or no end pin as placement stitched it"
+  }
+  incr shared_before [shared_clocks $before($chain)]
+}
+
+# flops by domain and clock, with the chain counts of the placement
+set ao_group [$block findGroup $AO_REGION]
+set total_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [expr {[$inst getGroup] eq $ao_group ? "AO" : "SW"}]
+  lappend flops($domain,[clock_port [[$inst findITerm CLK] getNet]]) $inst
+  lappend unloaded [[[$inst findITerm SI] getNet] getName]
+  incr total_flops
+}
+set wanted [list SW,$SCAN_CLOCK_SW $SCAN_CHAINS_SW AO,$SCAN_CLOCK_AO $SCAN_CHAINS_AO]
+foreach key [array names flops] {
+  if {![dict exists $wanted $key]} {
+    error "scan order: [llength $flops($key)] flops in domain and clock $key have no chain"
+  }
+}
+
+# walk, cut and stitch each set
+set chain 0
+set shared_after 0
+set removed_cells 0
+set removed_nets 0
+set out [open $RESULTS_DIR/scan_chains_cts.txt w]
+foreach {key count} $wanted {
+  lassign [split $key ,] domain clock
+  set walk [clock_walk $flops($key)]
+  set total [llength $walk]
+  for {set part 0} {$part < $count} {incr part} {
+    if {$before_key($chain) ne $key} {
+      error "scan order: chain $chain was on $before_key($chain) at placement, now on $key"
+    }
+    set members [lrange $walk [expr {$total * $part / $count}] [expr {$total * ($part + 1) / $count - 1}]]
+
+    # a synchronizer's first stage never ends a chain
+    set end [expr {[llength $members] - 1}]
+    while {$end > 0 && [regexp $SYNC_FIRST_STAGE [[lindex $members $end] getName]]} {
+      incr end -1
+    }
+    if {$end < [llength $members] - 1} {
+      set members [concat [lrange $members 0 $end-1] [lrange $members $end+1 end] [list [lindex $members $end]]]
+    }
+    if {[regexp $SYNC_FIRST_STAGE [[lindex $members end] getName]]} {
+      error "scan order: chain $chain can only end on a synchronizer"
+    }
+
+    set previous $head($chain)
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        error "scan order: [$inst getName] has no net on QN"
+      }
+    }
+    lappend unloaded [[$tail($chain) getNet] getName]
+    $tail($chain) connect $previous
+    incr shared_after [shared_clocks $members]
+
+    puts $out "chain $chain $domain $clock [llength $members] scan_in\[$chain\] scan_out\[$chain\]"
+    foreach inst $members {
+      puts $out "  [$inst getName]"
+    }
+    incr chain
+  }
+}
+close $out
+if {$chain != [llength $chains]} {
+  error "scan order: $chain chains cut, $previous_order has [llength $chains]"
+}
+
+foreach name [lsort -unique $unloaded] {
+  drop_unloaded $name
+}
+set pairs [expr {$total_flops - $chain}]
+puts "scan order: $shared_after of $pairs neighbours share a clock net, $shared_before as placement stitched them"
+puts "scan order: $removed_cells buffers and $removed_nets nets left without loads removed, order in $RESULTS_DIR/scan_chains_cts.txt"
