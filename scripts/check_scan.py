@@ -224,6 +224,10 @@ def main():
         print("chain %2d %s %s length %d, last %s, %s" % (index, chain["domain"], chain["clock"], chain["length"],
                                                           chain["members"][-1] if chain["members"] else "-", state))
     print("scan flops: %d in the netlist, %d on chains" % (len(scan_flops), len(seen)))
+    pairs = [(first, second) for chain in chains for first, second in zip(chain["members"], chain["members"][1:])
+             if first in netlist.instances and second in netlist.instances]
+    shared = sum(netlist.pin_net(first, "CLK") == netlist.pin_net(second, "CLK") for first, second in pairs)
+    print("neighbours on one clock net: %d of %d" % (shared, len(pairs)))
     print("scan enable: %d buffers and inverters, depth %d, largest fanout %d, %d flops on the port net"
           % (len(tree_cells), depth, fanout, direct))
     for fault in faults:
