@@ -47,28 +47,47 @@ proc clock_port {net} {
   return $port
 }
 
-# the input on the way to a scan output that the chain's last flop drives, through the
-# port buffer, repair buffers and the clamp
-proc chain_end_pin {net last depth} {
+# inputs on the way from a scan output back to the chain's last flop, through the port
+# buffer, repair buffers and the clamp
+proc chain_end_path {net last depth} {
   set driver [driver_of $net]
   if {$driver eq "NULL" || $depth > 16} {
-    return NULL
+    return {}
   }
   set inst [$driver getInst]
   if {![is_buffer $inst] && ![regexp {^AND2} [[$inst getMaster] getName]]} {
-    return NULL
+    return {}
   }
   foreach iterm [signal_inputs $inst] {
     set source [driver_of [$iterm getNet]]
     if {$source ne "NULL" && [$source getInst] eq $last} {
-      return $iterm
+      return [list $iterm]
     }
-    set found [chain_end_pin [$iterm getNet] $last [expr {$depth + 1}]]
-    if {$found ne "NULL"} {
-      return $found
+    set path [chain_end_path [$iterm getNet] $last [expr {$depth + 1}]]
+    if {[llength $path] > 0} {
+      return [concat [list $iterm] $path]
     }
   }
-  return NULL
+  return {}
+}
+
+# Repair can put a buffer on the last flop's output that also drives logic, so the end of
+# the chain is taken at the input nearest that flop whose cells after it serve the scan
+# output alone.
+proc chain_end_pin {net last} {
+  set path [chain_end_path $net $last 0]
+  if {[llength $path] == 0} {
+    return NULL
+  }
+  set pin [lindex $path 0]
+  foreach closer [lrange $path 1 end] {
+    set below [$pin getNet]
+    if {[llength [$below getITerms]] != 2 || [llength [$below getBTerms]] > 0} {
+      break
+    }
+    set pin $closer
+  }
+  return $pin
 }
 
 proc shared_clocks {members} {
@@ -82,8 +101,8 @@ proc shared_clocks {members} {
 }
 
 # Groups of flops on one clock net are walked in a serpentine over their centres, and the
-# flops of a group along the direction of travel. The band height h minimises the length of
-# the walk, about W*H/h across the bands and n*h/3 within them for n groups in W by H.
+# flops of a group nearest first from where the walk stands. The band height h minimises the
+# length of the walk, about W*H/h across the bands and n*h/3 within them for n groups in W by H.
 proc clock_walk {flops} {
   global dbu
   foreach inst $flops {
@@ -115,14 +134,30 @@ proc clock_walk {flops} {
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $net]
   }
   set walk {}
+  set here [list [tcl::mathfunc::min {*}$xs] $bottom]
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lassign $item row key net
-    set inside {}
-    foreach inst $groups($net) {
-      lassign [$inst getLocation] x y
-      lappend inside [list [expr {$row % 2 ? -$x : $x}] $y $inst]
+    set left {}
+    foreach inst $groups([lindex $item 2]) {
+      lappend left [list {*}[$inst getLocation] $inst]
     }
-    lappend walk {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $inside]] {lindex $entry 2}]
+    while {[llength $left] > 0} {
+      lassign $here here_x here_y
+      set nearest 0
+      set index 0
+      foreach entry $left {
+        lassign $entry x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$index == 0 || $distance < $shortest} {
+          set shortest $distance
+          set nearest $index
+        }
+        incr index
+      }
+      set entry [lindex $left $nearest]
+      lappend walk [lindex $entry 2]
+      set here [lrange $entry 0 1]
+      set left [lreplace $left $nearest $nearest]
+    }
   }
   return $walk
 }
@@ -183,7 +218,7 @@ foreach chain $chains {
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "scan order: scan_out\[$chain\] is missing or unconnected"
   }
-  set tail($chain) [chain_end_pin [$port getNet] [lindex $before($chain) end] 0]
+  set tail($chain) [chain_end_pin [$port getNet] [lindex $before($chain) end]]
   if {$head($chain) eq "NULL" || $tail($chain) eq "NULL"} {
     error "scan order: chain $chain has no head net or no end pin as placement stitched it"
   }
