@@ -46,6 +46,33 @@ keep_domains
 detailed_placement
 puts "cts: $macro_buffers memory clock pins behind buffers of their own"
 
+# Placement leaves a clock gate near its enable logic, and the gated branches set the tree's
+# insertion delay, since every other branch is balanced to them. Each gate moves to the middle
+# of the registers that it clocks, so that its branch starts among them.
+set moved 0
+foreach inst [$block getInsts] {
+  set gate_clock [$inst findITerm GCLK]
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || $gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [lmap iterm [[$gate_clock getNet] getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : [$iterm getInst]}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $inst setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
+  incr moved
+}
+keep_domains
+detailed_placement
+puts "cts: $moved clock gates in the middle of their registers"
+
 clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST -sink_clustering_enable {*}$::env(CTS_ARGS)
 
 keep_domains

@@ -42,7 +42,8 @@ set SOUTH_RESULT_START 0.56
 # routing layers
 # M1 carries cell pins and rails only
 set MIN_ROUTING_LAYER M2
-set MIN_CLK_ROUTING_LAYER M4
+# clock wires on M5 to M7, whose resistance is 12 to 19 ohm/um against 20 to 46 below
+set MIN_CLK_ROUTING_LAYER M5
 set MAX_ROUTING_LAYER M7
 set MAX_SUPPLY_LAYER M9
 
@@ -76,11 +77,13 @@ set SETUP_SLACK_MARGIN 0.0
 set GRT_LAYER_ADJUSTMENT 0.25
 
 # clock tree
-set CTS_BUF_LIST {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set CTS_ROOT_BUF BUFx12_ASAP7_75t_R
-set CTS_CLOCK_LAYER M5
+# At 0.63 V an SLVT BUFx12 stage takes about 35 ps and an RVT one about 65, and the tree has
+# six or seven stages, so its buffers are SLVT (about 2,000 cells, under 2% of the block).
+set CTS_BUF_LIST {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set CTS_ROOT_BUF BUFx12_ASAP7_75t_SL
+set CTS_CLOCK_LAYER M6
 set MACRO_CLOCK_PINS {^(clk|rclk|wclk)$}
-set MACRO_CLOCK_BUFFER BUFx4_ASAP7_75t_R
+set MACRO_CLOCK_BUFFER BUFx4_ASAP7_75t_SL
 set HOLD_SLACK_MARGIN 2
 set HOLD_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
