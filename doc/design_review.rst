@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. Rows C4 to C6 were worked through the design as it stands, each with a bench run: a commit in mid-batch and a cold start against the power-up order, which left the specification and the integration notes without an outcome, and a late ``iso_en``, which showed no fault. No fix eases a requirement.
+Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. Rows C4 to C6 were worked through the design as it stands, each with a bench run: a commit in mid-batch and a cold start against the power-up order, which left the specification and the integration notes without an outcome, and a late ``iso_en``, which showed no fault. No fix eases a requirement. Rows S1 to S5 are the faults found in the same way in the plan of release 1.1, which changes the clock tree, the scan chain order and the input pins of the released layout (run 16) and leaves the RTL as it is.
 
 High marks a case that loses or corrupts data or hangs the engine in ordinary use. Medium marks one that needs an unusual sequence of events or misses a target. Bench runs are named by the testbench's run names, and flow runs by their stage.
 
@@ -89,3 +89,28 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - none
      - No fault. The configuration load crosses clamps that ``iso_en`` also closes, so nothing is loaded while ``iso_en`` is high, and ``cmd_ready`` rises from its register only after the port clamps have opened and that has passed a synchronizer into the core. The specification now says that the load waits for ``iso_en``.
      - ``isolate`` (ports clamped and core not ready while ``iso_en`` is high, power-on reset released after ``POWER``, every beat and request taken once, results match the model)
+   * - S1
+     - The plan asked the timing models to agree with flat timing within 1 ps at every signal port. ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ by 262 to 371 ps at SS, because their bounds are counted without clock latency inside the block, which no arc of a model carries, so the target could never be met.
+     - high
+     - The 1 ps target covers the synchronous signal ports. The three asynchronous inputs keep a listed row of ``make model_compare``, and the integration notes give the top's bound for them and the remedy of flat timing.
+     - ``make model_compare`` on the layout of run 17
+   * - S2
+     - Hold repair had resized 1,715 port buffers of run 16 to delay cells, and both reports counted them as hold cells. A shorter tree turns them back into plain buffers, so the hold cell count falls by that many while the cell count does not move, and a cell target taken from hold savings alone could not be reached.
+     - high
+     - ``make hold_report`` and ``make cell_breakdown`` count the first buffer of every port as a port buffer whatever its master, run 16 is counted again by that rule (14,105 hold cells), and the cell target follows from the hold cells removed.
+     - both reports on run 16 and run 17; ``make hold_report_bad_inputs`` and ``make cell_breakdown_bad_inputs``
+   * - S3
+     - A top closed on the 1.0 views clocks the block's port registers about 150 ps early once the insertion delay falls from 513 ps to about 340 ps, and the worst sign-off path of 1.0 (``bank2_rsp_data[455]``, +1.2 ps) fails by about that much. Test patterns made from the 1.0 chain order no longer apply.
+     - high
+     - The integration notes and the release notes state that 1.1 changes the clock arcs, the insertion delay and the order of every chain, with the figures, so that the top rebalances ``core_clk`` at the block and regenerates its patterns from the new chain file.
+     - ``make views`` and ``make scan_check`` on run 17; Integration notes, Release 1.1 hand-off
+   * - S4
+     - ``make hold_report`` and ``make clock_report`` read the finished layout. The change order adds about a fifth of the hold cells (3,309 in run 16) and routing adds about half again to each branch's clock offset, so an idea judged at clock tree synthesis can miss on the finished layout.
+     - medium
+     - Every idea is judged on the finished layout, which the flow builds in about eight minutes, or by stage reports compared with run 16 at the same stage.
+     - run record "17 Clock tree and hold recovery", with run 16 as the baseline
+   * - S5
+     - The plan relied on a locked testbench and pending list that were not yet in the lock.
+     - medium
+     - The testbench and a pending list are locked before the work starts, and the lock check compares them.
+     - ``signoff run --only lock``
