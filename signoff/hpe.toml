@@ -180,12 +180,12 @@ scheme = "qualified"
 from = ["u_mbist.bist_result"]
 reason = "BIST result, held while bist_ack is high; the always-on side loads it on the synchronized acknowledge"
 
-# scan is stitched by the flow after placement
+# scan is stitched by the flow after placement and ordered again after the clock tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and drives scan_out with zeros through the clamps"
+reason = "scan chains are stitched after global placement and ordered again after clock tree synthesis; the RTL leaves scan_in unread and drives scan_out with zeros through the clamps"
 
 # reserved fields that the specification ignores
 [[allow]]
