@@ -276,12 +276,53 @@ Domain off is a state of the supplies, not a timing mode. The switched registers
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and at FF (0.77 V, 0 C). Clock uncertainty is 22 ps for setup and 8 ps for hold.
 
-Each clock has a tree of its own from its port on the south edge, with the clock gates inside it. Every memory clock pin is driven by a buffer of its own placed beside the memory. The figure below shows both trees.
+Each clock has a tree of its own from its port on the south edge, with the clock gates inside it. The figure below shows both trees.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` port sits at the middle of the south edge. The root buffer is placed right above it, at the top of the always-on strip, and drives the trunk north to the middle of the core, from which the tree fans out to the lanes, the dispatch, the key batch memories in the north and the packer and result buffer in the south. The tree is built from SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), because at 0.63 V an SLVT ``BUFx12`` stage takes 34 to 38 ps against 42 to 74 ps for the RVT stages of run 16. Its wires are routed on M5 to M7 (12 to 19 ohm/um, against 20 to 46 ohm/um on M2 to M4), and the tree is built with M6's values. The leaves aim at a slew of 62.5 ps at SS, which takes out a level of buffers; on a trial layout every register clock pin then saw at most 47 ps at TT, against the 60 ps limit. Before the tree is built, each clock gate is moved to the middle of the registers that it clocks, and each memory clock pin gets an SLVT ``BUFx4`` of its own beside the memory, so that the 25 fF pin loads no register leaf. The 1,021 tree buffers and 28 memory clock buffers of run 17 are SLVT, and the SLVT share is 7.19% of the cells (run 17), against the limit of 28%.
+
+The insertion delay is set by the gated branches, since every other branch is balanced to them. The budget of the latest register at SS, rise, without derates, is as follows, beside the clock path of the latest register of run 17 (``u_packer.g_buffer[0].g_slot[3].record_q[37]``, behind its slot's clock gate), as static timing of the finished layout of run 17 reports it. Each stage counts the cell and the wire that it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - budget (ps)
+     - run 17 (ps)
+   * - port, with the specification's ``BUFx2`` driver and 10 fF, and the wire to the root
+     - 45
+     - 46.2
+   * - root ``BUFx12`` above the port and the trunk to the middle of the core
+     - 40
+     - 39.0
+   * - four buffer levels to the clock gate (``BUFx12``, ``BUFx12``, ``BUFx12``, ``BUFx8``), with their wires
+     - 180
+     - 185.0
+   * - clock gate (``ICGx8DC``)
+     - 25
+     - 24.2
+   * - leaf buffer below the gate (``BUFx4``), with its wire
+     - 45
+     - 41.4
+   * - wire to the register's clock pin
+     - 5
+     - 1.6
+   * - latest register
+     - 340, target at most 350
+     - 337.4
+   * - registers of the ports against their mean, limit 5% of the period (37.04 ps)
+     - 30, the tree's bound with its routing reserve
+     - +11.7 and -19.7
+
+The tree is built with a skew bound of 30 ps, and routing adds about half again to the offset of a branch, mostly behind clock gates. The ``ring_clk`` tree is built in the same way and reaches its registers in 204 to 229 ps at SS (run 17).
 
 .. figure:: clock_tree.png
    :width: 100%
 
-   Clock trees of run 16, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 9 levels with 1,748 cells and ``ring_clk`` has 8 levels with 560 cells, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
+   Clock trees of run 17, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 7 levels with 1,093 cells (792 buffers and 301 clock gates) and ``ring_clk`` has 6 levels with 273 cells (257 buffers and 16 clock gates), against 9 levels with 1,748 cells and 8 levels with 560 cells in run 16, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -394,7 +435,7 @@ Clamps are ``hpe_clamp`` instances in ``u_ao`` on ``VDD_AO``. They force 0 on ev
 Scan
 ----
 
-The design is fully scanned. There are 16 chains in ``PD_SW`` on ``core_clk`` and 2 in ``PD_AO`` on ``ring_clk``, with the flops of each domain shared evenly among its chains. The plan's figure of about 750 flops a chain assumed some 13,000 flops; the synthesized design has about 29,700, so the switched chains hold about 1,740 flops each and the always-on chains about 750 (run 06 and the scan plan check). Every chain stays in one domain and on one clock. The chains are stitched by location after the first global placement, and no chain ends on the first stage of a synchronizer. Clock gates take ``test_mode`` as their test enable, so every flop is clocked during shift. The macros are not on the chains and are tested by BIST. A project script simulates a shift through every chain.
+The design is fully scanned. There are 16 chains in ``PD_SW`` on ``core_clk`` and 2 in ``PD_AO`` on ``ring_clk``, with the flops of each domain shared evenly among its chains. The plan's figure of about 750 flops a chain assumed some 13,000 flops; the synthesized design has about 29,700, so the switched chains hold about 1,740 flops each and the always-on chains about 750 (run 06 and the scan plan check). Every chain stays in one domain and on one clock. The chains are first stitched by location after the first global placement and are cut again behind the clock tree, before timing repair. The flops of each domain and clock are then grouped by the net on their clock pins, the groups are walked in a serpentine over their centres and the flops of each group nearest first, and the walk is cut into the same chains, with lengths within one flop of each other. Neighbours then share a clock net wherever the walk allows (28,659 of 29,659 pairs in run 17), so their shift paths see no skew between branches of the tree, and 343 hold cells pad them, against 9,617 in run 16. The scan input buffer at the head of each chain and the clamp or buffer at its scan output are kept, and no chain ends on the first stage of a synchronizer. The final order is in ``scan_chains_cts.txt`` in the build folder and in the scan hand-off file (Integration notes, Scan hand-off file). Clock gates take ``test_mode`` as their test enable, so every flop is clocked during shift. The macros are not on the chains and are tested by BIST. A project script simulates a shift through every chain.
 
 Floorplan
 ---------
@@ -597,9 +638,9 @@ Sizing
 
 Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced.
 
-The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of run 16 has 93,551. Placement, the clock trees, timing repair and hold repair bring the layout of run 16 to 123,672 standard cells, with 8,396 taps and the 20 memories beside them (132,106 placed instances before fillers and decaps). The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition: the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``).
+The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of runs 16 and 17 has 93,551 cells, the 20 memories included (the sign-off counts 93,531 without them). Placement, the clock trees, timing repair and hold repair bring the layout of run 17 to 114,762 standard cells, with 8,396 taps and the 20 memories beside them (123,178 placed instances before fillers and decaps). Run 16 had 123,672 standard cells, of which 14,105 were hold cells. The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition (6,528 in run 17): the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``, which counts the first buffer of each port as a port buffer whatever its master).
 
-The table gives the placed cells of run 16 by unit and kind, as ``make cell_breakdown`` writes it from the finished layout. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
+The table gives the placed cells of run 17 by unit and kind, as ``make cell_breakdown`` writes it from the finished layout. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
 
 .. list-table::
    :header-rows: 1
@@ -617,17 +658,17 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - no unit
      - all
    * - logic
-     - 16,482
-     - 275
-     - 9,677
-     - 16,108
-     - 2,839
-     - 8,960
-     - 3,274
-     - 4,612
-     - 43
+     - 16,558
+     - 273
+     - 9,622
+     - 16,126
+     - 2,832
+     - 8,993
+     - 3,216
+     - 4,589
+     - 42
      - 0
-     - 62,270
+     - 62,251
    * - registers
      - 7,872
      - 2,112
@@ -653,53 +694,53 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 317
    * - clock tree buffers
-     - 181
-     - 68
-     - 4
-     - 244
-     - 29
-     - 241
-     - 544
-     - 112
-     - 568
-     - 0
-     - 1,991
-   * - hold cells
-     - 2,435
-     - 4,315
-     - 171
-     - 1,187
-     - 218
-     - 6,103
-     - 845
-     - 549
-     - 0
-     - 0
-     - 15,823
-   * - port buffers
+     - 179
+     - 17
      - 1
-     - 223
-     - 2
+     - 69
+     - 15
+     - 184
+     - 257
+     - 95
+     - 232
+     - 0
+     - 1,049
+   * - hold cells
+     - 812
+     - 3,187
+     - 25
+     - 29
+     - 258
+     - 2,127
+     - 45
+     - 45
+     - 0
+     - 0
+     - 6,528
+   * - port buffers
+     - 6
+     - 1,923
+     - 0
      - 5
      - 0
      - 3
-     - 647
-     - 221
+     - 648
+     - 272
      - 0
      - 0
-     - 1,102
+     - 2,857
    * - other repair buffers
-     - 2,359
-     - 238
-     - 380
-     - 2,368
-     - 1,309
-     - 2,170
-     - 1,703
-     - 1,359
-     - 8
+     - 2,252
+     - 203
+     - 344
+     - 2,341
+     - 1,246
+     - 2,222
+     - 1,690
+     - 1,180
+     - 7
      - 0
-     - 11,894
+     - 11,485
    * - taps and tie cells
      - 572
      - 0
@@ -737,17 +778,17 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 0
    * - placed cells
-     - 30,174
-     - 7,231
-     - 10,986
-     - 28,512
-     - 5,523
-     - 22,577
-     - 8,542
-     - 9,528
-     - 619
+     - 28,523
+     - 7,715
+     - 10,744
+     - 27,170
+     - 5,479
+     - 18,629
+     - 7,385
+     - 8,856
+     - 281
      - 8,396
-     - 132,088
+     - 123,178
    * - of which unit by name
      - 8,730
      - 2,112
@@ -755,11 +796,11 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 8,600
      - 1,136
      - 5,104
-     - 6,221
+     - 5,125
      - 2,675
      - 0
      - 0
-     - 35,330
+     - 34,234
    * - fillers
      - 0
      - 0
@@ -770,8 +811,8 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 0
-     - 62,816
-     - 62,816
+     - 58,591
+     - 58,591
    * - decaps
      - 0
      - 0
@@ -782,8 +823,8 @@ The table gives the placed cells of run 16 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 0
-     - 76,045
-     - 76,045
+     - 76,977
+     - 76,977
 
 References
 ----------
