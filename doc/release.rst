@@ -1,10 +1,64 @@
 Release notes
 =============
 
-Release 1.0 of the hash-probe engine is the commit tagged ``v1.0``. It holds the RTL, the testbench, the constraints of the ``func``, ``shift`` and ``bist`` modes, the UPF, the synthesis and layout scripts and the sign-off configuration from which ``make`` rebuilds the signed-off block and its hand-off views. The layout is that of run 16 (commit f1b78f8). The commits after f1b78f8 change only documents, the sign-off's list of open items and the targets that check the views, none of which the synthesis or the layout reads, so the layout, netlists and views built at the release commit are those of run 16.
+Release 1.1
+-----------
+
+Release 1.1 is commit 88ac33c. It changes the flow only: the RTL and the bench are those of release 1.0, and the synthesized netlist is the same, byte for byte. Its layout is that of run 17 (run record "17 Clock tree and hold recovery"), built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 24aedeb with an empty build folder, which gave SIGNOFF PASS with 29 checks and renewed ``runs/signoff.csv``. ``signoff run signoff/hpe.toml --release`` on a copy of that build at commit 88ac33c gave SIGNOFF PASS with 30 checks (frozen, antenna, levels and faults not applicable) and the record 20 of 20, in 4,422 s. Commit 88ac33c differs from 24aedeb only in ``runs/signoff.csv``; the commits after 88ac33c change only documents and pictures.
+
+What changed in the flow:
+
+- The core_clk and ring_clk trees are built from SLVT buffers, the memory clock buffers are SLVT, the clock wires lie on M5 to M7, the leaves aim at a slew of 62.5 ps at SS, and each clock gate is moved to the middle of its registers before the tree is built (Specification, Clock tree).
+- The scan chains are ordered again behind the clock tree, so that neighbours share a clock net (28,659 of 29,659 pairs). Chain counts, domains, clocks and lengths are unchanged; the order of every chain has changed.
+- Each synchronous input's first buffer is placed at its pin and its pin net is kept from repair.
+- ``make hold_report`` and ``make cell_breakdown`` count the first buffer of each port as a port buffer whatever its master; ``make power_split`` divides the sign-off's power; ``make pictures`` draws the clock trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.0 (run 16)
+     - target of 1.1
+     - release 1.1 (run 17)
+   * - hold cells, port buffers counted apart (``make hold_report``)
+     - 14,105 (recount)
+     - at most 7,052
+     - 6,528 (input 3,122, scan 343, register 3,063), and 2,857 port buffers
+   * - placed standard cells (``scripts/utilization.py``)
+     - 123,672
+     - at most 116,095
+     - 114,762
+   * - core_clk insertion at SS, latest register, rise (``make clock_report``)
+     - 513.3 ps
+     - at most 350 ps
+     - 337.4 ps (291.99 to 337.40)
+   * - setup slack at SS, sign-off, func and bist
+     - +1.2 ps
+     - at least +10 ps
+     - +19.5 ps
+   * - power at the workload, sign-off
+     - 270.0 mW
+     - no higher, and split
+     - 267.2 mW: clock tree 15.33, registers 43.98, logic 21.37, memories 103.82 and 80.00 added by the sign-off, leakage 2.74 (``make power_split``)
+   * - timing models against flat timing, synchronous signal ports (``make model_compare``)
+     - up to 1.92 ps optimistic
+     - within 1 ps at every one
+     - within 1 ps at every one
+
+Every figure of run 17 above comes from the clean-clone build of commit 24aedeb. Hold slack is +7.2 ps at FF and +18.0 ps at SS, port skew 17.1 ps at SS against 37.04 ps, the static drop 2.26% on ``VDD_SW``, 2.22% on ``VSS`` and 0.15% on ``VDD_AO``, the SLVT share 7.19%, and the die outline unchanged. The project's own checks of the ``make signoff`` recipe passed on that build: the bench (23 runs), floorplan, scan plan, scan shift through all 18 chains with the new scan hand-off file, clamps (719 of 719), SLVT share, ``xcheck`` and ``offcheck``, clock and hold reports, the asynchronous input assertions, the BIST timer, the exceptions report, utilization and the hand-off views.
+
+Hand-off of the changed tree: the timing models of 1.1 carry new clock arcs. The core_clk insertion delay at SS falls from 455.1 to 513.3 ps to 292.0 to 337.4 ps, and at FF from 241.8 to 284.2 ps to 173.4 to 207.7 ps; ring_clk at SS falls from 342.8 to 373.9 ps to 204.1 to 229.2 ps. A top closed on the 1.0 views must rebalance core_clk and ring_clk at this block from the 1.1 views. The order of every scan chain has changed, so the top must regenerate its scan patterns from the new ``hpe.scan`` of ``make views``; the chain count (18), lengths (1,760 or 1,761 and 756), ports, clocks and domains are unchanged.
+
+What stays open: ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only (246, 144 and 144 ps at SS; 165, 91 and 90 ps at FF), whose bounds inside the block ignore clock latency, which a model cannot carry; the top times them flat with ``hpe.v`` and ``hpe.spef`` (Integration notes, Timing models). Without the ``BUFx2`` drivers of the closure, four ``ring_in`` bits miss hold at FF by up to 2.26 ps, so the top must bring each input at least such a driver's delay. The known limits of release 1.0 below still apply, except those on setup margin and on the model optimism at the synchronous inputs, which 1.1 removes.
+
+Release 1.0
+-----------
+
+Release 1.0 of the hash-probe engine is commit e0f0c06 (no tag of it is in the repository). It holds the RTL, the testbench, the constraints of the ``func``, ``shift`` and ``bist`` modes, the UPF, the synthesis and layout scripts and the sign-off configuration from which ``make`` rebuilds the signed-off block and its hand-off views. The layout is that of run 16 (commit f1b78f8). The commits after f1b78f8 change only documents, the sign-off's list of open items and the targets that check the views, none of which the synthesis or the layout reads, so the layout, netlists and views built at the release commit are those of run 16.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/hpe.toml --release`` gave SIGNOFF PASS for ``hpe`` at commit 5d2d31b, with 30 checks passed and frozen, antenna, levels and faults not applicable, in 5,763 s. It judged a copy of the build that ``make signoff`` had made from a clean clone of commit f1b78f8 with an empty build folder. At a release the coverage and mutant checks count only the twelve runs of the design's own bench, and they gave 99.26% of lines and 98.46% of branches, and 27 of 30 and 18 of 20 mutants (90% each, where the bars are 85% and 70%). The record check found every figure within its bounds of ``runs/signoff.csv`` (20 of 20). The release commit differs from commit 5d2d31b in documents, in the targets that compare the timing models with flat timing, and in the one row of ``signoff/pending`` that lists that comparison. The same release run at the release commit, e0f0c06, on another copy of that build, gave SIGNOFF PASS with the same 30 checks in 6,228 s, and its record check passed 20 of 20.
 
@@ -13,7 +67,7 @@ The whole sign-off had passed before, at commit 6adf7d7 on the build that ``make
 The project's own checks passed on the same build. They are the two power-off checks of the specification on the final netlist and UPF, ``make offcheck`` (four-state simulation with the domain off three times, outputs at their clamp values and the ring working, then probe batches that match the reference model) and ``make clamp_check`` (719 of 719 nets that leave the switched domain pass a clamp), and also ``make xcheck``, scan shift through all 18 chains, the floorplan and scan plan checks, the SLVT share, utilization, the clock and hold cell reports, the asynchronous input assertions, the BIST timer, the exceptions report and the hand-off views. The comparison of the timing models with flat timing (``make model_compare``) was added after that run and ran on a copy of the same build, where it fails as listed below.
 
 Figures
--------
+~~~~~~~
 
 Every figure is from run 16 and its whole sign-off unless the table names another source. Memory views are typical-only, so the figures that rest on them (macro timing, power and IR drop) are estimates.
 
@@ -111,17 +165,17 @@ Every figure is from run 16 and its whole sign-off unless the table names anothe
      - ``make model_compare``
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/hpe/views/`` from the finished database of the layout and checks them against each other (Integration notes, Hand-off views). They are the GDS, the final netlist with the macros, clamps, taps and fillers as instances, the UPF, the abstract (LEF), a timing model of the ``func`` mode at SS and one at FF, each written in a session that loads only its own corner, the parasitics, the constraints as the block was closed, and the scan chain file (Integration notes, Scan hand-off file). One parasitics file serves both corners, because the kit's extraction rules describe a single corner. The BIST sequence and its times are given in the Integration notes, Memory BIST. No view is committed.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout with an empty build folder, ``make signoff`` synthesizes the RTL, builds the layout to GDS through the change order stage, runs the whole sign-off and then the project's own checks. On this machine it took about 2 h 20 min for run 16: about 8 minutes to the GDS with 8 threads, 6,640 s for the sign-off command, most of it the timing audit of the three modes, and about 18 minutes for the own checks. ``make signoff SIGNOFF_FLAGS=--release`` runs the whole sign-off with its release bars. The test command of CI, ``make ci``, takes about 15 minutes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The memories have typical views only. Their timing at SS and FF, the power and the IR drop rest on them and are estimates. The constraints derate their cell delays by 10% at both corners (Specification, Memories).
 - Setup at SS holds by 1.2 ps in the sign-off, against 4.0 ps in the flow's own extraction, so a change to the layout must be signed off again in full.

@@ -491,17 +491,17 @@ The strip holds the two always-on chains (about 1,500 flops, about 440 um2), the
 .. figure:: placement.png
    :width: 100%
 
-   Placement of run 16, with each cell coloured by its unit (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
+   Placement of run 17, with each cell coloured by its unit (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
 
 .. figure:: routed.png
    :width: 100%
 
-   Signal wires of run 16 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
+   Signal wires of run 17 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
 
 .. figure:: congestion.png
    :width: 100%
 
-   Global-route congestion of run 16 after repair, from the router's congestion report (``make pictures``). The router reported 137 gcell edges (gcells 0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 138 tracks in all, and every one of them still has free tracks. Each is marked by a 3 um square. Most of them lie at the pin edges of the result memories.
+   Global-route congestion of run 17 after repair, from the router's congestion report (``make pictures``). The router reported 185 gcell edges (gcells 0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 196 tracks in all, and every one of them still has free tracks. Each is marked by a 3 um square.
 
 Pins
 ~~~~
@@ -581,17 +581,17 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop
 .. figure:: ir_vdd_sw.png
    :width: 100%
 
-   Static drop on ``VDD_SW`` in run 16 at the peak workload, from the ir check of the whole sign-off of commit f1b78f8 (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 15.8 mV (2.26%) against 16.8 mV (2.4%).
+   Static drop on ``VDD_SW`` in run 17 at the peak workload, from the ir check of the whole sign-off of commit 24aedeb (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 15.8 mV (2.26%) against 16.8 mV (2.4%).
 
 .. figure:: ir_vss.png
    :width: 100%
 
-   Static drop on ``VSS`` in run 16, drawn in the same way. The worst is 14.6 mV (2.08%).
+   Static drop on ``VSS`` in run 17, drawn in the same way. The worst is 15.5 mV (2.22%).
 
 .. figure:: ir_vdd_ao.png
    :width: 100%
 
-   Static drop on ``VDD_AO`` in run 16, drawn in the same way. The worst is 1.1 mV (0.16%).
+   Static drop on ``VDD_AO`` in run 17, drawn in the same way. The worst is 1.0 mV (0.15%).
 
 Budgets
 -------

@@ -2,54 +2,56 @@
 
 The hash-probe engine of a last-level cache slice. It takes batches of 64-bit keys from the slice's mesh stop, hashes each key with a programmable 64x16 H3 matrix to a bucket in one of the slice's four banks, compares the seven keys of each bucket line at once, follows the bucket chain, and returns 64-bit match records packed eight to a line. Four probe lanes, one per bank, compare four lines a cycle. The block is built in ASAP7 for 1.35 GHz, with 20 SRAM macros, a switched supply (`VDD_SW`) and an always-on domain (`VDD_AO`) that holds the register ring, the configuration, the clamps and the power sequencer.
 
-<img src="doc/placement.png" alt="placement of run 16, cells coloured by unit" width="480">
+<img src="doc/placement.png" alt="placement of run 17, cells coloured by unit" width="480">
 
-The specification is the [Interface specification](doc/interface.rst) (ports, formats, registers, resets) with the [Specification](doc/spec.rst) (units, pipeline, floorplan, clocking). The [Integration notes](doc/integration.rst) are for the top level, the [Design review](doc/design_review.rst) keeps the review table, [Verification](doc/verification.rst) describes the testbench and its runs, and the [Release notes](doc/release.rst) describe release 1.0.
+The specification is the [Interface specification](doc/interface.rst) (ports, formats, registers, resets) with the [Specification](doc/spec.rst) (units, pipeline, floorplan, clocking). The [Integration notes](doc/integration.rst) are for the top level, the [Design review](doc/design_review.rst) keeps the review table, [Verification](doc/verification.rst) describes the testbench and its runs, and the [Release notes](doc/release.rst) describe releases 1.0 and 1.1.
 
 ## Targets and results
 
-Figures come from run 16, the layout of commit f1b78f8, and from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder (run record "16 Fetch judgement in the always-on unit, setup in the change order, frozen outline"), unless a row names another run. That clone rebuilt the same netlist, DEF, final netlist and parasitics as the working build, byte for byte. Memory views are typical-only, so every figure that rests on them (macro timing, power, IR drop) is an estimate.
+Figures come from run 17, the layout of release 1.1, built by `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 24aedeb with an empty build folder (run record "17 Clock tree and hold recovery"), unless a row names run 16 (release 1.0, commit f1b78f8). Memory views are typical-only, so every figure that rests on them (macro timing, power, IR drop) is an estimate.
 
 | target | limit | measured | run and source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +1.2 ps (func, bist), +62.8 ps (shift) | run 16, sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +9.0 ps (FF), +21.2 ps (SS), every mode | run 16, sign-off slack |
-| port budgets (bank 408/296 ps, commands and results 333 ps, ring 1.6 ns) | met | met in every mode | run 16, sign-off slack |
-| port skew at SS (port registers against their mean) | 5% of the period, 37.04 ps | 8.6 ps (latest of 2,843 core_clk port registers against their mean); ring_clk 4.7 ps | run 16, sign-off clocks; `make clock_report` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +19.5 ps (func, bist), +83.4 ps (shift) | run 17, sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +7.2 ps (FF), +18.0 ps (SS), every mode | run 17, sign-off slack |
+| port budgets (bank 408/296 ps, commands and results 333 ps, ring 1.6 ns) | met | met in every mode | run 17, sign-off slack |
+| port skew at SS (port registers against their mean) | 5% of the period, 37.04 ps | 17.1 ps (2,843 core_clk port registers against their mean); ring_clk 3.5 ps | run 17, sign-off clocks |
 | throughput at the peak workload | >= 3.9 lines a cycle | 3.969 | run 16, bench `workload` |
 | random keys | recorded | 2.525 lines a cycle | run 16, bench `random` |
 | dependent request after its line | <= 6 cycles | 5 | run 16, bench `chain` |
-| SLVT share | <= 28% of cells | 5.48% | run 16, `scripts/slvt_share.py` |
-| static IR drop at the peak workload | <= 2.4% per rail (3% at 1.25 times peak) | VDD_SW 2.26%, VSS 2.08%, VDD_AO 0.16% | run 16, sign-off ir |
+| SLVT share | <= 28% of cells | 7.19% | run 17, `scripts/slvt_share.py` |
+| static IR drop at the peak workload | <= 2.4% per rail (3% at 1.25 times peak) | VDD_SW 2.26%, VSS 2.22%, VDD_AO 0.15% at 267.2 mW | run 17, sign-off ir, power |
 | die outline | at most 53,500 um2 | 189.378 x 282.420 um, 53,484 um2 | run 16, sign-off goals |
-| cells | about 124,000 placed (the plan's 78,000 was an estimate before synthesis; ceiling 156,000) | 93,551 synthesized, 123,672 placed | run 16, synthesis, `scripts/utilization.py` |
-| floorplan | 1.5:1, 58% at the start | core 185.06 x 278.10 um (1.503), 57.98% placed, 63.81% routed | run 16, `make check_floorplan`, `scripts/utilization.py` |
-| clock trees, rising edge, without derates | measured | core_clk 455.1 to 513.3 ps (skew 58.1) at SS, 241.8 to 284.2 ps (42.4) at FF; ring_clk 342.8 to 373.9 ps (31.1) at SS, 168.9 to 191.4 ps (22.5) at FF | run 16, `make clock_report` |
-| hold cells | counted | 15,823: 4,053 on input paths, 9,618 on scan paths, 2,152 between registers | run 16, `make hold_report` |
-| router DRC, antennas | none | 0, 0 | run 16, flow report |
-| DRC and LVS | clean | pass (stock-block markers only); DRC on 111 of 551 windows | run 16, sign-off drc, lvs |
-| equivalence of the final netlist with the RTL | proved | equivalent | run 16, sign-off equiv; `make equiv` |
-| clamps on nets leaving the switched domain | every one | 719 of 719 | run 16, `make clamp_check` |
-| scan shift through every chain | every chain | 18 of 18 (16 chains of 1,760 or 1,761 flops, 2 of 756) | run 16, `make scan_check` |
-| bench runs on the RTL and both netlists | pass | 12 of 12 on each | run 16, sign-off bench, gatesim |
+| cells | about 124,000 placed (the plan's 78,000 was an estimate before synthesis; ceiling 156,000) | 93,551 synthesized including the 20 memories (the sign-off counts 93,531 without them), 114,762 placed standard cells (run 16: 123,672) | run 17, synthesis, `scripts/utilization.py` |
+| floorplan | 1.5:1, 58% at the start | core 185.06 x 278.10 um (1.503), 57.98% placed at the start, 62.83% routed | run 17, `make check_floorplan`, `scripts/utilization.py` |
+| clock trees, rising edge, without derates | measured | core_clk 292.0 to 337.4 ps (skew 45.4) at SS, 173.4 to 207.7 ps (34.3) at FF; ring_clk 204.1 to 229.2 ps (25.2) at SS, 114.4 to 133.5 ps (19.1) at FF (run 16: core_clk up to 513.3 ps at SS) | run 17, `make clock_report` |
+| hold cells | counted | 6,528: 3,122 on input paths, 343 on scan paths, 3,063 between registers, and 2,857 port buffers counted apart (run 16 by the same rule: 14,105) | run 17, `make hold_report` |
+| router DRC, antennas | none | 0, 0 | run 17, flow report |
+| DRC and LVS | clean | pass (stock-block markers only); DRC on 111 of 551 windows | run 17, sign-off drc, lvs |
+| equivalence of the final netlist with the RTL | proved | equivalent | run 17, sign-off equiv |
+| clamps on nets leaving the switched domain | every one | 719 of 719 | run 17, `make clamp_check` |
+| scan shift through every chain | every chain | 18 of 18 (16 chains of 1,760 or 1,761 flops, 2 of 756), chains ordered after the clock tree | run 17, `make scan_check` |
+| bench runs on the RTL and both netlists | pass | 12 of 12 on each | run 17, sign-off bench, gatesim |
 | every bench run on the RTL, with the runs that only coverage and mutants take | pass | 16 of 16, and `coldstart` from 7 two-state starts | run 16, `make bench` |
 | assertions on the asynchronous inputs' hold cuts | pass | 5 runs, and a status fetch at each `iso_en` edge | run 16, `make async_checks`, `make async_fetch_at_iso` |
-| coverage | 90% of lines and branches | 99.3% and 98.5% | run 16, sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (survivors listed in Verification, Coverage and mutants) | run 16, sign-off mutants |
-| four-state simulations of the final netlist | pass | pass: no control output unknown after reset (ring, corereset and ringreset runs); with the domain off three times, outputs at their clamp values and the ring working, then batches matching the model | run 16, `make xcheck`, `make offcheck` |
-| hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file | run 16, `make views`, `make scan_check` |
-| timing models against flat timing at every signal port | model slack at most 1 ps above flat | fails: up to 1.92 ps above at the setup of 22 (SS) and 23 (FF) inputs, and at the setup of three asynchronous inputs whose bounds a model cannot carry; listed in `signoff/pending` | run 16, `make model_compare` |
+| coverage | 90% of lines and branches | 99.3% and 98.7% | run 17, sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (survivors listed in Verification, Coverage and mutants) | run 17, sign-off mutants |
+| four-state simulations of the final netlist | pass | pass: no control output unknown after reset (ring, corereset and ringreset runs); with the domain off three times, outputs at their clamp values and the ring working, then batches matching the model | run 17, `make xcheck`, `make offcheck` |
+| hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file | run 17, `make views`, `make scan_check` |
+| timing models against flat timing at every signal port | model slack at most 1 ps above flat | within 1 ps at every synchronous signal port; fails only at the setup of `core_rst_n`, `pwr_good` and `ring_rst_n`, whose bounds a model cannot carry; listed in `signoff/pending` | run 17, `make model_compare` |
 | flat timing across a hierarchy | | does not apply: the block is one level | |
 
 ## Status
 
-Release 1.0 is commit e0f0c06, tagged `v1.0`, described in the [Release notes](doc/release.rst). `signoff run signoff/hpe.toml --release` gave SIGNOFF PASS for `hpe` at that commit in 6,228 s, and before it at commit 5d2d31b in 5,763 s. Each time 30 checks passed (lock, rebuilt, size, placement, design, structure, grid, bench, coverage, equiv, crossings, macros, rtl, lvs, parasitics, electrical, slack, corners, power, gatesim, ir, drc, mutants, routing, exceptions, clocks, constrained, sdc, goals and record), and frozen, antenna, levels and faults were not applicable. Each run judged a copy of the build that `make signoff SIGNOFF_FLAGS=--record` had made from a clean clone of commit f1b78f8 with an empty build folder, and the record check found every figure within its bounds of `runs/signoff.csv`. Before them, the whole sign-off without the release bars had given SIGNOFF PASS on the same build at commit 6adf7d7 (5,608 s). The commits after f1b78f8 change no file that synthesis or the layout reads, and the commits after e0f0c06 change only documents.
+Release 1.1 is commit 88ac33c, described in the [Release notes](doc/release.rst), Release 1.1. `signoff run signoff/hpe.toml --release` gave SIGNOFF PASS for `hpe` at that commit with 30 checks (frozen, antenna, levels and faults not applicable) and the record 20 of 20, in 4,422 s, on a copy of the build that `make signoff SIGNOFF_FLAGS=--record` had made from a clean clone of commit 24aedeb with an empty build folder (SIGNOFF PASS, 29 checks, record renewed). Commit 88ac33c differs from 24aedeb only in `runs/signoff.csv`, and later commits change only documents and pictures. No repository tag marks either release.
 
-The project's own checks of the `make signoff` recipe passed on the same build: every bench run on the RTL (23 runs), floorplan, scan plan, scan shift through all 18 chains with the scan hand-off file, clamps (719 of 719), SLVT share, clock report, hold cell report, the asynchronous input assertions with a status fetch at each `iso_en` edge, the BIST timer, the exceptions report, utilization, the hand-off views, and the four-state runs of the final netlist (`xcheck`, and `offcheck` with the domain off, which are the specification's two power-off checks with `make clamp_check`). CI (`.ci/run`) passed on a clean clone of commit e0f0c06 in 869 s.
+Closed at 1.1: every target of release 1.1 (hold cells 6,528 against at most 7,052; 114,762 placed standard cells against at most 116,095; core_clk insertion at SS 337.4 ps against at most 350; setup +19.5 ps against at least +10; power 267.2 mW against at most 270.0, split by `make power_split`; timing models within 1 ps at every synchronous signal port), and every check of release 1.0. The project's own checks of the `make signoff` recipe passed on the same build, except `make model_compare`, as listed below.
 
-One check is open, and it is the project's own: `make model_compare`, which compares the timing models with flat timing at every signal port, fails and is listed in `signoff/pending`. The models are up to 1.92 ps more optimistic than flat timing at the setup of 22 inputs at SS and 23 at FF, because their arcs do not follow the growth of a long input net's wire delay with the transition, and they cannot carry the bounds of `core_rst_n`, `pwr_good` and `ring_rst_n`, which ignore clock latency inside the block. The Integration notes, Timing models, give the top's remedy. No item of the sign-off command is open.
+Open at 1.1: `make model_compare` fails at `core_rst_n`, `pwr_good` and `ring_rst_n` only, whose bounds inside the block ignore clock latency, which no model arc carries; it is listed in `signoff/pending`, and the Integration notes, Timing models, give the top's remedy. Without the `BUFx2` drivers of the closure four `ring_in` bits miss hold at FF by up to 2.26 ps, so the top brings each input at least such a driver's delay. No item of the sign-off command is open. Release 1.1 changes the clock arcs of the timing models and the order of every scan chain: a top closed on the 1.0 views rebalances its clocks at this block and regenerates its scan patterns from the new chain file. CI (`.ci/run`) was not run on a local clean clone of the release commit before it landed.
 
-RTL freeze was declared at commit 218d20f. The one later change to rtl/ (commit 040be1d) has a failing run as its reason (run record "15 Timing exceptions on run 13's layout", finding 5). Figures that rest on the memories' typical-only views (macro timing, power, IR drop) are estimates. The sign-off adds `power.macro_mw` (4 mW) to each memory's own Liberty power, which is clock-pin energy of 3.8 to 7.6 mW at 1.35 GHz, so the memories count 106 mW in the drop analysis where the requirements take 80 mW. The Release notes list every known limit.
+Release 1.0 is commit e0f0c06 (the layout of run 16 at commit f1b78f8). It is rebuilt from a clean checkout of e0f0c06 with an empty build folder by `make signoff`, which gave SIGNOFF PASS with 30 checks there. The Release notes, Release 1.0, keep its figures and known limits.
+
+RTL freeze was declared at commit 218d20f. The one later change to rtl/ (commit 040be1d) has a failing run as its reason (run record "15 Timing exceptions on run 13's layout", finding 5). Figures that rest on the memories' typical-only views (macro timing, power, IR drop) are estimates. The sign-off adds `power.macro_mw` (4 mW) to each memory's own Liberty power, so the memories count about 184 mW in the power and drop analysis where the requirements take 80 mW. The Release notes list every known limit.
 
 ## Building and testing
 
