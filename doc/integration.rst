@@ -133,6 +133,8 @@ Each timing model is written in a session that loads only its own corner, becaus
 Timing models
 -------------
 
+Release 1.1 (run 17) changes the clock arcs of both models: the ``core_clk`` insertion delay at SS falls from 455.1 to 513.3 ps to 292.0 to 337.4 ps, and at FF from 241.8 to 284.2 ps to 173.4 to 207.7 ps, and ``ring_clk`` at SS from 342.8 to 373.9 ps to 204.1 to 229.2 ps (``make clock_report``, without derates). A top closed on the 1.0 views must rebalance ``core_clk`` and ``ring_clk`` at this block from the 1.1 views. On run 17's views ``make model_compare`` finds every synchronous signal port within 1 ps of flat timing at both corners: each input's first buffer now sits at its pin, so the pin net is short. Only ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ, by 245.77, 143.89 and 144.23 ps at SS and 164.65, 89.65 and 90.53 ps at FF, for the reason given below, and they stay listed in ``signoff/pending``. Timed without the closure's ``BUFx2`` drivers, every input meets hold at SS (least +9.53 ps, ``ring_in[6]``), and at FF four ``ring_in`` bits miss it by 0.88 to 2.26 ps. The tables and figures that follow in this section are those of release 1.0 (run 16), kept for a top that still uses its views.
+
 The models carry the clock tree. Each clock pin has its insertion delay as clock tree arcs, and the setup and hold arcs of the inputs are measured at the clock pin, through the tree. The top must time the models with propagated clocks, because with an ideal clock the insertion delay is applied as a latency and the port checks move by that much.
 
 The setup and hold arcs include the block's 5% OCV derate and the 10% derate of the memories. The clock-to-output and input-to-output arcs have no derate, so the top applies its own 5% OCV to cell delays (not to checks). Neither kind carries the clock uncertainty, which the top adds as its own 22 ps for setup and 8 ps for hold.
@@ -289,7 +291,7 @@ Scan hand-off file
    * - two spaces, then ``INSTANCE POLARITY``
      - one line a flop, from the scan input to the scan output: the instance name as ``hpe.v`` spells it, and ``+`` where the flop holds the bit shifted in at the scan input or ``-`` where it holds its complement
 
-A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges of the chain's clock, inverted where INVERSIONS is odd. On the finished layout of run 16 (commit cb9ce52) the file lists 16 chains of 1,760 or 1,761 flops and 2 of 756, 29,677 flops in all.
+A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges of the chain's clock, inverted where INVERSIONS is odd. On the finished layout of run 16 (commit cb9ce52) the file lists 16 chains of 1,760 or 1,761 flops and 2 of 756, 29,677 flops in all. On run 17 (release 1.1) it lists the same chains, lengths and 29,677 flops, but every chain is ordered again behind the clock tree (Specification, Scan), so the order of the flops in every chain differs from release 1.0, and a top must regenerate its scan patterns from the 1.1 file.
 
 ``make scan_check`` holds the file to the final netlist ``finish.v`` (``scripts/check_scan_handoff.py``). It follows each chain forward from its scan input through the netlist's connections to its scan output, and fails unless every scan flop is on exactly one chain of the file, each chain lists the flops in the order in which the scan data passes them, and the lengths, ports, inversions, polarities, clocks and domains agree. It then simulates a shift through every chain of the netlist with the file's lengths and inversions. ``make scan_bad_inputs`` runs the check on a small netlist and a hand-off file with ten faults in ``tests/cases/``, and passes only when it reports exactly those faults.
 
