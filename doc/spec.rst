@@ -593,6 +593,44 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop
 
    Static drop on ``VDD_AO`` in run 17, drawn in the same way. The worst is 1.0 mV (0.15%).
 
+Targets of release 1.1
+----------------------
+
+These are the project's own targets for release 1.1, beside the locked limits, which all still apply. Run 16 is release 1.0; run 17 is release 1.1 (Release notes, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run 16
+     - target
+     - run 17
+   * - hold cells, the first buffer of each port counted apart (``make hold_report``)
+     - 14,105
+     - at most half of run 16's, 7,052
+     - 6,528
+   * - placed standard cells
+     - 123,672
+     - lower by at least the hold cells removed, at most 116,095
+     - 114,762
+   * - ``core_clk`` insertion at SS, latest register, rise
+     - 513.3 ps
+     - at most 350 ps
+     - 337.4 ps
+   * - setup slack at SS in the sign-off, ``func`` and ``bist``
+     - +1.2 ps
+     - at least +10 ps
+     - +19.5 ps
+   * - power at the workload, sign-off, split into clock tree, registers, logic, memories and leakage
+     - 270.0 mW
+     - no higher
+     - 267.2 mW
+   * - timing models against flat timing at every synchronous signal port
+     - up to 1.92 ps optimistic
+     - within 1 ps
+     - within 1 ps
+
 Budgets
 -------
 
