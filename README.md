@@ -2,7 +2,9 @@
 
 The hash-probe engine of a last-level cache slice. It takes batches of 64-bit keys from the slice's mesh stop, hashes each key with a programmable 64x16 H3 matrix to a bucket in one of the slice's four banks, compares the seven keys of each bucket line at once, follows the bucket chain, and returns 64-bit match records packed eight to a line. Four probe lanes, one per bank, compare four lines a cycle. The block is built in ASAP7 for 1.35 GHz, with 20 SRAM macros, a switched supply (`VDD_SW`) and an always-on domain (`VDD_AO`) that holds the register ring, the configuration, the clamps and the power sequencer.
 
-<img src="doc/placement.png" alt="placement of run 17, cells coloured by unit" width="480">
+<img src="doc/placement.png" alt="placement of run 17, cells coloured by unit" width="400"> <img src="doc/clock_tree.png" alt="clock trees of run 17, buffers and clock gates coloured by level, with the root, the clock gates and the memory clock buffers marked" width="400">
+
+Placement of run 17 with each cell coloured by its unit (left), and its clock trees (right): buffers and clock gates coloured by their level from the clock port, the root at the port, clock gates as diamonds and the 28 memory clock buffers as rings (Specification, Floorplan and Clock tree; `make pictures`).
 
 The specification is the [Interface specification](doc/interface.rst) (ports, formats, registers, resets) with the [Specification](doc/spec.rst) (units, pipeline, floorplan, clocking). The [Integration notes](doc/integration.rst) are for the top level, the [Design review](doc/design_review.rst) keeps the review table, [Verification](doc/verification.rst) describes the testbench and its runs, and the [Release notes](doc/release.rst) describe releases 1.0 and 1.1.
 
@@ -47,7 +49,7 @@ Release 1.1 is commit 88ac33c, described in the [Release notes](doc/release.rst)
 
 Closed at 1.1: every target of release 1.1 (hold cells 6,528 against at most 7,052; 114,762 placed standard cells against at most 116,095; core_clk insertion at SS 337.4 ps against at most 350; setup +19.5 ps against at least +10; power 267.2 mW against at most 270.0, split by `make power_split`; timing models within 1 ps at every synchronous signal port), and every check of release 1.0. The project's own checks of the `make signoff` recipe passed on the same build, except `make model_compare`, as listed below.
 
-Open at 1.1: `make model_compare` fails at `core_rst_n`, `pwr_good` and `ring_rst_n` only, whose bounds inside the block ignore clock latency, which no model arc carries; it is listed in `signoff/pending`, and the Integration notes, Timing models, give the top's remedy. Without the `BUFx2` drivers of the closure four `ring_in` bits miss hold at FF by up to 2.26 ps, so the top brings each input at least such a driver's delay. No item of the sign-off command is open. Release 1.1 changes the clock arcs of the timing models and the order of every scan chain: a top closed on the 1.0 views rebalances its clocks at this block and regenerates its scan patterns from the new chain file. CI (`.ci/run`) passed on a clean clone of the release commit 88ac33c with an empty HOME in 1,044 s.
+Open at 1.1: `make model_compare` fails at `core_rst_n`, `pwr_good` and `ring_rst_n` only, whose bounds inside the block ignore clock latency, which no model arc carries; it is listed in `signoff/pending`, and the Integration notes, Timing models, give the top's remedy. Without the `BUFx2` drivers of the closure four `ring_in` bits miss hold at FF by up to 2.26 ps, so the top brings each input at least such a driver's delay. No item of the sign-off command is open. Release 1.1 changes the clock arcs of the timing models and the order of every scan chain: a top closed on the 1.0 views rebalances its clocks at this block and regenerates its scan patterns from the new chain file. CI (`.ci/run`) passed on a clean clone of the release commit 88ac33c with an empty HOME in 1,044 s, and on a clean clone of commit 2e0773c (documents only after 88ac33c) in 901 s.
 
 Release 1.0 is commit e0f0c06 (the layout of run 16 at commit f1b78f8). It is rebuilt from a clean checkout of e0f0c06 with an empty build folder by `make signoff`, which gave SIGNOFF PASS with 30 checks there. The Release notes, Release 1.0, keep its figures and known limits.
 
