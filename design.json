@@ -21,6 +21,7 @@
     "rtl/hpe_sram_64x256.sv",
     "rtl/hpe_status.sv",
     "rtl/hpe_sync.sv",
+    "rtl/hpe_tie_bit.sv",
     "rtl/hpe.sv"
   ],
   "inc": [],

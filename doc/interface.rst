@@ -348,6 +348,13 @@ All registers are 64 bits and live in the always-on domain.
      - read, write
      - 0
      - no effect
+   * - 0x19
+     - ``REVISION``
+     - read
+     - 0x0000_0000_0012_4850
+     - 15:0 block identifier 0x4850, 23:16 base revision 0x12, 27:24 metal revision 0
+
+``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
 
 Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up, the two overlapping for at least the level time given under Resets. A ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. What the block does when the rule is broken is given in the Integration notes, Power sequence. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 

@@ -63,6 +63,9 @@ module hpe_ao
   localparam logic [7:0] ADDR_BIST_RESULT = 8'h16;
   localparam logic [7:0] ADDR_SEQ = 8'h17;
   localparam logic [7:0] ADDR_SCRATCH = 8'h18;
+  localparam logic [7:0] ADDR_REVISION = 8'h19;
+  localparam logic [15:0] BLOCK_ID = 16'h4850;
+  localparam logic [7:0] BASE_REVISION = 8'h12;
 
   localparam logic [63:0] TABLE_FIELDS = 64'h0000_007F_3FFF_3FFF;
   localparam logic [21:0] BIST_ABORTED = 22'h20_0000;
@@ -355,6 +358,33 @@ module hpe_ao
 
   assign table_word = {25'd0, depth_limit, 2'd0, table_base, 2'd0, table_mask};
 
+  // metal revision, one tie cell pair a bit
+  logic [3:0] metal_revision;
+
+  hpe_tie_bit #(
+    .VALUE(1'b0)
+  ) u_metal_revision_0 (
+    .value(metal_revision[0])
+  );
+
+  hpe_tie_bit #(
+    .VALUE(1'b0)
+  ) u_metal_revision_1 (
+    .value(metal_revision[1])
+  );
+
+  hpe_tie_bit #(
+    .VALUE(1'b0)
+  ) u_metal_revision_2 (
+    .value(metal_revision[2])
+  );
+
+  hpe_tie_bit #(
+    .VALUE(1'b0)
+  ) u_metal_revision_3 (
+    .value(metal_revision[3])
+  );
+
   // one column mux serves the ring and the word capture, and a capture that
   // meets an address flit waits a cycle
   logic [3:0]  column_select;
@@ -390,6 +420,7 @@ module hpe_ao
         ADDR_BIST_RESULT: read_value = {30'd0, bist_value[21:20], 12'd0, bist_value[19:0]};
         ADDR_SEQ: read_value = {59'd0, core_ready_seen, ports_clamped, ~por_request_n, iso_sync, power_good_sync};
         ADDR_SCRATCH: read_value = scratch;
+        ADDR_REVISION: read_value = {36'd0, metal_revision, BASE_REVISION, BLOCK_ID};
         default: address_mapped = 1'b0;
       endcase
     end
