@@ -48,6 +48,9 @@ link_design hpe
 # clamp gates and clock gates stay as the RTL places them
 set_dont_touch [get_cells {u_ao/*.u_and *.u_icg u_ao/*.u_icg}]
 
+# both cells of each metal revision bit stay, the unread one too
+set_dont_touch [get_cells {u_ao/u_metal_revision_*.u_tie_*}]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, so the ports
