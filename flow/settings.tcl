@@ -70,6 +70,11 @@ set SCAN_CLOCK_SW core_clk
 set SCAN_CLOCK_AO ring_clk
 set SYNC_FIRST_STAGE {[./]meta\M}
 
+# Spare cells carry one name prefix, and the scan scripts leave them out of every chain.
+# A register retired by a metal-only change is named here by that change's settings.
+set SPARE_PREFIX spare_
+set RETIRED_REGISTERS {}
+
 # placement
 set CASE_PORTS {scan_en test_mode}
 set PLACE_DENSITY 0.66
