@@ -14,6 +14,24 @@ global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY
 buffer_ports
 keep_domains
 
+# Each metal revision bit has its unread tie cell beside the one that drives it, so that a
+# metal-only change moves the bit's wire by a few microns. The pair is fixed (FIRM) once legal.
+set revision_ties {}
+foreach tie_low [get_cells -hierarchical *u_metal_revision_*.u_tie_low] {
+  set low [[ord::get_db_block] findInst [get_full_name $tie_low]]
+  regsub {u_tie_low$} [$low getName] u_tie_high high_name
+  set high [[ord::get_db_block] findInst $high_name]
+  if {$high eq "NULL"} {
+    error "place: $high_name is missing"
+  }
+  lassign [$low getLocation] x y
+  $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+  lappend revision_ties $low $high
+}
+if {[llength $revision_ties] != 8} {
+  error "place: [expr {[llength $revision_ties] / 2}] metal revision bits found, 4 expected"
+}
+
 # Each input's buffer is placed at its pin, and its pin net is kept from repair, so that the
 # net stays short. A long pin net's wire delay grows with the input transition, which the
 # block's timing models cannot follow.
@@ -53,6 +71,13 @@ foreach buffer $pin_buffers {
   [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
 puts "place: [llength $pin_buffers] input buffers at their pins"
+foreach {low high} $revision_ties {
+  set distance [expr {hypot([lindex [$high getLocation] 0] - [lindex [$low getLocation] 0],
+                            [lindex [$high getLocation] 1] - [lindex [$low getLocation] 1]) / 1000.0}]
+  puts "place: [$low getName] pair [format %.2f $distance] um apart"
+  $low setPlacementStatus FIRM
+  $high setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_electrical
 keep_domains
