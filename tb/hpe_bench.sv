@@ -19,8 +19,12 @@ package hpe_bench_pkg;
   localparam bit [7:0] REG_BIST_RESULT = 8'h16;
   localparam bit [7:0] REG_SEQ = 8'h17;
   localparam bit [7:0] REG_SCRATCH = 8'h18;
+  localparam bit [7:0] REG_REVISION = 8'h19;
 
   localparam bit [15:0] POWER_RESET = 16'd16;
+
+  // expected REVISION, metal revision 0 in bits 27:24
+  localparam bit [63:0] REVISION_VALUE = 64'h0000_0000_0012_4850;
 
   // SEQ values: domain off, waiting for the POWER count, running
   localparam bit [63:0] SEQ_OFF = 64'h0e;

@@ -1176,6 +1176,7 @@ module hpe_tb;
     power_down();
     ring_cycles(10);
     expect_register(REG_SEQ, SEQ_OFF, "sequencer with the domain off");
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION with the domain off");
     write_register(REG_SCRATCH, rand64());
     check_register(REG_SCRATCH);
     check_register(REG_TABLE);
@@ -1439,6 +1440,7 @@ module hpe_tb;
     bit error;
     bit [63:0] value;
     bit [63:0] table_word;
+    bit [63:0] written;
     bit [7:0] address;
     bit [7:0] unmapped[6];
     int refused;
@@ -1455,6 +1457,7 @@ module hpe_tb;
     expect_register(REG_COMMIT, 64'd0, "COMMIT at reset");
     expect_register(REG_BIST_CTRL, 64'd0, "BIST_CTRL at reset");
     expect_register(REG_SEQ, SEQ_OFF, "SEQ at reset");
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION at reset");
     core_cycles(4);
     core_rst_n = 1'b1;
     write_config(cfg);
@@ -1502,8 +1505,20 @@ module hpe_tb;
     end
     check_register(REG_SCRATCH);
 
+    // REVISION answers a write with its value and no error flag, and keeps it
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION");
+    for (int i = 0; i < 2; i++) begin
+      written = (i == 0) ? rand64() : ~REVISION_VALUE;
+      reg_access(1'b1, REG_REVISION, written, error, value);
+      if (error || value != REVISION_VALUE) begin
+        bench.fail($sformatf("write of %016h to REVISION: error %0b data %016h, expected %016h",
+                             written, error, value, REVISION_VALUE));
+      end
+      expect_register(REG_REVISION, REVISION_VALUE, "REVISION after a write");
+    end
+
     // unmapped addresses answer with the error flag and change nothing
-    unmapped = '{8'h19, 8'h1f, 8'h40, 8'h7f, 8'h80, 8'hff};
+    unmapped = '{8'h1a, 8'h1f, 8'h40, 8'h7f, 8'h80, 8'hff};
     foreach (unmapped[i]) begin
       reg_access(1'b0, unmapped[i], '0, error, value);
       if (!error || value != '0) begin
