@@ -38,7 +38,7 @@ The sign-off's bench check takes at most twelve runs, the ones that ``design.jso
    * - ``bistfault``
      - every macro model reads one bit stuck at 1 (``+macro_fault``), and BIST must flag all 20 macros
    * - ``ring``
-     - every register, an unmapped address, forwarding of packets with a hop count and of responses, a commit that changes the hash, the status counters against the bench's own counts
+     - every register, ``REVISION`` read with the domain off and then written twice, every access answered with the value that the Interface specification gives and no error flag, an unmapped address, forwarding of packets with a hop count and of responses, a commit that changes the hash, the status counters against the bench's own counts
    * - ``commit``
      - a commit of new columns and ``TABLE`` written once the second of two 1,024-key batches has opened, while the first is still in the key batch memories behind slow banks. Every key sits in its first bucket under both configurations, so each record shows which one hashed its key. The run checks one record a key, the old configuration before the fall of ``cmd_ready`` and the new one after it, and the load seen only while ``cmd_ready`` is low.
    * - ``coldstart``
