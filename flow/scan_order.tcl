@@ -162,6 +162,36 @@ proc clock_walk {flops} {
   return $walk
 }
 
+# Spares and retired registers stay off the chains. Each must have its clock from a tie cell,
+# so that no flop that holds state leaves the chains by its name alone.
+if {$SPARE_PREFIX eq ""} {
+  error "scan order: SPARE_PREFIX is empty"
+}
+
+proc set_apart {inst} {
+  global SPARE_PREFIX RETIRED_REGISTERS
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string first $SPARE_PREFIX $name] == 0 || $name in $RETIRED_REGISTERS}]
+}
+
+proc tied_off {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {![is_buffer $inst]} {
+      return 0
+    }
+    set net [buffer_input $inst]
+  }
+  return 0
+}
+
 # a net left without loads goes, with the buffers and inverters that fed only it
 proc drop_unloaded {name} {
   global removed_cells removed_nets
@@ -202,6 +232,9 @@ while {[gets $file line] >= 0} {
     if {$inst eq "NULL"} {
       error "scan order: $name of chain $chain in $previous_order is not in the design"
     }
+    if {[set_apart $inst]} {
+      error "scan order: $name of chain $chain in $previous_order is set apart from the chains"
+    }
     lappend before($chain) $inst
   } else {
     error "scan order: line not understood in $previous_order: $line"
@@ -228,8 +261,16 @@ foreach chain $chains {
 # flops by domain and clock, with the chain counts of the placement
 set ao_group [$block findGroup $AO_REGION]
 set total_flops 0
+set apart 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[set_apart $inst]} {
+    if {![tied_off [[$inst findITerm CLK] getNet]]} {
+      error "scan order: [$inst getName] is set apart from the chains, but no tie cell drives its clock"
+    }
+    incr apart
     continue
   }
   set domain [expr {[$inst getGroup] eq $ao_group ? "AO" : "SW"}]
@@ -301,4 +342,5 @@ foreach name [lsort -unique $unloaded] {
 }
 set pairs [expr {$total_flops - $chain}]
 puts "scan order: $shared_after of $pairs neighbours share a clock net, $shared_before as placement stitched them"
+puts "scan order: $apart spares and retired registers left out"
 puts "scan order: $removed_cells buffers and $removed_nets nets left without loads removed, order in $RESULTS_DIR/scan_chains_cts.txt"

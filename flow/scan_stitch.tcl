@@ -41,14 +41,53 @@ proc clock_source {net} {
   return $source
 }
 
+# Spares and retired registers stay off the chains. Each must have its clock from a tie cell,
+# so that no flop that holds state leaves the chains by its name alone.
+if {$SPARE_PREFIX eq ""} {
+  error "scan: SPARE_PREFIX is empty"
+}
+
+proc set_apart {inst} {
+  global SPARE_PREFIX RETIRED_REGISTERS
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string first $SPARE_PREFIX $name] == 0 || $name in $RETIRED_REGISTERS}]
+}
+
+proc tied_off {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {![is_buffer $inst]} {
+      return 0
+    }
+    set net [buffer_input $inst]
+  }
+  return 0
+}
+
 # flops by domain and clock
 set ao_group [$block findGroup $AO_REGION]
+set apart 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
     continue
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[set_apart $inst]} {
+    if {![tied_off $clock_net]} {
+      error "scan: [$inst getName] is set apart from the chains, but no tie cell drives its clock"
+    }
+    incr apart
+    continue
+  }
   set domain [expr {[$inst getGroup] eq $ao_group ? "AO" : "SW"}]
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  set clock [expr {$clock_net eq "NULL" ? "" : [clock_source $clock_net]}]
   lappend flops($domain,$clock) $inst
 }
 set wanted [list SW,$SCAN_CLOCK_SW $SCAN_CHAINS_SW AO,$SCAN_CLOCK_AO $SCAN_CHAINS_AO]
@@ -194,4 +233,4 @@ foreach {key count} $wanted {
   }
 }
 close $out
-puts "scan: $chain chains stitched, order in $RESULTS_DIR/scan_chains.txt"
+puts "scan: $chain chains stitched, $apart spares and retired registers left out, order in $RESULTS_DIR/scan_chains.txt"

@@ -3,7 +3,10 @@ set RESULTS_DIR $::env(RESULTS_DIR)
 set DESIGN $::env(DESIGN_NAME)
 file mkdir $RESULTS_DIR/views
 
-read_db $RESULTS_DIR/finish.odb
+# a session that has opened a database already, such as a bad-input case, keeps it
+if {[ord::get_db_block] eq "NULL"} {
+  read_db $RESULTS_DIR/finish.odb
+}
 set block [ord::get_db_block]
 set ao_group [$block findGroup $AO_REGION]
 if {$ao_group eq "NULL"} {
@@ -100,6 +103,37 @@ proc clock_port {net} {
   return $port
 }
 
+# Spares and retired registers stay off the chains. Each must have its clock from a tie cell,
+# so that no flop that holds state leaves the chains by its name alone.
+if {$SPARE_PREFIX eq ""} {
+  error "scan views: SPARE_PREFIX is empty"
+}
+
+proc set_apart {inst} {
+  global SPARE_PREFIX RETIRED_REGISTERS
+  set name [plain [$inst getName]]
+  return [expr {[string first $SPARE_PREFIX $name] == 0 || $name in $RETIRED_REGISTERS}]
+}
+
+proc tied_off {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^TIE} $master]} {
+      return 1
+    }
+    set inputs [signal_inputs [$driver getInst]]
+    if {[stage_inversion $master] < 0 || [llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
 set clamp_pattern {[./]u_clamp\w*\.g_bit\[\d+\]\.u_and$}
 set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
 if {$chain_count == 0} {
@@ -129,6 +163,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^SDFH} $master]} {
+      if {[set_apart $inst]} {
+        error "scan views: chain $chain holds [plain [$inst getName]], which is set apart from the chains"
+      }
       # the flop's only output is QN, so it inverts
       incr inversions
       lappend flops $inst
@@ -182,15 +219,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr on_chain [llength $members]
 }
 
-# every scan flop of the block is on one of the chains
+# every other scan flop of the block is on one of the chains
 set scan_flops 0
+set apart 0
 foreach inst [$block getInsts] {
-  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![set_apart $inst]} {
     incr scan_flops
+  } elseif {[tied_off [[$inst findITerm CLK] getNet]]} {
+    incr apart
+  } else {
+    error "scan views: [plain [$inst getName]] is set apart from the chains, but no tie cell drives its clock"
   }
 }
 if {$scan_flops != $on_chain} {
-  error "scan views: $scan_flops scan flops in finish.odb, $on_chain on the chains"
+  error "scan views: $scan_flops scan flops in finish.odb besides $apart spares and retired registers, $on_chain on the chains"
 }
 
 # written under a temporary name, so that a failed run leaves no partial file
@@ -209,4 +254,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $out
 file rename -force $path.part $path
-puts "scan views: $chain_count chains, $on_chain flops, written to $path"
+puts "scan views: $chain_count chains, $on_chain flops, $apart spares and retired registers left out, written to $path"
