@@ -366,6 +366,15 @@ DFT_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_
   fakeram_256x64.lib fakeregfile_64x64.lib fakeram7_64x256.lib)
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 SCAN_FILES = $(DFT_DIR)/scan/files.f
+
+# Spare flops and retired registers are set apart from the chains. The names are taken as
+# given, so a name that holds a dollar sign needs no doubling on the command line.
+SPARE_PREFIX ?= $(shell sed -n 's/^set SPARE_PREFIX \([^ ]*\)$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
+ifeq ($(origin RETIRED_REGISTERS),undefined)
+RETIRED_REGISTERS := $(shell sed -n 's/^set RETIRED_REGISTERS {\(.*\)}$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
+endif
+SET_APART = --spare-prefix $(if $(SPARE_PREFIX),$(SPARE_PREFIX),$(error no SPARE_PREFIX in flow/settings.tcl)) \
+  --retired $(foreach name,$(value RETIRED_REGISTERS),'$(name)')
 SCAN_CHAIN_FILE = $(SCAN_VIEW)
 
 # the scan hand-off file against the final netlist, then a shift through every chain
@@ -373,7 +382,7 @@ SCAN_CHAIN_FILE = $(SCAN_VIEW)
 scan_check: $(DFT_NETLIST) $(SCAN_VIEW) tests/scan/hpe_scan_tb.sv
 	@mkdir -p $(DFT_DIR)/scan
 	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_VIEW) --netlist $(DFT_NETLIST) --upf $(DFT_UPF) \
-	  --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_handoff.rpt; status=$$?; \
+	  --liberty $(DFT_LIBERTY) $(SET_APART) > $(DFT_DIR)/scan_handoff.rpt; status=$$?; \
 	  cat $(DFT_DIR)/scan_handoff.rpt; exit $$status
 	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(DFT_NETLIST) \
 	  --extra $(MACRO_MODELS) --out $(DFT_DIR)/scan/cells.v
@@ -394,20 +403,33 @@ clamp_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_UPF)
 scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 	@mkdir -p $(DFT_DIR)
 	@$(PYTHON) -B scripts/check_scan.py --chains $(DFT_CHAINS) --netlist $(DFT_NETLIST) --def $(DFT_DEF) \
-	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
+	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) $(SET_APART) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
 	  cat $(DFT_DIR)/scan_plan.rpt; exit $$status
 
-# a small netlist and a hand-off file with one fault of each kind, on which the hand-off
-# check must report exactly the expected faults
+# Small netlists and hand-off files, on which the hand-off check must report exactly the
+# expected faults: scan_bad holds one fault of each kind, scan_set_apart passes with its
+# spare flops and retired register off the chains but fails once the register is not listed,
+# and scan_set_apart_bad misuses a spare, a retired register and the prefix.
 SCAN_CASE := tests/cases/scan_bad
+SET_APART_CASE := tests/cases/scan_set_apart
+SCAN_CASE_CHECK = $(PYTHON) -B scripts/check_scan_handoff.py --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix spare_
+scan_case_faults = $(SCAN_CASE_CHECK) --handoff $(2).scan --netlist $(2).v $(3) > $(DFT_DIR)/$(1).log; \
+  status=$$?; cat $(DFT_DIR)/$(1).log; \
+  grep '^check_scan_handoff: FAIL' $(DFT_DIR)/$(1).log | diff $(4) - && test $$status -eq 1 \
+  || { echo "scan_bad_inputs: FAIL, the check did not report exactly the expected faults of $(1)"; exit 1; }
+
 scan_bad_inputs:
 	@mkdir -p $(DFT_DIR)
-	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_CASE).scan --netlist $(SCAN_CASE).v \
-	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_bad_inputs.log; \
-	  status=$$?; cat $(DFT_DIR)/scan_bad_inputs.log; \
-	  grep '^check_scan_handoff: FAIL' $(DFT_DIR)/scan_bad_inputs.log | diff $(SCAN_CASE).expected - && test $$status -eq 1 \
-	  || { echo "scan_bad_inputs: FAIL, the check did not report exactly the expected faults"; exit 1; }
-	@echo "scan_bad_inputs: the check failed as expected"
+	@$(call scan_case_faults,scan_bad_inputs,$(SCAN_CASE),,$(SCAN_CASE).expected)
+	@$(SCAN_CASE_CHECK) --handoff $(SET_APART_CASE).scan --netlist $(SET_APART_CASE).v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' > $(DFT_DIR)/scan_set_apart.log; \
+	  status=$$?; cat $(DFT_DIR)/scan_set_apart.log; \
+	  test $$status -eq 0 && grep -q '^check_scan_handoff: PASS' $(DFT_DIR)/scan_set_apart.log \
+	  || { echo "scan_bad_inputs: FAIL, the spare flops and the listed retired register did not pass"; exit 1; }
+	@$(call scan_case_faults,scan_set_apart_unlisted,$(SET_APART_CASE),,$(SET_APART_CASE)_unlisted.expected)
+	@$(call scan_case_faults,scan_set_apart_bad,$(SET_APART_CASE)_bad,\
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' 'u_packer.count_q[7]$$_DFF_P_',$(SET_APART_CASE)_bad.expected)
+	@echo "scan_bad_inputs: the check failed as expected, and passed the spares and the listed retired register"
 
 # faulty copies of the final netlist and chain file, on which the checks above must fail
 dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--upf", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spare-prefix", required=True)
+    parser.add_argument("--retired", nargs="*", default=[])
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -73,6 +75,14 @@ def main():
 
     single_input = netlist.single_input
     clock_root = netlist.clock_root
+
+    # spares and retired registers stay off the chains
+    scan_flops = {name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    apart, apart_faults = gate_netlist.set_apart(netlist, scan_flops, args.spare_prefix, args.retired)
+    faults.extend(apart_faults)
+
+    def set_apart(name):
+        return name.startswith(args.spare_prefix) or name in args.retired
 
     # chains as the netlist connects them, traced back from each scan_out
     def trace(index):
@@ -131,6 +141,8 @@ def main():
     for index, chain in enumerate(chains):
         for member in chain["members"]:
             seen[member] += 1
+            if set_apart(member):
+                faults.append("chain %d holds %s, which is set apart from scan" % (index, member))
             if member not in netlist.instances:
                 faults.append("chain %d: %s is not in the netlist" % (index, member))
                 continue
@@ -168,13 +180,12 @@ def main():
                 faults.append("chain %d: length %d is more than %d%% from the %s mean of %.1f"
                               % (index, chain["length"], 100 * LENGTH_TOLERANCE, domain, mean))
 
-    # every scan flop on exactly one chain, and no flop left out of scan
-    scan_flops = {name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    # every other scan flop on exactly one chain, and no flop left out of scan
     repeated = sorted(name for name, count in seen.items() if count > 1)
-    missing = sorted(scan_flops - set(seen))
+    missing = sorted(scan_flops - apart - set(seen))
     unscanned = sorted(name for name, (master, pins) in netlist.instances.items()
                        if pins and name not in scan_flops and not master.startswith("ICG")
-                       and netlist.cell(master)["sequential"])
+                       and not set_apart(name) and netlist.cell(master)["sequential"])
     for name in repeated[:20]:
         faults.append("%s is on %d chains" % (name, seen[name]))
     for name in missing[:20]:
@@ -188,7 +199,7 @@ def main():
     tree_cells, depth, fanout, direct, wrong = set(), 0, 0, 0, []
     if SCAN_ENABLE not in netlist.ports:
         raise CheckError("%s: no %s port" % (args.netlist, SCAN_ENABLE))
-    for flop in sorted(scan_flops):
+    for flop in sorted(scan_flops - apart):
         net, levels, inversions = netlist.pin_net(flop, "SE"), 0, 0
         while net != SCAN_ENABLE:
             driver = netlist.driver(net)
@@ -223,7 +234,8 @@ def main():
         state = "broken" if traced is None else "%d inversions%s" % (traced[0], ", clamped" if traced[1] else "")
         print("chain %2d %s %s length %d, last %s, %s" % (index, chain["domain"], chain["clock"], chain["length"],
                                                           chain["members"][-1] if chain["members"] else "-", state))
-    print("scan flops: %d in the netlist, %d on chains" % (len(scan_flops), len(seen)))
+    print("scan flops: %d in the netlist, %d on chains, %d set apart as spares or retired registers"
+          % (len(scan_flops), len(seen), len(apart)))
     pairs = [(first, second) for chain in chains for first, second in zip(chain["members"], chain["members"][1:])
              if first in netlist.instances and second in netlist.instances]
     shared = sum(netlist.pin_net(first, "CLK") == netlist.pin_net(second, "CLK") for first, second in pairs)

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--upf", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spare-prefix", required=True)
+    parser.add_argument("--retired", nargs="*", default=[])
     args = parser.parse_args()
 
     listed = read_handoff(args.handoff)
@@ -56,6 +58,11 @@ def main():
     netlist = gate_netlist.Netlist(args.netlist, library)
     domains, _ = gate_netlist.read_upf(args.upf)
     faults = []
+
+    # spares and retired registers stay off the chains
+    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    apart, apart_faults = gate_netlist.set_apart(netlist, scan_flops, args.spare_prefix, args.retired)
+    faults.extend(apart_faults)
 
     # domains by hierarchy: the one with elements, and the rest of the block
     inner = [name for name, elements in domains.items() if elements]
@@ -146,11 +153,16 @@ def main():
             faults.append("chain %d: scan-in port %s" % (index, chain["scan_in"]))
         if chain["scan_out"] != "scan_out[%d]" % index:
             faults.append("chain %d: scan-out port %s" % (index, chain["scan_out"]))
+        for name in names:
+            if name.startswith(args.spare_prefix) or name in args.retired:
+                faults.append("chain %d lists %s, which is set apart from scan" % (index, name))
         traced, problem = trace(index)
         if problem:
             faults.append("chain %d broken in the netlist: %s" % (index, problem))
             continue
         order = [name for name, _ in traced["members"]]
+        for name in sorted(set(order) & apart - set(names)):
+            faults.append("chain %d connects %s, which is set apart from scan" % (index, name))
         if len(names) != len(order):
             faults.append("chain %d: %d flops listed, the netlist connects %d" % (index, len(names), len(order)))
         if names != order:
@@ -174,19 +186,18 @@ def main():
         if roots != [chain["clock"]]:
             faults.append("chain %d: clock %s, its flops are clocked from %s" % (index, chain["clock"], ", ".join(roots)))
 
-    # every scan flop of the netlist on exactly one chain of the file
+    # every other scan flop of the netlist on exactly one chain of the file
     count = collections.Counter(name for chain in listed.values() for name, _ in chain["members"])
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
     for name in sorted(name for name in count if count[name] > 1):
         faults.append("%s is listed %d times" % (name, count[name]))
     for name in sorted(set(count) - scan_flops):
         faults.append("%s is not a scan flop of the netlist" % name)
-    for name in sorted(scan_flops - set(count)):
+    for name in sorted(scan_flops - apart - set(count)):
         faults.append("scan flop %s is on no chain of the file" % name)
 
     # report
-    print("%s: %d chains, %d flops listed; %s: %d scan flops"
-          % (args.handoff, len(listed), sum(count.values()), args.netlist, len(scan_flops)))
+    print("%s: %d chains, %d flops listed; %s: %d scan flops, %d set apart as spares or retired registers"
+          % (args.handoff, len(listed), sum(count.values()), args.netlist, len(scan_flops), len(apart)))
     for fault in faults[:60]:
         print("check_scan_handoff: FAIL, " + fault)
     if len(faults) > 60:

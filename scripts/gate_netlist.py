@@ -191,6 +191,20 @@ class Netlist:
             return pins[inputs[0]], True
         return None
 
+    def tied(self, net):
+        """True where a tie cell drives the net, through buffers and inverters."""
+        for _ in range(64):
+            driver = self.driver(net)
+            if driver is None or driver[0] == "port":
+                return False
+            if self.master(driver[0]).startswith("TIE"):
+                return True
+            step = self.single_input(driver[0])
+            if not step:
+                return False
+            net = step[0]
+        return False
+
     def clock_root(self, net):
         """Port at the root of a clock net, through buffers, inverters and clock gates."""
         trail = []
@@ -213,6 +227,23 @@ class Netlist:
         for item in trail:
             self.roots[item] = self.roots[net]
         return self.roots[net]
+
+
+def set_apart(netlist, scan_flops, spare_prefix, retired):
+    """Spare flops and retired registers, which stay off the chains, and the faults among them."""
+    if not spare_prefix:
+        raise CheckError("the spare prefix is empty")
+    faults = ["retired register %s is not a scan flop of the netlist" % name
+              for name in sorted(set(retired) - scan_flops)]
+    apart = {name for name in scan_flops if name.startswith(spare_prefix) or name in retired}
+    # A set-apart flop must be clocked from a tie cell, so that no flop that holds state
+    # leaves the chains by its name alone.
+    for name in sorted(apart):
+        clock = netlist.pin_net(name, "CLK")
+        if not netlist.tied(clock):
+            faults.append("%s is set apart from scan, but its clock comes from %s"
+                          % (name, netlist.clock_root(clock) if clock else "no net"))
+    return apart, faults
 
 
 def read_upf(path):
