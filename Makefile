@@ -431,9 +431,40 @@ scan_bad_inputs:
 	  --retired 'u_packer.count_q[1]$$_DFF_P_' 'u_packer.count_q[7]$$_DFF_P_',$(SET_APART_CASE)_bad.expected)
 	@echo "scan_bad_inputs: the check failed as expected, and passed the spares and the listed retired register"
 
-# faulty copies of the final netlist and chain file, on which the checks above must fail
-dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)
-	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --out $(DFT_DIR)/bad
+# Faulty copies of the final netlist and chain file, on which the checks above must fail.
+# Copies with two spare flops and one register retired from its chain must pass the scan
+# plan and hand-off checks while the register is listed, and fail once it is not or once a
+# spare is on a chain, as case:listed:expected. The views script runs the same cases on the
+# finished database.
+DFT_BAD := $(DFT_DIR)/bad
+DFT_SET_APART_CASES := set_apart:yes:PASS set_apart:no:'is on no chain' spare_chained:yes:'which is set apart from scan'
+
+dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS) $(SCAN_VIEW)
+	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --handoff $(SCAN_VIEW) \
+	  --spare-prefix $(SPARE_PREFIX) --out $(DFT_BAD)
+	@retired=$$(cat $(DFT_BAD)/retired.txt); \
+	for case in $(DFT_SET_APART_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; listed=$${rest%%:*}; expected=$${rest#*:}; \
+	  set -- ; test $$listed = yes && set -- "$$retired"; \
+	  $(PYTHON) -B scripts/check_scan.py --chains $(DFT_BAD)/scan_chains_$$name.txt --netlist $(DFT_BAD)/$$name.v \
+	    --def $(DFT_DEF) --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix $(SPARE_PREFIX) --retired "$$@" \
+	    > $(DFT_BAD)/plan_$$name-$$listed.log; plan=$$?; \
+	  $(PYTHON) -B scripts/check_scan_handoff.py --handoff $(DFT_BAD)/$$name.scan --netlist $(DFT_BAD)/$$name.v \
+	    --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix $(SPARE_PREFIX) --retired "$$@" \
+	    > $(DFT_BAD)/handoff_$$name-$$listed.log; handoff=$$?; \
+	  for result in plan:$$plan handoff:$$handoff; do \
+	    check=$${result%%:*}; status=$${result#*:}; log=$(DFT_BAD)/$${check}_$$name-$$listed.log; \
+	    grep -E 'fault:|FAIL|PASS' $$log | head -n 4 | sed "s/^/$$check $$name listed=$$listed: /"; \
+	    if test "$$expected" = PASS; then test $$status -eq 0 && grep -q 'PASS' $$log; \
+	    else test $$status -eq 1 && grep -q "$$expected" $$log; fi \
+	      || { echo "dft_bad_inputs: FAIL, $$check on $$name with listed=$$listed did not end as expected"; exit 1; }; \
+	  done; \
+	done
+	@RESULTS_DIR=$(abspath $(DFT_BAD)) FINISH_DB=$(RESULTS_DIR)/finish.odb \
+	  $(PNR) $(PNR_ARGS) tests/scan/views_set_apart.tcl > $(DFT_BAD)/views.log 2>&1; status=$$?; \
+	  grep '^views ' $(DFT_BAD)/views.log; test $$status -eq 0 \
+	  || { echo "dft_bad_inputs: FAIL, the views script did not end as expected on every case"; exit 1; }
+	@echo "dft_bad_inputs: the scan checks passed the spares and the listed retired register and failed on the rest"
 
 .PHONY: scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
 
