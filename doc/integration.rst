@@ -278,7 +278,7 @@ Both clock ports carry the 100 MHz shift clock (10 ns). The chains of one clock 
 Scan hand-off file
 ~~~~~~~~~~~~~~~~~~
 
-``make views`` writes ``build/hpe/views/hpe.scan`` with the router's tool from the finished database (``flow/scan_views.tcl``). The script follows each chain back from its ``scan_out`` port to its ``scan_in`` port, through the buffers and inverters that repair and hold fixing put on the scan path and through the clamp of the switched chains, and fails unless every scan flop of the block is on a chain. The file is plain text. Lines that begin with ``#`` are comments, and each chain is one section.
+``make views`` writes ``build/hpe/views/hpe.scan`` with the router's tool from the finished database (``flow/scan_views.tcl``). The script follows each chain back from its ``scan_out`` port to its ``scan_in`` port, through the buffers and inverters that repair and hold fixing put on the scan path and through the clamp of the switched chains, and fails unless every scan flop of the block is on a chain. Spare flops (names that begin with ``SPARE_PREFIX``, ``spare_``) and registers that a metal-only change retires (``RETIRED_REGISTERS``, both in ``flow/settings.tcl``) must instead be on no chain and clocked from a tie cell, and the file does not list them. The file is plain text. Lines that begin with ``#`` are comments, and each chain is one section.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Scan hand-off file
 
 A bit applied at ``scan_in[N]`` leaves ``scan_out[N]`` after LENGTH rising edges of the chain's clock, inverted where INVERSIONS is odd. On the finished layout of run 16 (commit cb9ce52) the file lists 16 chains of 1,760 or 1,761 flops and 2 of 756, 29,677 flops in all. On run 17 (release 1.1) it lists the same chains, lengths and 29,677 flops, but every chain is ordered again behind the clock tree (Specification, Scan), so the order of the flops in every chain differs from release 1.0, and a top must regenerate its scan patterns from the 1.1 file.
 
-``make scan_check`` holds the file to the final netlist ``finish.v`` (``scripts/check_scan_handoff.py``). It follows each chain forward from its scan input through the netlist's connections to its scan output, and fails unless every scan flop is on exactly one chain of the file, each chain lists the flops in the order in which the scan data passes them, and the lengths, ports, inversions, polarities, clocks and domains agree. It then simulates a shift through every chain of the netlist with the file's lengths and inversions. ``make scan_bad_inputs`` runs the check on a small netlist and a hand-off file with ten faults in ``tests/cases/``, and passes only when it reports exactly those faults.
+``make scan_check`` holds the file to the final netlist ``finish.v`` (``scripts/check_scan_handoff.py``). It follows each chain forward from its scan input through the netlist's connections to its scan output, and fails unless every scan flop but the spares and retired registers is on exactly one chain of the file, each chain lists the flops in the order in which the scan data passes them, and the lengths, ports, inversions, polarities, clocks and domains agree. It then simulates a shift through every chain of the netlist with the file's lengths and inversions. ``make scan_bad_inputs`` runs the check on small netlists and hand-off files in ``tests/cases/``, one with ten faults and two with spare flops and a retired register, and passes only when the check reports exactly the expected faults of each case and passes the case whose retired register is listed.
 
 Memory BIST
 -----------
