@@ -30,7 +30,7 @@ STAGE_VARS = $(DESIGN_NAME) $(SDC_FILE) $(NUM_CORES) $(CTS_ARGS)
 synth_inputs := $(sort $(wildcard rtl/*.sv macros/*.sv constraints/*.sdc tools/synth.tcl tools/tools.mk))
 floorplan_inputs := $(NETLIST) $(SDC_INPUTS) $(SETTINGS) flow/floorplan.tcl flow/scan_insert.tcl \
   flow/macro_place.tcl flow/pdn.tcl flow/power_sources.tcl
-place_inputs := $(SDC_INPUTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl
+place_inputs := $(SDC_INPUTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl
 cts_inputs := $(SDC_INPUTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl
 route_inputs := $(SDC_INPUTS) $(SETTINGS) flow/route.tcl
 finish_inputs := $(SDC_INPUTS) $(SETTINGS) flow/finish.tcl flow/merge_gds.py

@@ -9,6 +9,7 @@ source $FLOW_DIR/scan_stitch.tcl
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY
+source $FLOW_DIR/spares.tcl
 
 # a buffer at every port but the clocks; those behind the output clamps join the strip
 buffer_ports

@@ -81,6 +81,29 @@ set PLACE_DENSITY 0.66
 set SETUP_SLACK_MARGIN 0.0
 set GRT_LAYER_ADJUSTMENT 0.25
 
+# spare cells: kind, master and count of each group
+set SPARE_MIX {
+  inv2 INVx2_ASAP7_75t_R 2
+  inv4 INVx4_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 2
+  buf4 BUFx4_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2 NOR2x1_ASAP7_75t_R 3
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
+  ao22 AO22x1_ASAP7_75t_R 2
+  xor2 XOR2x1_ASAP7_75t_R 2
+  sdfh SDFHx1_ASAP7_75t_R 2
+  icg ICGx1_ASAP7_75t_R 1
+}
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_R
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
+# these kinds take their inputs from the tie-high cell, all others from the tie-low cell
+set SPARE_TIED_HIGH {nand2 aoi21 oai21 ao22}
+set SPARE_PITCH 24.0
+set SPARE_ROWS 3
+set SPARE_REACH 25.0
+
 # clock tree
 # At 0.63 V an SLVT BUFx12 stage takes about 35 ps and an RVT one about 65, and the tree has
 # six or seven stages, so its buffers are SLVT (about 2,000 cells, under 2% of the block).
