@@ -203,6 +203,33 @@ power_split_bad_inputs:
 
 .PHONY: power_split power_split_bad_inputs
 
+# spare groups of the finished layout: count by domain, area and share, mix, ties and reach
+SPARE_REPORT = $(PYTHON) -B scripts/spare_report.py --lef $(CELL_LEF)
+SPARE_DEF ?= $(RESULTS_DIR)/finish.def
+
+spare_report: $(SPARE_DEF)
+	$(SPARE_REPORT) --def $< --settings flow/settings.tcl
+
+# a small layout with a group short of a cell, an input tied from another group, an open
+# input, too large a share and a cell out of reach, on which the report must give exactly
+# the expected failures, and a DEF with a component line that can't be read
+SPARE_CASE := tests/cases/spare_report_bad
+spare_report_bad_inputs:
+	@mkdir -p build
+	@$(SPARE_REPORT) --def $(SPARE_CASE).def --settings $(SPARE_CASE).tcl > build/spare_report_bad.log 2>&1; \
+	  status=$$?; cat build/spare_report_bad.log; \
+	  grep '^spare_report: FAIL' build/spare_report_bad.log | diff $(SPARE_CASE).expected - && test $$status -eq 1 \
+	  || { echo "spare_report_bad_inputs: FAIL, the report did not give exactly the expected failures"; exit 1; }
+	@if $(SPARE_REPORT) --def tests/cases/cell_breakdown_bad.def --settings $(SPARE_CASE).tcl \
+	  > build/spare_report_broken.log 2>&1; then \
+	  cat build/spare_report_broken.log; echo "spare_report_bad_inputs: FAIL, a DEF that can't be read passed"; exit 1; fi
+	@cat build/spare_report_broken.log
+	@grep -q 'component not understood' build/spare_report_broken.log \
+	  || { echo "spare_report_bad_inputs: FAIL, not for the component line"; exit 1; }
+	@echo "spare_report_bad_inputs: the report failed as expected"
+
+.PHONY: spare_report spare_report_bad_inputs
+
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
@@ -304,6 +331,8 @@ ci:
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
+	$(MAKE) spare_report
+	$(MAKE) spare_report_bad_inputs
 	$(MAKE) views
 	$(MAKE) views_bad_inputs
 	scripts/listed.sh model_compare $(MAKE) model_compare
@@ -338,6 +367,7 @@ signoff: finish
 	scripts/listed.sh scan_check $(MAKE) scan_check
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
+	scripts/listed.sh spare_report $(MAKE) spare_report
 	scripts/listed.sh xcheck $(MAKE) xcheck
 	scripts/listed.sh offcheck $(MAKE) offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400
 	scripts/listed.sh clock_report $(MAKE) clock_report
