@@ -30,7 +30,7 @@ STAGE_VARS = $(DESIGN_NAME) $(SDC_FILE) $(NUM_CORES) $(CTS_ARGS)
 synth_inputs := $(sort $(wildcard rtl/*.sv macros/*.sv constraints/*.sdc tools/synth.tcl tools/tools.mk))
 floorplan_inputs := $(NETLIST) $(SDC_INPUTS) $(SETTINGS) flow/floorplan.tcl flow/scan_insert.tcl \
   flow/macro_place.tcl flow/pdn.tcl flow/power_sources.tcl
-place_inputs := $(SDC_INPUTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl
+place_inputs := $(SDC_INPUTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl
 cts_inputs := $(SDC_INPUTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl
 route_inputs := $(SDC_INPUTS) $(SETTINGS) flow/route.tcl
 finish_inputs := $(SDC_INPUTS) $(SETTINGS) flow/finish.tcl flow/merge_gds.py
@@ -203,6 +203,33 @@ power_split_bad_inputs:
 
 .PHONY: power_split power_split_bad_inputs
 
+# spare groups of the finished layout: count by domain, area and share, mix, ties and reach
+SPARE_REPORT = $(PYTHON) -B scripts/spare_report.py --lef $(CELL_LEF)
+SPARE_DEF ?= $(RESULTS_DIR)/finish.def
+
+spare_report: $(SPARE_DEF)
+	$(SPARE_REPORT) --def $< --settings flow/settings.tcl
+
+# a small layout with a group short of a cell, an input tied from another group, an open
+# input, too large a share and a cell out of reach, on which the report must give exactly
+# the expected failures, and a DEF with a component line that can't be read
+SPARE_CASE := tests/cases/spare_report_bad
+spare_report_bad_inputs:
+	@mkdir -p build
+	@$(SPARE_REPORT) --def $(SPARE_CASE).def --settings $(SPARE_CASE).tcl > build/spare_report_bad.log 2>&1; \
+	  status=$$?; cat build/spare_report_bad.log; \
+	  grep '^spare_report: FAIL' build/spare_report_bad.log | diff $(SPARE_CASE).expected - && test $$status -eq 1 \
+	  || { echo "spare_report_bad_inputs: FAIL, the report did not give exactly the expected failures"; exit 1; }
+	@if $(SPARE_REPORT) --def tests/cases/cell_breakdown_bad.def --settings $(SPARE_CASE).tcl \
+	  > build/spare_report_broken.log 2>&1; then \
+	  cat build/spare_report_broken.log; echo "spare_report_bad_inputs: FAIL, a DEF that can't be read passed"; exit 1; fi
+	@cat build/spare_report_broken.log
+	@grep -q 'component not understood' build/spare_report_broken.log \
+	  || { echo "spare_report_bad_inputs: FAIL, not for the component line"; exit 1; }
+	@echo "spare_report_bad_inputs: the report failed as expected"
+
+.PHONY: spare_report spare_report_bad_inputs
+
 # GDS from the finished DEF and the cells' own GDS; memories without GDS stay empty
 finish_post = $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(RESULTS_DIR)/finish.def -rd views=$(RESULTS_DIR)/finish_views.txt \
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(RESULTS_DIR)/finish.gds -rd empty='fake.*' \
@@ -304,6 +331,8 @@ ci:
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
+	$(MAKE) spare_report
+	$(MAKE) spare_report_bad_inputs
 	$(MAKE) views
 	$(MAKE) views_bad_inputs
 	scripts/listed.sh model_compare $(MAKE) model_compare
@@ -338,6 +367,7 @@ signoff: finish
 	scripts/listed.sh scan_check $(MAKE) scan_check
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
+	scripts/listed.sh spare_report $(MAKE) spare_report
 	scripts/listed.sh xcheck $(MAKE) xcheck
 	scripts/listed.sh offcheck $(MAKE) offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400
 	scripts/listed.sh clock_report $(MAKE) clock_report
@@ -366,6 +396,15 @@ DFT_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_
   fakeram_256x64.lib fakeregfile_64x64.lib fakeram7_64x256.lib)
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 SCAN_FILES = $(DFT_DIR)/scan/files.f
+
+# Spare flops and retired registers are set apart from the chains. The names are taken as
+# given, so a name that holds a dollar sign needs no doubling on the command line.
+SPARE_PREFIX ?= $(shell sed -n 's/^set SPARE_PREFIX \([^ ]*\)$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
+ifeq ($(origin RETIRED_REGISTERS),undefined)
+RETIRED_REGISTERS := $(shell sed -n 's/^set RETIRED_REGISTERS {\(.*\)}$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
+endif
+SET_APART = --spare-prefix $(if $(SPARE_PREFIX),$(SPARE_PREFIX),$(error no SPARE_PREFIX in flow/settings.tcl)) \
+  --retired $(foreach name,$(value RETIRED_REGISTERS),'$(name)')
 SCAN_CHAIN_FILE = $(SCAN_VIEW)
 
 # the scan hand-off file against the final netlist, then a shift through every chain
@@ -373,7 +412,7 @@ SCAN_CHAIN_FILE = $(SCAN_VIEW)
 scan_check: $(DFT_NETLIST) $(SCAN_VIEW) tests/scan/hpe_scan_tb.sv
 	@mkdir -p $(DFT_DIR)/scan
 	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_VIEW) --netlist $(DFT_NETLIST) --upf $(DFT_UPF) \
-	  --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_handoff.rpt; status=$$?; \
+	  --liberty $(DFT_LIBERTY) $(SET_APART) > $(DFT_DIR)/scan_handoff.rpt; status=$$?; \
 	  cat $(DFT_DIR)/scan_handoff.rpt; exit $$status
 	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(DFT_NETLIST) \
 	  --extra $(MACRO_MODELS) --out $(DFT_DIR)/scan/cells.v
@@ -394,24 +433,68 @@ clamp_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_UPF)
 scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 	@mkdir -p $(DFT_DIR)
 	@$(PYTHON) -B scripts/check_scan.py --chains $(DFT_CHAINS) --netlist $(DFT_NETLIST) --def $(DFT_DEF) \
-	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
+	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) $(SET_APART) > $(DFT_DIR)/scan_plan.rpt; status=$$?; \
 	  cat $(DFT_DIR)/scan_plan.rpt; exit $$status
 
-# a small netlist and a hand-off file with one fault of each kind, on which the hand-off
-# check must report exactly the expected faults
+# Small netlists and hand-off files, on which the hand-off check must report exactly the
+# expected faults: scan_bad holds one fault of each kind, scan_set_apart passes with its
+# spare flops and retired register off the chains but fails once the register is not listed,
+# and scan_set_apart_bad misuses a spare, a retired register and the prefix.
 SCAN_CASE := tests/cases/scan_bad
+SET_APART_CASE := tests/cases/scan_set_apart
+SCAN_CASE_CHECK = $(PYTHON) -B scripts/check_scan_handoff.py --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix spare_
+scan_case_faults = $(SCAN_CASE_CHECK) --handoff $(2).scan --netlist $(2).v $(3) > $(DFT_DIR)/$(1).log; \
+  status=$$?; cat $(DFT_DIR)/$(1).log; \
+  grep '^check_scan_handoff: FAIL' $(DFT_DIR)/$(1).log | diff $(4) - && test $$status -eq 1 \
+  || { echo "scan_bad_inputs: FAIL, the check did not report exactly the expected faults of $(1)"; exit 1; }
+
 scan_bad_inputs:
 	@mkdir -p $(DFT_DIR)
-	@$(PYTHON) -B scripts/check_scan_handoff.py --handoff $(SCAN_CASE).scan --netlist $(SCAN_CASE).v \
-	  --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) > $(DFT_DIR)/scan_bad_inputs.log; \
-	  status=$$?; cat $(DFT_DIR)/scan_bad_inputs.log; \
-	  grep '^check_scan_handoff: FAIL' $(DFT_DIR)/scan_bad_inputs.log | diff $(SCAN_CASE).expected - && test $$status -eq 1 \
-	  || { echo "scan_bad_inputs: FAIL, the check did not report exactly the expected faults"; exit 1; }
-	@echo "scan_bad_inputs: the check failed as expected"
+	@$(call scan_case_faults,scan_bad_inputs,$(SCAN_CASE),,$(SCAN_CASE).expected)
+	@$(SCAN_CASE_CHECK) --handoff $(SET_APART_CASE).scan --netlist $(SET_APART_CASE).v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' > $(DFT_DIR)/scan_set_apart.log; \
+	  status=$$?; cat $(DFT_DIR)/scan_set_apart.log; \
+	  test $$status -eq 0 && grep -q '^check_scan_handoff: PASS' $(DFT_DIR)/scan_set_apart.log \
+	  || { echo "scan_bad_inputs: FAIL, the spare flops and the listed retired register did not pass"; exit 1; }
+	@$(call scan_case_faults,scan_set_apart_unlisted,$(SET_APART_CASE),,$(SET_APART_CASE)_unlisted.expected)
+	@$(call scan_case_faults,scan_set_apart_bad,$(SET_APART_CASE)_bad,\
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' 'u_packer.count_q[7]$$_DFF_P_',$(SET_APART_CASE)_bad.expected)
+	@echo "scan_bad_inputs: the check failed as expected, and passed the spares and the listed retired register"
 
-# faulty copies of the final netlist and chain file, on which the checks above must fail
-dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS)
-	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --out $(DFT_DIR)/bad
+# Faulty copies of the final netlist and chain file, on which the checks above must fail.
+# Copies with two spare flops and one register retired from its chain must pass the scan
+# plan and hand-off checks while the register is listed, and fail once it is not or once a
+# spare is on a chain, as case:listed:expected. The views script runs the same cases on the
+# finished database.
+DFT_BAD := $(DFT_DIR)/bad
+DFT_SET_APART_CASES := set_apart:yes:PASS set_apart:no:'is on no chain' spare_chained:yes:'which is set apart from scan'
+
+dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS) $(SCAN_VIEW)
+	$(PYTHON) scripts/dft_bad_inputs.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --handoff $(SCAN_VIEW) \
+	  --spare-prefix $(SPARE_PREFIX) --out $(DFT_BAD)
+	@retired=$$(cat $(DFT_BAD)/retired.txt); \
+	for case in $(DFT_SET_APART_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; listed=$${rest%%:*}; expected=$${rest#*:}; \
+	  set -- ; test $$listed = yes && set -- "$$retired"; \
+	  $(PYTHON) -B scripts/check_scan.py --chains $(DFT_BAD)/scan_chains_$$name.txt --netlist $(DFT_BAD)/$$name.v \
+	    --def $(DFT_DEF) --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix $(SPARE_PREFIX) --retired "$$@" \
+	    > $(DFT_BAD)/plan_$$name-$$listed.log; plan=$$?; \
+	  $(PYTHON) -B scripts/check_scan_handoff.py --handoff $(DFT_BAD)/$$name.scan --netlist $(DFT_BAD)/$$name.v \
+	    --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix $(SPARE_PREFIX) --retired "$$@" \
+	    > $(DFT_BAD)/handoff_$$name-$$listed.log; handoff=$$?; \
+	  for result in plan:$$plan handoff:$$handoff; do \
+	    check=$${result%%:*}; status=$${result#*:}; log=$(DFT_BAD)/$${check}_$$name-$$listed.log; \
+	    grep -E 'fault:|FAIL|PASS' $$log | head -n 4 | sed "s/^/$$check $$name listed=$$listed: /"; \
+	    if test "$$expected" = PASS; then test $$status -eq 0 && grep -q 'PASS' $$log; \
+	    else test $$status -eq 1 && grep -q "$$expected" $$log; fi \
+	      || { echo "dft_bad_inputs: FAIL, $$check on $$name with listed=$$listed did not end as expected"; exit 1; }; \
+	  done; \
+	done
+	@RESULTS_DIR=$(abspath $(DFT_BAD)) FINISH_DB=$(RESULTS_DIR)/finish.odb \
+	  $(PNR) $(PNR_ARGS) tests/scan/views_set_apart.tcl > $(DFT_BAD)/views.log 2>&1; status=$$?; \
+	  grep '^views ' $(DFT_BAD)/views.log; test $$status -eq 0 \
+	  || { echo "dft_bad_inputs: FAIL, the views script did not end as expected on every case"; exit 1; }
+	@echo "dft_bad_inputs: the scan checks passed the spares and the listed retired register and failed on the rest"
 
 .PHONY: scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
 
