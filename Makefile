@@ -108,8 +108,10 @@ draw_drop = $(DRAW) drop --def $< --lef $(CELL_LEF) --voltages $(SIGNOFF_OUT)/ir
 pictures: $(RESULTS_DIR)/finish.def $(REPORTS_DIR)/route_congestion_repaired.rpt \
   $(IR_RAILS:%=$(SIGNOFF_OUT)/ir/%.voltage.csv) $(IR_RAILS:%=$(SIGNOFF_OUT)/ir/%.log)
 	@mkdir -p $(LAYOUT_DOC_DIR)
-	$(DRAW) placement --def $< --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --out doc/placement.png \
+	$(DRAW) placement --def $< --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) $(SPARE_ARGS) --out doc/placement.png \
 	  > $(LAYOUT_DOC_DIR)/placement.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/placement.log; exit 1; }
+	$(DRAW) spares --def $< --lef $(CELL_LEF) $(SPARE_ARGS) --out doc/spares.png \
+	  > $(LAYOUT_DOC_DIR)/spares.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/spares.log; exit 1; }
 	$(DRAW) routed --def $< --lef $(CELL_LEF) --out doc/routed.png \
 	  > $(LAYOUT_DOC_DIR)/routed.log 2>&1 || { tail -5 $(LAYOUT_DOC_DIR)/routed.log; exit 1; }
 	$(DRAW) congestion --def $< --lef $(CELL_LEF) --report $(REPORTS_DIR)/route_congestion_repaired.rpt \
@@ -122,7 +124,8 @@ pictures: $(RESULTS_DIR)/finish.def $(REPORTS_DIR)/route_congestion_repaired.rpt
 	@cat $(LAYOUT_DOC_DIR)/clock_tree.log
 
 CLOCK_PORTS := $(shell sed -n 's/^set CLOCK_PORTS {\(.*\)}$$/\1/p' flow/settings.tcl)
-BREAKDOWN = $(PYTHON) -B scripts/cell_breakdown.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) \
+SPARE_ARGS = $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX),$(error no SPARE_PREFIX in flow/settings.tcl))
+BREAKDOWN = $(PYTHON) -B scripts/cell_breakdown.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) $(SPARE_ARGS) \
   $(if $(CLOCK_PORTS),--clock-ports $(CLOCK_PORTS),$(error no CLOCK_PORTS in flow/settings.tcl))
 
 cell_breakdown: $(RESULTS_DIR)/finish.def
@@ -165,7 +168,8 @@ clock_picture_bad_inputs:
 .PHONY: pictures cell_breakdown cell_breakdown_bad_inputs clock_picture_bad_inputs
 
 # power at the workload by group of cells, from the sign-off's power table of the same DEF
-POWER_SPLIT = $(PYTHON) -B scripts/power_split.py --lef $(CELL_LEF) --liberty $(CLOCK_LIBERTY) --config signoff/hpe.toml
+POWER_SPLIT = $(PYTHON) -B scripts/power_split.py --lef $(CELL_LEF) --liberty $(CLOCK_LIBERTY) --config signoff/hpe.toml \
+  $(SPARE_ARGS)
 
 power_split: $(RESULTS_DIR)/finish.def $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json
 	@mkdir -p $(LAYOUT_DOC_DIR)

@@ -25,7 +25,7 @@ NO_UNIT = "no unit"
 UNIT_COLUMNS = [name for name, _ in UNITS] + [BETWEEN_UNITS, NO_UNIT]
 
 KINDS = ["logic", "registers", "clock gates", "clock tree buffers", "hold cells", "port buffers",
-         "other repair buffers", "taps and tie cells", "memories", "not classified"]
+         "other repair buffers", "taps and tie cells", "spare cells", "memories", "not classified"]
 APART = ["fillers", "decaps"]
 
 # names that the layout steps give the cells they add
@@ -316,7 +316,7 @@ def first_buffers(layout, masters):
     return buffers, sorted(clock_ports), unbuffered
 
 
-def classify(layout, masters, liberty):
+def classify(layout, masters, liberty, spare_prefix=None):
     components = layout["components"]
     index = {}
     for number, (name, master, *_rest) in enumerate(components):
@@ -376,7 +376,7 @@ def classify(layout, masters, liberty):
                 unit = NO_UNIT
         units.append(unit)
 
-    kinds = [kind_of(component, masters, liberty, number in clock_driven, component[0] in port_buffers)
+    kinds = [kind_of(component, masters, liberty, number in clock_driven, component[0] in port_buffers, spare_prefix)
              for number, component in enumerate(components)]
     return units, kinds, [unit is not None for unit in named]
 
@@ -408,7 +408,7 @@ def reach(named, graph):
     return found
 
 
-def kind_of(component, masters, liberty, drives_clock, port_buffer):
+def kind_of(component, masters, liberty, drives_clock, port_buffer, spare_prefix=None):
     name, master = component[0], component[1]
     category = masters[master]["class"]
     leaf = name.rsplit("/", 1)[-1]
@@ -416,6 +416,8 @@ def kind_of(component, masters, liberty, drives_clock, port_buffer):
         return "memories"
     if category == "CORE SPACER":
         return "decaps" if master.startswith("DECAP") else "fillers"
+    if spare_prefix and name.startswith(spare_prefix):
+        return "spare cells"
     if category in ("CORE WELLTAP", "CORE TIEHIGH", "CORE TIELOW"):
         return "taps and tie cells"
     if master not in liberty:
@@ -470,6 +472,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock-ports", nargs="+", required=True)
+    parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--title", default="")
     parser.add_argument("--out")
     args = parser.parse_args()
@@ -478,7 +481,7 @@ def main():
         masters = read_lef(args.lef)
         liberty = read_liberty(args.liberty)
         layout = read_def(args.def_file)
-        units, kinds, by_name = classify(layout, masters, liberty)
+        units, kinds, by_name = classify(layout, masters, liberty, args.spare_prefix)
         port_buffers, clock_ports, unbuffered = first_buffers(layout, masters)
         if clock_ports != sorted(args.clock_ports):
             raise ParseError(f"ports on clock nets are {' '.join(clock_ports) or 'none'}, "
@@ -499,6 +502,7 @@ def main():
           f"{connected:,} placed cells take their unit from the cells they drive or are driven by")
     print(f"cell_breakdown: {len(port_buffers):,} port buffers, the first buffer of a port whatever its master; "
           f"{len(unbuffered):,} ports without a buffer, clock ports apart")
+    print(f"cell_breakdown: {kinds.count('spare cells'):,} spare cells, named {args.spare_prefix}*")
     unclassified = kinds.count("not classified")
     if unclassified:
         print(f"cell_breakdown: {unclassified:,} cells of no known kind, listed as not classified")

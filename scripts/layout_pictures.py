@@ -33,6 +33,8 @@ HEAT_COLOURS = [0x7f0000, 0xd7301f, 0xfc8d59, 0xfdcc8a, 0xfef0d9, 0xd0e1f2, 0x94
 SWAPPED = {"E", "W", "FE", "FW"}
 FONT = "2"
 MACRO_FILL = 0xf2f2f2
+SPARE_GROUP = re.compile(r"^(\w+?_\d+)_")
+SPARE_RING = 2.5
 
 
 class Picture:
@@ -162,23 +164,88 @@ def floorplan(picture, layout_data, masters, label_size, over_wires=False):
     return macro_layer, strip_layer, keepout_layer, label_layer
 
 
+def spare_groups(layout_data, masters, prefix):
+    # outline of each group, by the group's name
+    groups = {}
+    dbu = layout_data["dbu"]
+    for name, master, x, y, orient in layout_data["components"]:
+        if not name.startswith(prefix):
+            continue
+        match = SPARE_GROUP.match(name[len(prefix):])
+        if not match:
+            raise ParseError(f"spare {name} names no group")
+        width, height = oriented_size(master, orient, masters, dbu)
+        left, bottom, right, top = groups.get(match.group(1), (x, y, x + width, y + height))
+        groups[match.group(1)] = (min(left, x), min(bottom, y), max(right, x + width), max(top, y + height))
+    return groups
+
+
+def spare_ring(picture, layer, outline):
+    # a group is about 4 um wide, so each gets a ring that can be seen at the picture's scale
+    centre = db.Box(*outline).center()
+    ring = round(SPARE_RING * picture.dbu)
+    picture.outline(layer, db.Box(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring),
+                    round(0.5 * picture.dbu))
+
+
+def ring_symbol(centre, size):
+    return db.Region(square(centre, size)) - db.Region(square(centre, size // 2))
+
+
+def draw_spares(args, masters, layout_data):
+    picture = Picture(layout_data)
+    dbu = layout_data["dbu"]
+    spares = spare_groups(layout_data, masters, args.spare_prefix)
+    if not spares:
+        raise ParseError(f"no spare cells named {args.spare_prefix}*")
+    cell_layer = picture.layer(fill=0xd9d9d9)
+    for name, master, x, y, orient in layout_data["components"]:
+        category = masters[master]["class"]
+        if category.startswith("CORE") and category != "CORE SPACER" and not name.startswith(args.spare_prefix):
+            width, height = oriented_size(master, orient, masters, dbu)
+            picture.box(cell_layer, x, y, x + width, y + height)
+    macro_layer, strip_layer, keepout_layer, label_layer = floorplan(picture, layout_data, masters, 2.2)
+    domain_layers = {"ao": picture.layer(fill=0xe7298a), "sw": picture.layer(fill=0x000000)}
+    for group, outline in spares.items():
+        domain = group.split("_")[0]
+        if domain not in domain_layers:
+            raise ParseError(f"spare group {group} names no domain")
+        spare_ring(picture, domain_layers[domain], outline)
+    size = round(3.2 * dbu)
+    for domain, label in (("ao", "PD_AO"), ("sw", "PD_SW")):
+        count = sum(group.split("_")[0] == domain for group in spares)
+        picture.legend(domain_layers[domain], label_layer, f"{label} group ({count})", size, ring_symbol)
+    picture.legend(cell_layer, label_layer, "placed cell", size)
+    picture.legend_y -= size
+    picture.legend(macro_layer, label_layer, "memory", size)
+    picture.legend(strip_layer, label_layer, "always-on region", size)
+    picture.legend(keepout_layer, label_layer, "keep-out", size)
+    picture.save(args.out, args.width)
+
+
 def draw_placement(args, masters, layout_data):
     liberty = read_liberty(args.liberty)
-    units, kinds, _ = classify(layout_data, masters, liberty)
+    units, kinds, _ = classify(layout_data, masters, liberty, args.spare_prefix)
     picture = Picture(layout_data)
     dbu = layout_data["dbu"]
     unit_layers = {unit: picture.layer(fill=UNIT_COLOURS[unit]) for unit in UNIT_COLUMNS}
     for (name, master, x, y, orient), unit, kind in zip(layout_data["components"], units, kinds):
-        if kind in ("fillers", "decaps", "memories") or unit == NO_UNIT:
+        if kind in ("fillers", "decaps", "memories", "spare cells") or unit == NO_UNIT:
             continue
         width, height = oriented_size(master, orient, masters, dbu)
         picture.box(unit_layers[unit], x, y, x + width, y + height)
     macro_layer, strip_layer, keepout_layer, label_layer = floorplan(picture, layout_data, masters, 2.2)
+    spares = spare_groups(layout_data, masters, args.spare_prefix)
+    spare_layer = picture.layer(fill=0x000000)
+    for outline in spares.values():
+        spare_ring(picture, spare_layer, outline)
     size = round(3.2 * dbu)
     for unit in UNIT_COLUMNS:
         if unit != NO_UNIT and unit in units:
             picture.legend(unit_layers[unit], label_layer, unit, size)
     picture.legend_y -= size
+    if spares:
+        picture.legend(spare_layer, label_layer, f"spare group ({len(spares)})", size, ring_symbol)
     picture.legend(macro_layer, label_layer, "memory", size)
     picture.legend(strip_layer, label_layer, "always-on region", size)
     picture.legend(keepout_layer, label_layer, "keep-out", size)
@@ -548,10 +615,11 @@ def draw_clock(args, masters, layout_data):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("picture", choices=["placement", "routed", "congestion", "drop", "clock"])
+    parser.add_argument("picture", choices=["placement", "spares", "routed", "congestion", "drop", "clock"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+")
+    parser.add_argument("--spare-prefix")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "ring_clk"])
     parser.add_argument("--report")
     parser.add_argument("--voltages")
@@ -561,7 +629,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    needed = {"placement": ["liberty"], "routed": [], "congestion": ["report"], "drop": ["voltages", "solver_log"],
+    needed = {"placement": ["liberty", "spare_prefix"], "spares": ["spare_prefix"], "routed": [], "congestion": ["report"], "drop": ["voltages", "solver_log"],
               "clock": ["liberty"]}
     for option in needed[args.picture]:
         if getattr(args, option) is None:
@@ -572,7 +640,7 @@ def main():
     try:
         masters = read_lef(args.lef)
         layout_data = read_def(args.def_file, nets=args.picture in ("placement", "clock"))
-        drawings = {"placement": draw_placement, "routed": draw_routed, "congestion": draw_congestion, "drop": draw_drop,
+        drawings = {"placement": draw_placement, "spares": draw_spares, "routed": draw_routed, "congestion": draw_congestion, "drop": draw_drop,
                     "clock": draw_clock}
         drawings[args.picture](args, masters, layout_data)
     except (OSError, UnicodeDecodeError, ParseError) as error:

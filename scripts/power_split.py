@@ -18,6 +18,7 @@ GROUPS = [
     ("clock tree", ["clock gates", "clock tree buffers", MEMORY_CLOCK_BUFFERS]),
     ("registers", ["registers"]),
     ("logic", ["logic", "hold cells", "port buffers", "other repair buffers", "taps and tie cells"]),
+    ("spare cells", ["spare cells"]),
     ("memories, Liberty power", ["memories"]),
 ]
 SUB_ROWS = {
@@ -227,6 +228,7 @@ def main():
     parser.add_argument("--instances", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--title", default="")
     parser.add_argument("--out")
     args = parser.parse_args()
@@ -240,7 +242,7 @@ def main():
         masters = read_lef(args.lef)
         liberty = read_liberty(args.liberty)
         layout = read_def(args.def_file)
-        _, kinds, _ = classify(layout, masters, liberty)
+        _, kinds, _ = classify(layout, masters, liberty, args.spare_prefix)
         buffers = memory_clock_buffers(layout, masters, liberty, kinds)
         kinds = [MEMORY_CLOCK_BUFFERS if name in buffers else kind
                  for (name, *_rest), kind in zip(layout["components"], kinds)]
