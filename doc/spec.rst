@@ -593,6 +593,98 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop
 
    Static drop on ``VDD_AO`` in run 17, drawn in the same way. The worst is 1.0 mV (0.15%).
 
+Spare cells
+-----------
+
+Groups of spare cells stand over both domains, so that a fault found after tapeout can be fixed by a change of metal alone. Every group holds the same mix of cells, and every placed standard cell lies within 25 um of a group of its own domain, measured from the cell's centre to the nearest edge of the group's outline. The spares take 1% to 3% of the standard-cell area, fillers and decaps apart, and the plan aims at 1.5%.
+
+The groups stand on a lattice that ``flow/spares.tcl`` plans from the floorplan, after the timing-driven global placement and before the port buffers and the first legalization. A group of 27 cells covers 3.32 um2, and 1.5% of about 18,600 um2 of standard cells is about 84 groups. A nominal pitch of 24 um, spread evenly over the core, gives eight columns 23.13 um apart, eleven lines 23.91 um apart over the switched rows and one line along the middle of the always-on strip, 96 points in all, of which about a tenth fall inside the memories. The lattice, rather than the room that the placer leaves, sets the sites, because a fix can fall anywhere and every area then gets the same reach. Each lattice point takes the nearest free sites that hold a whole group of three rows, clear of the memories and their 1.08 um halo, the taps, the keep-out and the bank request boxes. Points over the edge of a memory therefore move into the key batch channels, beside the result block and into the rows between that block and the strip. A point whose nearest free sites lie more than half a pitch away is dropped, as is one that lands within half a pitch of a group already placed. Switched groups stay outside the strip. Always-on groups are members of the strip's group and lie on its rows, so they are powered from ``VDD_AO``.
+
+The reach is proved while the sites are planned. For every row of a domain, the parts of the row that no group of that domain reaches are found exactly, and a group is added at the middle of the longest such part until none is left. The worst reach over the rows is then found to 0.01 um, and the script stops if it cannot place a group within reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10
+
+   * - kind
+     - cell
+     - each group
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 2 + 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 2 + 2
+   * - two-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+   * - two-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+   * - AND-OR-invert
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+   * - OR-AND-invert
+     - ``OAI21x1_ASAP7_75t_R``
+     - 2
+   * - AND-OR, a mux with an inverter
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_R``
+     - 2
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+   * - tie-high and tie-low
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 + 1
+
+All spares are RVT. The scan flop is the kind that the design's chains are built from, so a metal change can put one on a chain of its own domain and clock. Every spare carries the prefix ``spare_``, followed by its domain, its group and its kind (``spare_sw_03_nand2_0``, ``spare_ao_01_tiehi``), and the tie nets are named after their group (``spare_sw_03_tie_high``, ``spare_sw_03_tie_low``).
+
+Every input of a spare is tied to a tie cell of its own group, never to a rail, so that a metal change frees an input by cutting one wire. The inputs of the NAND, AOI, OAI and AO22 gates go to the tie-high cell. All others go to the tie-low cell, the clock, data, scan input and scan enable of the flops and the clock, enable and test enable of the clock gate included, so that neither can switch. This also shares the loads about evenly, 26 and 29 pins. Outputs are left open. The spares are fixed in place before the first legalization, which then moves only the placer's cells. The spare gates, the tie cells and the tie nets are marked dont_touch, so that repair neither uses nor resizes them. The spare flops are held by their fixed placement alone, because the clock tree builder stops on a flop marked dont_touch. A spare flop has its clock tied, so it is in no timing path, and the scan scripts leave every cell with the spare prefix off the chains (Scan).
+
+``make spare_report`` measures the groups of the finished layout and fails where the share, the reach, the mix of a group or the tie of a spare input breaks the rules above. The figures below are from the trial layout of release 1.2, commit fca5885.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - ``PD_AO``
+     - ``PD_SW``
+   * - groups
+     - 8
+     - 76
+   * - lattice pitch
+     - 23.13 um, one line
+     - 23.13 by 23.91 um
+   * - lattice points dropped, groups added for reach
+     - 0, 0
+     - 12, 0
+   * - worst reach over the rows, as planned
+     - 12.65 um
+     - 15.32 um
+   * - worst reach of a placed cell
+     - 12.60 um
+     - 15.29 um
+   * - spare cells (flops, clock gates)
+     - 216 (16, 8)
+     - 2,052 (152, 76)
+   * - spare area
+     - 26.6 um2
+     - 252.6 um2
+
+Together the spares take 279.2 um2, 1.50% of the 18,627.9 um2 of placed standard cells, spares and taps included. At the end of placement the worst ``core_clk`` setup slack at SS was +34.1 ps, against +29.5 ps for the same flow without spares (commit cfdab97), and the worst hold slack at FF before the tree was -5.4 ps against -5.6 ps.
+
+.. figure:: spares.png
+   :width: 100%
+
+   Spare groups of the trial layout of release 1.2, commit fca5885 (``make pictures``). Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
+
 Targets of release 1.1
 ----------------------
 
