@@ -1,7 +1,3 @@
-# Spare groups stand on a lattice over the rows of each domain. Each lattice point takes the
-# nearest free sites that hold a whole group, so points over a memory move to its edge or
-# into a channel, and points deep inside one are dropped. The groups are fixed before the
-# first legalization, which then moves only the placer's cells off them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -210,7 +206,7 @@ proc out_of_reach {domain radius} {
   return $pieces
 }
 
-# lattice over the domain's rows; the strip has one line of points along its middle
+# lattice over each domain's rows, one line along the strip
 set reach [expr {$SPARE_REACH * $dbu}]
 set pitch [expr {$SPARE_PITCH * $dbu}]
 set span_x [expr {[$core xMax] - [$core xMin]}]
@@ -228,6 +224,7 @@ foreach domain {AO SW} {
     for {set column 0} {$column < $columns} {incr column} {
       set target_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
       set target_y [expr {$y0 + ($line + 0.5) * $pitch_y($domain)}]
+      # a point deep inside a memory, or beside a group already placed, is dropped
       set site [nearest_site $domain $target_x $target_y]
       if {$site eq "" || [lindex $site 0] > $pitch / 2} {
         incr dropped($domain)
