@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. Rows C4 to C6 were worked through the design as it stands, each with a bench run: a commit in mid-batch and a cold start against the power-up order, which left the specification and the integration notes without an outcome, and a late ``iso_en``, which showed no fault. No fix eases a requirement. Rows S1 to S5 are the faults found in the same way in the plan of release 1.1, which changes the clock tree, the scan chain order and the input pins of the released layout (run 16) and leaves the RTL as it is.
+Before design work the plan was checked by working concrete cases through it against the requirements: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault that could be shown is listed below with its failing case. Rows R1 to R9 are the faults found in the plan. Rows C1 to C3 are further cases in the reset handshakes, the tag accounting and the depth limit, fixed in the same way. Rows C4 to C6 were worked through the design as it stands, each with a bench run: a commit in mid-batch and a cold start against the power-up order, which left the specification and the integration notes without an outcome, and a late ``iso_en``, which showed no fault. No fix eases a requirement. Rows S1 to S5 are the faults found in the same way in the plan of release 1.1, which changes the clock tree, the scan chain order and the input pins of the released layout (run 16) and leaves the RTL as it is. Rows T1 to T5 are those of the plan of release 1.2, which adds spare cell groups, the ``REVISION`` register, a metal-only change stage with its rehearsal, and a timed scan capture mode.
 
 High marks a case that loses or corrupts data or hangs the engine in ordinary use. Medium marks one that needs an unusual sequence of events or misses a target. Bench runs are named by the testbench's run names, and flow runs by their stage.
 
@@ -114,3 +114,28 @@ High marks a case that loses or corrupts data or hangs the engine in ordinary us
      - medium
      - The testbench and a pending list are locked before the work starts, and the lock check compares them.
      - ``signoff run --only lock``
+   * - T1
+     - A spare scan flop with its clock, enable and inputs tied is on no chain. After the tree, the chain ordering groups every scan flop by domain and clock, finds one whose clock leads to a tie cell and stops; the stitcher, the scan views and both scan checks fail on an unchained flop or an enable from a tie cell. The rehearsal's retired register trips the same checks.
+     - high
+     - Every spare carries the prefix ``spare_``. The scan scripts and checks set apart a flop with that prefix, or named as a retired register, only when a tie cell drives its clock, and still fail on any other flop on no chain. Spares are placed fixed, and spare flops are not kept from the tree builder, which a kept spare flop stops (ODB-0370).
+     - the flow through the tree with 168 spare flops; ``make scan_check`` and ``make scan_bad_inputs`` (an unlisted flop on no chain, a spare on a chain, a spare clocked from ``core_clk``), ``make dft_bad_inputs``
+   * - T2
+     - A capture mode written like the shift mode fails the crossings check, because the reset crossings name ``func`` and ``bist`` only while in capture ``core_rst_n`` and ``ring_rst_n`` reach their synchronizers. A capture pulse on both clock ports at once races every path between the domains (``ring_clk`` reaches its registers at 114 to 134 ps at FF, ``core_clk`` at 173 to 208 ps), which a hold cut hides in every mode.
+     - high
+     - The reset crossings name the ``capture`` mode. Each capture cycle pulses one clock port only (Integration notes, Scan test), which is why the hold cut between the domains stays in capture.
+     - the whole sign-off with the ``capture`` mode (slack at SS and FF, crossings)
+   * - T3
+     - The rehearsal changes the RTL (metal revision 1) and the bench's expected ``REVISION``. With only an edit list and a configuration committed, a clean clone compares a revision 1 netlist with revision 0 RTL and fails equivalence and the bench.
+     - medium
+     - The rehearsal's RTL and bench changes are patches in ``eco/rehearsal/`` that ``make rehearsal`` applies to a copy, and its sign-off configuration points its design and ``files.synth`` at that copy and its resynthesis.
+     - ``make rehearsal`` and ``make rehearsal_checks`` from a clean clone (equivalence and the bench on the rehearsal netlist)
+   * - T4
+     - Refusing a write to ``REVISION`` with the error flag would contradict the register ring's rules: the read-only ``SEQ``, ``STATUS_DATA`` and ``BIST_RESULT`` answer a write without it, and the Register ring section lists three error cases only. A bench written from such a rule would fail against the specification.
+     - medium
+     - A write to ``REVISION`` is answered as one to ``SEQ``: its value, no error flag, nothing changed (Interface specification, Registers).
+     - ``ring`` (reads and writes of ``REVISION`` against the specified value) and ``power`` (a read with the domain off)
+   * - T5
+     - A bench locked unchanged from release 1.1 fails the lock check, since the register needs a new check and the unmapped-address check at 0x19 must move. A bench cannot compare with the value that the RTL gives without looking inside the design.
+     - medium
+     - The bench leaves the lock for this functional release. It expects the value that the Interface specification gives, from one constant, and reads 0x1A as unmapped.
+     - ``signoff run --only lock,bench``
