@@ -31,7 +31,7 @@ Software builds the tables in reserved ways of the slice, so that a 14-bit bucke
 Clocks and resets
 -----------------
 
-``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. In scan shift both clock ports carry the 100 MHz shift clock.
+``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. In scan shift both clock ports carry the 100 MHz shift clock, and in scan capture only one of them is pulsed at a time (Scan test).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and both edges of each are synchronized to the domain's own clock. The shortest level of each reset, and of ``pwr_good``, is given in the Interface specification, Resets.
 
@@ -124,7 +124,7 @@ Hand-off views
      - the 18 scan chains with their ports, clock, domain, length and flops in order (Scan test)
      - ``flow/scan_views.tcl``, traced in the finished database
 
-The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file can be read without any script around it. The ``bist`` and ``shift`` modes are not written out, and their constraints stay in ``constraints/``.
+The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file can be read without any script around it. The ``bist``, ``shift`` and ``capture`` modes are not written out, and their constraints stay in ``constraints/``.
 
 Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow corner's delays. The models are written from ``hpe.sdc`` less its ``set_driving_cell`` lines, because a model counts the driver of the clock port into every arc and the top brings its own drivers. The flow closes the block at SS and FF only, so there is no typical model.
 
@@ -230,8 +230,13 @@ SDC modes
    * - ``shift``
      - scan shift at 100 MHz on both clock ports
      - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``capture``
+     - scan capture, one pulse on one clock port, both ports at 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 1
 
 Domain off is a state of the supplies and has no SDC. The port budgets (Specification, Port budgets) apply in ``func`` and ``bist``. They count from the mean clock arrival at the block's port registers, and the Liberty model carries the insertion delay, so the top times the ports from the clock pins. ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` are asynchronous and have no budget at the ports. Inside the block each of them has a bound of its own, given in the Specification, Clocks and modes.
+
+The ``capture`` mode times the functional paths as a capture pulse runs them in test mode. Every clock gate is open, the sequencer's clamp holds have no effect, and the resets reach their synchronizers as in ``func``. Both clocks have the 10 ns period of the shift clock, with the uncertainty, derates, port figures and crossing bounds of the other modes, at SS and FF. Setup has the whole period in this mode, so hold is the check that matters. The paths between ``core_clk`` and ``ring_clk`` keep their hold cut, which the capture protocol of the Scan test section makes valid.
 
 Scan test
 ---------
@@ -264,7 +269,7 @@ The block is fully scanned with the kit's scan flops, which have an inverting ou
      - as the power sequence
    * - ``core_clk``, ``ring_clk``
      - 100 MHz shift clock
-     - tester pulses
+     - one pulse on one of the two ports
      - 1.35 GHz, 250 MHz
 
 ``scan_en`` selects the scan input of every flop, through a buffer tree from the port. ``test_mode`` enables every clock gate, so that every flop is clocked in shift and capture.
@@ -273,7 +278,17 @@ The block is fully scanned with the kit's scan flops, which have an inverting ou
 
 With the clamps open, every output of the block follows the flops being shifted. The top must ignore ``bankN_req_*``, ``cmd_ready``, ``res_*`` and ``ring_out`` while ``test_mode`` is high, so that the banks, the mesh stop and the ring master take no request from a shift. The memories' inputs also follow the shifted flops, so their contents are lost after a scan test. Every register then holds shifted data, the configuration registers and the sequencer included. The configuration registers are cleared only by a ring reset while ``pwr_good`` is low (Interface specification, Registers), so the top returns the block to use through the power-down and power-up of the Power sequence above, with a ring reset while ``pwr_good`` is low, and then writes the configuration again. This return from test mode has not been simulated.
 
-Both clock ports carry the 100 MHz shift clock (10 ns). The chains of one clock never feed those of the other, so the two ports need no phase relation, and one tester clock can drive both. The scan ports are timed in the ``shift`` mode against the shift clocks, with the budgets of the Specification, Port budgets. ``scan_en`` and ``test_mode`` are held constant by case analysis in every mode (SDC modes), so no path from them is timed. They must change only while both clocks are stopped, and the flow reports no figure for the settling time of the ``scan_en`` tree. A capture cycle runs the functional paths, which are timed in the ``func`` mode at 1.35 GHz with ``test_mode`` low. Capture with ``test_mode`` high has no mode of its own and has not been timed. The project writes no test patterns.
+In shift both clock ports carry the 100 MHz shift clock (10 ns). The chains of one clock never feed those of the other, so the two ports need no phase relation in shift, and one tester clock can drive both. The scan ports are timed in the ``shift`` mode against the shift clocks, with the budgets of the Specification, Port budgets.
+
+Each capture cycle pulses exactly one clock port, ``core_clk`` or ``ring_clk``, never both. The domains exchange data only through synchronizers, handshakes and held words (Specification, Crossings), and those paths have no hold check in any mode. With one port pulsed, the domain that launches such a path does not clock while the other captures, so the paths cannot race and their hold cut stays valid in capture. A pulse on both ports at once would race the paths from ``ring_clk`` to ``core_clk``, because ``ring_clk`` reaches its registers earlier than ``core_clk`` (Timing models) and these paths have never been padded for hold. The top must therefore be able to pulse each port alone, and a pulse on one port must follow the last pulse on the other by at least one shift period (10 ns), which covers the 740.7 ps bound of these paths and the insertion delay of the launching clock.
+
+The ``capture`` mode times a capture pulse on either port, setup and hold at SS and FF, on every path between registers, memories and ports of one clock (SDC modes). The following is not timed.
+
+- At-speed capture is not a mode of this block. The functional paths at 1.35 GHz and 250 MHz are timed in ``func``, with ``test_mode`` low.
+- ``scan_en`` and ``test_mode`` are held constant by case analysis in every mode, so no path from them is timed. They must change only while both clocks are stopped, and the flow reports no figure for the settling time of the ``scan_en`` tree.
+- ``core_rst_n`` and ``ring_rst_n`` reach the first stages of their synchronizers in capture as in functional use, without a hold check, so they must stay steady through shift and capture.
+
+The project writes no test patterns.
 
 Scan hand-off file
 ~~~~~~~~~~~~~~~~~~

@@ -271,6 +271,10 @@ Clocks and modes
      - as ``func``
      - memory wrapper inputs on the BIST side
      - BIST paths into the macros and every port budget
+   * - ``capture``
+     - both clock ports at 10 ns, one of them pulsed a cycle
+     - ``scan_en`` = 0, ``test_mode`` = 1
+     - functional paths within each clock, with the clock gates open
 
 Domain off is a state of the supplies, not a timing mode. The switched registers then have no supply, and the always-on paths are those of ``func``. It is covered by the four-state simulation of the final netlist with the domain off and by the clamp check.
 
@@ -362,7 +366,7 @@ Port budgets
      - 1.6 ns
      - ``ring_clk``
 
-An input budget is the time after the clock edge at which the input arrives, and an output budget the time that the receiver needs before the next edge. Budgets count from the mean clock arrival at the port registers and apply in ``func`` and ``bist``, so that ``shift`` is not held to the functional clock. Every port input is registered at the edge except ``bankN_req_ready`` and ``res_ready``, and every output comes from a register, through a clamp where it leaves ``PD_SW``.
+An input budget is the time after the clock edge at which the input arrives, and an output budget the time that the receiver needs before the next edge. Budgets count from the mean clock arrival at the port registers and apply in ``func`` and ``bist``, so that ``shift`` and ``capture`` are not held to the functional clock. Every port input is registered at the edge except ``bankN_req_ready`` and ``res_ready``, and every output comes from a register, through a clamp where it leaves ``PD_SW``.
 
 The scan ports take the budgets of their neighbours on the south edge: chains 0 to 15 those of the mesh stop on ``core_clk``, and chains 16 and 17 those of the ring on ``ring_clk``.
 
@@ -406,7 +410,7 @@ All handshakes are four-phase, with request and acknowledge both 0 when idle. Th
 
 Configuration writes are refused from the first word request of a load, as seen in ``PD_AO``, until the load-active level falls, so every word of a load comes from one set of register contents. A commit request that arrives during a load is served after it.
 
-Every path between ``core_clk`` and ``ring_clk`` is bounded to one ``core_clk`` period (740.7 ps), counted without clock latency, rather than cut. The held data then settles before the control that qualifies it can pass the two stages of a synchronizer on either side. The paths have no hold check, because the clocks are unrelated.
+Every path between ``core_clk`` and ``ring_clk`` is bounded to one ``core_clk`` period (740.7 ps), counted without clock latency, rather than cut. The held data then settles before the control that qualifies it can pass the two stages of a synchronizer on either side. The paths have no hold check, because the clocks are unrelated. In scan capture the two clock ports are never pulsed together (Integration notes, Scan test), so the cut holds there too.
 
 Power domains and clamps
 ------------------------
@@ -435,7 +439,7 @@ Clamps are ``hpe_clamp`` instances in ``u_ao`` on ``VDD_AO``. They force 0 on ev
 Scan
 ----
 
-The design is fully scanned. There are 16 chains in ``PD_SW`` on ``core_clk`` and 2 in ``PD_AO`` on ``ring_clk``, with the flops of each domain shared evenly among its chains. The plan's figure of about 750 flops a chain assumed some 13,000 flops; the synthesized design has about 29,700, so the switched chains hold about 1,740 flops each and the always-on chains about 750 (run 06 and the scan plan check). Every chain stays in one domain and on one clock. The chains are first stitched by location after the first global placement and are cut again behind the clock tree, before timing repair. The flops of each domain and clock are then grouped by the net on their clock pins, the groups are walked in a serpentine over their centres and the flops of each group nearest first, and the walk is cut into the same chains, with lengths within one flop of each other. Neighbours then share a clock net wherever the walk allows (28,659 of 29,659 pairs in run 17), so their shift paths see no skew between branches of the tree, and 343 hold cells pad them, against 9,617 in run 16. The scan input buffer at the head of each chain and the clamp or buffer at its scan output are kept, and no chain ends on the first stage of a synchronizer. The final order is in ``scan_chains_cts.txt`` in the build folder and in the scan hand-off file (Integration notes, Scan hand-off file). Clock gates take ``test_mode`` as their test enable, so every flop is clocked during shift. The macros are not on the chains and are tested by BIST. A project script simulates a shift through every chain.
+The design is fully scanned. There are 16 chains in ``PD_SW`` on ``core_clk`` and 2 in ``PD_AO`` on ``ring_clk``, with the flops of each domain shared evenly among its chains. The plan's figure of about 750 flops a chain assumed some 13,000 flops; the synthesized design has about 29,700, so the switched chains hold about 1,740 flops each and the always-on chains about 750 (run 06 and the scan plan check). Every chain stays in one domain and on one clock. The chains are first stitched by location after the first global placement and are cut again behind the clock tree, before timing repair. The flops of each domain and clock are then grouped by the net on their clock pins, the groups are walked in a serpentine over their centres and the flops of each group nearest first, and the walk is cut into the same chains, with lengths within one flop of each other. Neighbours then share a clock net wherever the walk allows (28,659 of 29,659 pairs in run 17), so their shift paths see no skew between branches of the tree, and 343 hold cells pad them, against 9,617 in run 16. The scan input buffer at the head of each chain and the clamp or buffer at its scan output are kept, and no chain ends on the first stage of a synchronizer. The final order is in ``scan_chains_cts.txt`` in the build folder and in the scan hand-off file (Integration notes, Scan hand-off file). Clock gates take ``test_mode`` as their test enable, so every flop is clocked during shift and capture. The macros are not on the chains and are tested by BIST. A project script simulates a shift through every chain.
 
 Floorplan
 ---------
