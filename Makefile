@@ -743,7 +743,7 @@ model_compare_bad_inputs:
 
 # endpoints that each timing exception covers, one session for each mode; an exception
 # that matches nothing in every mode that reads it fails
-EXCEPTION_MODES ?= func shift bist
+EXCEPTION_MODES ?= func shift bist capture
 EXCEPTION_SDC ?= constraints/hpe_%.sdc
 EXCEPTIONS_DIR ?= $(REPORTS_DIR)
 
