@@ -780,3 +780,105 @@ exceptions_bad_inputs:
 	@echo "exceptions_bad_inputs: both cases failed as expected"
 
 .PHONY: exceptions_report exceptions_bad_inputs
+
+# Metal-only change of the release's routed database. eco/NAME holds the edit list for
+# flow/eco_metal.tcl, the patches that make the RTL and the bench of the change from a
+# copy of the release's, and the change's own settings; build/NAME holds the copy, its
+# synthesis and the changed layout. The rehearsal is never released.
+ECO_NAME := rehearsal
+ECO_DIR := eco/$(ECO_NAME)
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_THREADS ?= 4
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_SETTINGS := $(ECO_DIR)/settings.tcl
+ECO_RESULTS := $(abspath $(ECO_BUILD))
+
+# the RTL and bench copied and patched, with a design.json that names the copy
+$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) -B -c 'import json, sys; source = sys.argv[1]; design = json.load(open("design.json")); \
+	  design["files"] = [f"{source}/{name}" for name in design["files"]]; \
+	  design["bench"]["files"] = [f"{source}/{name}" for name in design["bench"]["files"]]; \
+	  model = design["model"]; design["model"] = f"{source}/{model}"; \
+	  json.dump(design, open(f"{source}/design.json.part", "w"), indent=2)' $(ECO_SRC)
+	mv $@.part $@
+
+# resynthesis of the copy, as the release's synthesis
+$(ECO_BUILD)/synth/hpe.v: SYNTH_DIR := $(ECO_BUILD)/synth
+$(ECO_BUILD)/synth/hpe.v: RTL_FILES := $(ECO_RTL)
+$(ECO_BUILD)/synth/hpe.v: $(ECO_SRC)/design.json $(SDC_INPUTS) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	$(SYNTH)
+
+# the edits on the release's finished layout, then the GDS
+$(ECO_BUILD)/finish.odb: $(RESULTS_DIR)/finish.odb $(ECO_DIR)/edits.txt $(ECO_SETTINGS) flow/eco_metal.tcl \
+  flow/merge_gds.py $(SETTINGS) $(SDC_INPUTS)
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "$(ECO_NAME): $(PNR) flow/eco_metal.tcl, log in $(ECO_BUILD)/logs/eco_metal.log"
+	@start=$$(date +%s); \
+	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports NUM_CORES=$(ECO_THREADS) \
+	  FLOW_SETTINGS=$(ECO_SETTINGS) ECO_BASE=$(RESULTS_DIR) ECO_EDITS=$(ECO_DIR)/edits.txt \
+	  $(PNR) $(PNR_ARGS) flow/eco_metal.tcl > $(ECO_BUILD)/logs/eco_metal.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco_metal.log; exit 1; }; \
+	  echo "$(ECO_NAME): $$(( $$(date +%s) - start )) s"
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(ECO_RESULTS)/finish.def -rd views=$(ECO_RESULTS)/finish_views.txt \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(ECO_RESULTS)/finish.gds -rd empty='fake.*' \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+rehearsal: $(ECO_BUILD)/synth/hpe.v $(ECO_BUILD)/finish.odb
+	@sed -n '1,/^$$/p' $(ECO_BUILD)/reports/eco_metal.rpt
+
+# Router violations and slack of the changed layout, equivalence of its netlist with the
+# patched RTL, the patched bench on its netlist, and its scan chains, each under its own
+# key in signoff/pending. Then the stage itself on bad edit lists.
+ECO_GATE_RUNS ?= ring workload corereset ringreset
+
+rehearsal_checks: rehearsal
+	scripts/listed.sh rehearsal_flow $(PYTHON) -B scripts/check_flow.py --report $(ECO_BUILD)/reports/finish.rpt \
+	  --route-log $(ECO_BUILD)/logs/eco_metal.log --drc-report $(ECO_BUILD)/reports/eco_metal_drc.rpt --pending signoff/pending
+	scripts/listed.sh rehearsal_equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/finish.v \
+	  SYNTH_DIR=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(ECO_RTL)"
+	scripts/listed.sh rehearsal_bench $(MAKE) --no-print-directory xcheck GATE_NETLIST=$(ECO_BUILD)/finish.v \
+	  GATES_DIR=$(ECO_BUILD)/gates BENCH_FILES="$(ECO_BENCH)" XCHECK_RUNS="$(ECO_GATE_RUNS)"
+	$(MAKE) --no-print-directory rehearsal_scan_view
+	scripts/listed.sh rehearsal_scan_check $(MAKE) --no-print-directory -o $(ECO_BUILD)/views/hpe.scan scan_check \
+	  DFT_NETLIST=$(ECO_BUILD)/finish.v SCAN_VIEW=$(ECO_BUILD)/views/hpe.scan DFT_DIR=$(ECO_BUILD)/dft
+	$(MAKE) --no-print-directory eco_metal_bad_inputs
+
+# the chains of the changed layout, with the change's retired registers set apart
+rehearsal_scan_view: $(ECO_BUILD)/finish.odb
+	@echo "$(ECO_NAME) scan: $(PNR) flow/scan_views.tcl, log in $(ECO_BUILD)/logs/views_scan.log"
+	@RESULTS_DIR=$(ECO_RESULTS) FLOW_SETTINGS=$(ECO_SETTINGS) $(PNR) $(PNR_ARGS) flow/scan_views.tcl \
+	  > $(ECO_BUILD)/logs/views_scan.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/views_scan.log; exit 1; }
+
+# Edit lists that name a missing instance, pin or net, that leave a net without a driver
+# or an input open, or that hold a line that is not an edit, each on the release's layout.
+# The stage must fail on each for its own reason.
+ECO_BAD_CASES := missing_instance:'no instance u_ao/u_metal_revision_9.u_tie_high, so the change would need a new cell' \
+  missing_pin:'has no signal pin A' missing_net:'no net metal_revision_high' \
+  no_driver:'has 1 loads and no driver' open_input:'is left open, so the change would need a tie cell' \
+  not_understood:'not understood: move'
+
+eco_metal_bad_inputs: $(RESULTS_DIR)/finish.odb
+	@mkdir -p build/eco_metal_bad/reports
+	@for entry in $(ECO_BAD_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; log=build/eco_metal_bad/$$name.log; \
+	  if RESULTS_DIR=$(abspath build/eco_metal_bad) REPORTS_DIR=$(abspath build/eco_metal_bad)/reports \
+	    NUM_CORES=$(ECO_THREADS) ECO_BASE=$(RESULTS_DIR) ECO_EDITS=tests/cases/eco_$$name.txt \
+	    $(PNR) $(PNR_ARGS) flow/eco_metal.tcl > $$log 2>&1; then \
+	    echo "eco_metal_bad_inputs: FAIL, $$name was applied"; exit 1; fi; \
+	  grep -h 'eco metal:' $$log | tail -1; \
+	  grep -q "$$expected" $$log || { tail -5 $$log; echo "eco_metal_bad_inputs: FAIL, $$name not for its defect"; exit 1; }; \
+	done
+	@test ! -e build/eco_metal_bad/finish.odb || { echo "eco_metal_bad_inputs: FAIL, a database was written"; exit 1; }
+	@echo "eco_metal_bad_inputs: the stage failed as expected"
+
+.PHONY: rehearsal rehearsal_checks rehearsal_scan_view eco_metal_bad_inputs

@@ -1,0 +1,2 @@
+# the register left behind on the spare flop that took its place
+set RETIRED_REGISTERS {}
