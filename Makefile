@@ -403,8 +403,9 @@ SPARE_PREFIX ?= $(shell sed -n 's/^set SPARE_PREFIX \([^ ]*\)$$/\1/p' flow/setti
 ifeq ($(origin RETIRED_REGISTERS),undefined)
 RETIRED_REGISTERS := $(shell sed -n 's/^set RETIRED_REGISTERS {\(.*\)}$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
 endif
+SPARES_IN_USE ?= $(shell sed -n 's/^set SPARES_IN_USE {\(.*\)}$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
 SET_APART = --spare-prefix $(if $(SPARE_PREFIX),$(SPARE_PREFIX),$(error no SPARE_PREFIX in flow/settings.tcl)) \
-  --retired $(foreach name,$(value RETIRED_REGISTERS),'$(name)')
+  --retired $(foreach name,$(value RETIRED_REGISTERS),'$(name)') --in-use $(SPARES_IN_USE)
 SCAN_CHAIN_FILE = $(SCAN_VIEW)
 
 # the scan hand-off file against the final netlist, then a shift through every chain
@@ -439,9 +440,12 @@ scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 # Small netlists and hand-off files, on which the hand-off check must report exactly the
 # expected faults: scan_bad holds one fault of each kind, scan_set_apart passes with its
 # spare flops and retired register off the chains but fails once the register is not listed,
-# and scan_set_apart_bad misuses a spare, a retired register and the prefix.
+# and scan_set_apart_bad misuses a spare, a retired register and the prefix. In scan_in_use a
+# spare flop has taken a retired register's place in its chain: it passes while the spare is
+# named in use, and fails once it is not, or once a tied spare and a register are named.
 SCAN_CASE := tests/cases/scan_bad
 SET_APART_CASE := tests/cases/scan_set_apart
+IN_USE_CASE := tests/cases/scan_in_use
 SCAN_CASE_CHECK = $(PYTHON) -B scripts/check_scan_handoff.py --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix spare_
 scan_case_faults = $(SCAN_CASE_CHECK) --handoff $(2).scan --netlist $(2).v $(3) > $(DFT_DIR)/$(1).log; \
   status=$$?; cat $(DFT_DIR)/$(1).log; \
@@ -459,7 +463,17 @@ scan_bad_inputs:
 	@$(call scan_case_faults,scan_set_apart_unlisted,$(SET_APART_CASE),,$(SET_APART_CASE)_unlisted.expected)
 	@$(call scan_case_faults,scan_set_apart_bad,$(SET_APART_CASE)_bad,\
 	  --retired 'u_packer.count_q[1]$$_DFF_P_' 'u_packer.count_q[7]$$_DFF_P_',$(SET_APART_CASE)_bad.expected)
-	@echo "scan_bad_inputs: the check failed as expected, and passed the spares and the listed retired register"
+	@$(SCAN_CASE_CHECK) --handoff $(IN_USE_CASE).scan --netlist $(IN_USE_CASE).v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_0_flop > $(DFT_DIR)/scan_in_use.log; \
+	  status=$$?; cat $(DFT_DIR)/scan_in_use.log; \
+	  test $$status -eq 0 && grep -q '^check_scan_handoff: PASS' $(DFT_DIR)/scan_in_use.log \
+	  || { echo "scan_bad_inputs: FAIL, the spare in use on its chain did not pass"; exit 1; }
+	@$(call scan_case_faults,scan_in_use_unlisted,$(IN_USE_CASE),\
+	  --retired 'u_packer.count_q[1]$$_DFF_P_',$(IN_USE_CASE)_unlisted.expected)
+	@$(call scan_case_faults,scan_in_use_bad,$(IN_USE_CASE),\
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_0_flop spare_group_1_flop 'u_cmd_in.beat_q[0]$$_DFF_P_',\
+	  $(IN_USE_CASE)_bad.expected)
+	@echo "scan_bad_inputs: the check failed as expected, and passed the spares, the spare in use and the listed retired register"
 
 # Faulty copies of the final netlist and chain file, on which the checks above must fail.
 # Copies with two spare flops and one register retired from its chain must pass the scan

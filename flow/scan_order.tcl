@@ -169,9 +169,9 @@ if {$SPARE_PREFIX eq ""} {
 }
 
 proc set_apart {inst} {
-  global SPARE_PREFIX RETIRED_REGISTERS
+  global SPARE_PREFIX RETIRED_REGISTERS SPARES_IN_USE
   set name [string map {\\ ""} [$inst getName]]
-  return [expr {[string first $SPARE_PREFIX $name] == 0 || $name in $RETIRED_REGISTERS}]
+  return [expr {([string first $SPARE_PREFIX $name] == 0 && $name ni $SPARES_IN_USE) || $name in $RETIRED_REGISTERS}]
 }
 
 proc tied_off {net} {

@@ -110,9 +110,17 @@ if {$SPARE_PREFIX eq ""} {
 }
 
 proc set_apart {inst} {
-  global SPARE_PREFIX RETIRED_REGISTERS
+  global SPARE_PREFIX RETIRED_REGISTERS SPARES_IN_USE
   set name [plain [$inst getName]]
-  return [expr {[string first $SPARE_PREFIX $name] == 0 || $name in $RETIRED_REGISTERS}]
+  return [expr {([string first $SPARE_PREFIX $name] == 0 && $name ni $SPARES_IN_USE) || $name in $RETIRED_REGISTERS}]
+}
+
+# a spare that a metal-only change puts on a chain must be a spare scan flop
+foreach name $SPARES_IN_USE {
+  set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  if {$inst eq "NULL" || [string first $SPARE_PREFIX $name] != 0 || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    error "scan views: spare in use $name is not a spare scan flop"
+  }
 }
 
 proc tied_off {net} {

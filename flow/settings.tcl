@@ -71,9 +71,11 @@ set SCAN_CLOCK_AO ring_clk
 set SYNC_FIRST_STAGE {[./]meta\M}
 
 # Spare cells carry one name prefix, and the scan scripts leave them out of every chain.
-# A register retired by a metal-only change is named here by that change's settings.
+# A metal-only change names here, in its own settings, the registers that it retires and
+# the spare flops that it puts on a chain in their place.
 set SPARE_PREFIX spare_
 set RETIRED_REGISTERS {}
+set SPARES_IN_USE {}
 
 # placement
 set CASE_PORTS {scan_en test_mode}

@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--retired", nargs="*", default=[])
+    parser.add_argument("--in-use", nargs="*", default=[])
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -78,11 +79,11 @@ def main():
 
     # spares and retired registers stay off the chains
     scan_flops = {name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master)}
-    apart, apart_faults = gate_netlist.set_apart(netlist, scan_flops, args.spare_prefix, args.retired)
+    apart, apart_faults = gate_netlist.set_apart(netlist, scan_flops, args.spare_prefix, args.retired, args.in_use)
     faults.extend(apart_faults)
 
     def set_apart(name):
-        return name.startswith(args.spare_prefix) or name in args.retired
+        return (name.startswith(args.spare_prefix) and name not in args.in_use) or name in args.retired
 
     # chains as the netlist connects them, traced back from each scan_out
     def trace(index):

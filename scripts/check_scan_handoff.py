@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--retired", nargs="*", default=[])
+    parser.add_argument("--in-use", nargs="*", default=[])
     args = parser.parse_args()
 
     listed = read_handoff(args.handoff)
@@ -61,7 +62,7 @@ def main():
 
     # spares and retired registers stay off the chains
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
-    apart, apart_faults = gate_netlist.set_apart(netlist, scan_flops, args.spare_prefix, args.retired)
+    apart, apart_faults = gate_netlist.set_apart(netlist, scan_flops, args.spare_prefix, args.retired, args.in_use)
     faults.extend(apart_faults)
 
     # domains by hierarchy: the one with elements, and the rest of the block
@@ -154,7 +155,7 @@ def main():
         if chain["scan_out"] != "scan_out[%d]" % index:
             faults.append("chain %d: scan-out port %s" % (index, chain["scan_out"]))
         for name in names:
-            if name.startswith(args.spare_prefix) or name in args.retired:
+            if (name.startswith(args.spare_prefix) and name not in args.in_use) or name in args.retired:
                 faults.append("chain %d lists %s, which is set apart from scan" % (index, name))
         traced, problem = trace(index)
         if problem:

@@ -229,13 +229,17 @@ class Netlist:
         return self.roots[net]
 
 
-def set_apart(netlist, scan_flops, spare_prefix, retired):
-    """Spare flops and retired registers, which stay off the chains, and the faults among them."""
+def set_apart(netlist, scan_flops, spare_prefix, retired, in_use=()):
+    """Spare flops and retired registers, which stay off the chains, and the faults among them.
+    A spare flop that a metal-only change has put in use is an ordinary scan flop."""
     if not spare_prefix:
         raise CheckError("the spare prefix is empty")
     faults = ["retired register %s is not a scan flop of the netlist" % name
               for name in sorted(set(retired) - scan_flops)]
-    apart = {name for name in scan_flops if name.startswith(spare_prefix) or name in retired}
+    faults += ["spare in use %s is not a spare scan flop of the netlist" % name
+               for name in sorted(set(in_use)) if name not in scan_flops or not name.startswith(spare_prefix)]
+    apart = {name for name in scan_flops
+             if (name.startswith(spare_prefix) and name not in in_use) or name in retired}
     # A set-apart flop must be clocked from a tie cell, so that no flop that holds state
     # leaves the chains by its name alone.
     for name in sorted(apart):
