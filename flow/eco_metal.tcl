@@ -166,15 +166,19 @@ foreach edit $edits {
   }
   set inst [$block findInst [stored $name]]
   set iterm [$inst findITerm $pin]
-  # a cell kept from repair can still be wired
-  set kept [$inst isDoNotTouch]
+  set net [expr {$kind eq "disconnect" ? [$iterm getNet] : [$block findNet [stored $net_name]]}]
+
+  # spares and their tie nets are kept from repair, yet can be wired
+  set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
   $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   if {$kind eq "disconnect"} {
     $iterm disconnect
   } else {
-    $iterm connect [$block findNet [stored $net_name]]
+    $iterm connect $net
   }
-  $inst setDoNotTouch $kept
+  $inst setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 1]
 }
 
 # each touched net with loads has one driver, and no touched cell has an open input
