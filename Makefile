@@ -936,18 +936,26 @@ rehearsal: $(ECO_BUILD)/synth/hpe.v $(ECO_BUILD)/finish.odb
 # Router violations and slack of the changed layout, equivalence of its netlist with the
 # patched RTL, the patched bench on its netlist, and its scan chains, each under its own
 # key in signoff/pending. Then the stage itself on bad edit lists.
+# The equivalence check pairs registers by name, and left a spare flop that had taken a
+# register's place without a partner and the proof open. It therefore reads a copy of the
+# netlist in which each spare in use and the register that it replaced swap names.
 ECO_GATE_RUNS ?= ring workload corereset ringreset
+ECO_RETIRED := $(shell sed -n 's/^set RETIRED_REGISTERS {\(.*\)}$$/\1/p' $(ECO_SETTINGS))
+ECO_IN_USE := $(shell sed -n 's/^set SPARES_IN_USE {\(.*\)}$$/\1/p' $(ECO_SETTINGS))
 
 rehearsal_checks: rehearsal
 	scripts/listed.sh rehearsal_flow $(PYTHON) -B scripts/check_flow.py --report $(ECO_BUILD)/reports/finish.rpt \
 	  --route-log $(ECO_BUILD)/logs/eco_metal.log --drc-report $(ECO_BUILD)/reports/eco_metal_drc.rpt --pending signoff/pending
-	scripts/listed.sh rehearsal_equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/finish.v \
+	$(PYTHON) -B scripts/eco_netlist.py --netlist $(ECO_BUILD)/finish.v --out $(ECO_BUILD)/equiv_netlist.v \
+	  --retired $(foreach name,$(ECO_RETIRED),'$(name)') --in-use $(foreach name,$(ECO_IN_USE),'$(name)')
+	scripts/listed.sh rehearsal_equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/equiv_netlist.v \
 	  SYNTH_DIR=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(ECO_RTL)"
 	scripts/listed.sh rehearsal_bench $(MAKE) --no-print-directory xcheck GATE_NETLIST=$(ECO_BUILD)/finish.v \
 	  GATES_DIR=$(ECO_BUILD)/gates BENCH_FILES="$(ECO_BENCH)" XCHECK_RUNS="$(ECO_GATE_RUNS)"
 	$(MAKE) --no-print-directory rehearsal_scan_view
 	scripts/listed.sh rehearsal_scan_check $(MAKE) --no-print-directory -o $(ECO_BUILD)/views/hpe.scan scan_check \
-	  DFT_NETLIST=$(ECO_BUILD)/finish.v SCAN_VIEW=$(ECO_BUILD)/views/hpe.scan DFT_DIR=$(ECO_BUILD)/dft
+	  DFT_NETLIST=$(ECO_BUILD)/finish.v SCAN_VIEW=$(ECO_BUILD)/views/hpe.scan DFT_DIR=$(ECO_BUILD)/dft \
+	  FLOW_SETTINGS=$(ECO_SETTINGS)
 	$(MAKE) --no-print-directory eco_metal_bad_inputs
 
 # the chains of the changed layout, with the change's retired registers set apart
@@ -958,7 +966,8 @@ rehearsal_scan_view: $(ECO_BUILD)/finish.odb
 
 # Edit lists that name a missing instance, pin or net, that leave a net without a driver
 # or an input open, or that hold a line that is not an edit, each on the release's layout.
-# The stage must fail on each for its own reason.
+# The stage must fail on each for its own reason. The netlist copy for equivalence must swap
+# the names of a spare in use and its register, and fail on a spare that the netlist lacks.
 ECO_BAD_CASES := missing_instance:'no instance u_ao/u_metal_revision_9.u_tie_high, so the change would need a new cell' \
   missing_pin:'has no signal pin A' missing_net:'no net metal_revision_high' \
   no_driver:'has 1 loads and no driver' open_input:'is left open, so the change would need a tie cell' \
@@ -976,6 +985,15 @@ eco_metal_bad_inputs: $(RESULTS_DIR)/finish.odb
 	  grep -q "$$expected" $$log || { tail -5 $$log; echo "eco_metal_bad_inputs: FAIL, $$name not for its defect"; exit 1; }; \
 	done
 	@test ! -e build/eco_metal_bad/finish.odb || { echo "eco_metal_bad_inputs: FAIL, a database was written"; exit 1; }
-	@echo "eco_metal_bad_inputs: the stage failed as expected"
+	@$(PYTHON) -B scripts/eco_netlist.py --netlist $(IN_USE_CASE).v --out build/eco_metal_bad/in_use.v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_0_flop \
+	  && grep -q '^ SDFHx1_ASAP7_75t_R spare_group_0_flop (.CLK(spare_group_0_low)' build/eco_metal_bad/in_use.v \
+	  || { echo "eco_metal_bad_inputs: FAIL, the names of the spare in use and its register were not swapped"; exit 1; }
+	@if $(PYTHON) -B scripts/eco_netlist.py --netlist $(IN_USE_CASE).v --out build/eco_metal_bad/in_use.v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_9_flop > build/eco_metal_bad/netlist.log; then \
+	  echo "eco_metal_bad_inputs: FAIL, a spare that the netlist lacks was taken"; exit 1; fi
+	@grep 'eco_netlist: FAIL, instance spare_group_9_flop found 0 times' build/eco_metal_bad/netlist.log \
+	  || { echo "eco_metal_bad_inputs: FAIL, not for the missing spare"; exit 1; }
+	@echo "eco_metal_bad_inputs: the stage and the netlist copy failed as expected"
 
 .PHONY: rehearsal rehearsal_checks rehearsal_scan_view eco_metal_bad_inputs
