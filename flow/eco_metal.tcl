@@ -127,6 +127,11 @@ proc touched_slack {points} {
 }
 set slack_before [touched_slack $points]
 
+proc block_slack {} {
+  lmap {delay corner} {max slow max fast min slow min fast} {format %.1f [worst_slack -$delay -corner $corner]}
+}
+set block_before [block_slack]
+
 # cells and wires as the release has them
 proc cell_places {} {
   set places {}
@@ -260,6 +265,7 @@ read_spef $RESULTS_DIR/finish.spef
 read_constraints_behind_tree
 report_stage finish
 set slack_after [touched_slack $points]
+set block_after [block_slack]
 
 set report $REPORTS_DIR/eco_metal.rpt
 set out [open $report w]
@@ -275,7 +281,8 @@ foreach name [lrange $rewired 0 49] {
   puts $out "  $name"
 }
 puts $out ""
-puts $out "slack through each touched pin in ps, setup at SS and FF and hold at SS and FF, before -> after"
+puts $out "slack in ps, setup at SS and FF and hold at SS and FF, before -> after"
+puts $out [format "%-60s %s -> %s" "worst of the block" $block_before $block_after]
 foreach point $points {
   puts $out [format "%-60s %s -> %s" $point [dict get $slack_before $point] [dict get $slack_after $point]]
 }
