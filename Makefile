@@ -407,8 +407,9 @@ SPARE_PREFIX ?= $(shell sed -n 's/^set SPARE_PREFIX \([^ ]*\)$$/\1/p' flow/setti
 ifeq ($(origin RETIRED_REGISTERS),undefined)
 RETIRED_REGISTERS := $(shell sed -n 's/^set RETIRED_REGISTERS {\(.*\)}$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
 endif
+SPARES_IN_USE ?= $(shell sed -n 's/^set SPARES_IN_USE {\(.*\)}$$/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -n 1)
 SET_APART = --spare-prefix $(if $(SPARE_PREFIX),$(SPARE_PREFIX),$(error no SPARE_PREFIX in flow/settings.tcl)) \
-  --retired $(foreach name,$(value RETIRED_REGISTERS),'$(name)')
+  --retired $(foreach name,$(value RETIRED_REGISTERS),'$(name)') --in-use $(SPARES_IN_USE)
 SCAN_CHAIN_FILE = $(SCAN_VIEW)
 
 # the scan hand-off file against the final netlist, then a shift through every chain
@@ -443,9 +444,12 @@ scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 # Small netlists and hand-off files, on which the hand-off check must report exactly the
 # expected faults: scan_bad holds one fault of each kind, scan_set_apart passes with its
 # spare flops and retired register off the chains but fails once the register is not listed,
-# and scan_set_apart_bad misuses a spare, a retired register and the prefix.
+# and scan_set_apart_bad misuses a spare, a retired register and the prefix. In scan_in_use a
+# spare flop has taken a retired register's place in its chain: it passes while the spare is
+# named in use, and fails once it is not, or once a tied spare and a register are named.
 SCAN_CASE := tests/cases/scan_bad
 SET_APART_CASE := tests/cases/scan_set_apart
+IN_USE_CASE := tests/cases/scan_in_use
 SCAN_CASE_CHECK = $(PYTHON) -B scripts/check_scan_handoff.py --upf $(DFT_UPF) --liberty $(DFT_LIBERTY) --spare-prefix spare_
 scan_case_faults = $(SCAN_CASE_CHECK) --handoff $(2).scan --netlist $(2).v $(3) > $(DFT_DIR)/$(1).log; \
   status=$$?; cat $(DFT_DIR)/$(1).log; \
@@ -463,7 +467,17 @@ scan_bad_inputs:
 	@$(call scan_case_faults,scan_set_apart_unlisted,$(SET_APART_CASE),,$(SET_APART_CASE)_unlisted.expected)
 	@$(call scan_case_faults,scan_set_apart_bad,$(SET_APART_CASE)_bad,\
 	  --retired 'u_packer.count_q[1]$$_DFF_P_' 'u_packer.count_q[7]$$_DFF_P_',$(SET_APART_CASE)_bad.expected)
-	@echo "scan_bad_inputs: the check failed as expected, and passed the spares and the listed retired register"
+	@$(SCAN_CASE_CHECK) --handoff $(IN_USE_CASE).scan --netlist $(IN_USE_CASE).v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_0_flop > $(DFT_DIR)/scan_in_use.log; \
+	  status=$$?; cat $(DFT_DIR)/scan_in_use.log; \
+	  test $$status -eq 0 && grep -q '^check_scan_handoff: PASS' $(DFT_DIR)/scan_in_use.log \
+	  || { echo "scan_bad_inputs: FAIL, the spare in use on its chain did not pass"; exit 1; }
+	@$(call scan_case_faults,scan_in_use_unlisted,$(IN_USE_CASE),\
+	  --retired 'u_packer.count_q[1]$$_DFF_P_',$(IN_USE_CASE)_unlisted.expected)
+	@$(call scan_case_faults,scan_in_use_bad,$(IN_USE_CASE),\
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_0_flop spare_group_1_flop 'u_cmd_in.beat_q[0]$$_DFF_P_',\
+	  $(IN_USE_CASE)_bad.expected)
+	@echo "scan_bad_inputs: the check failed as expected, and passed the spares, the spare in use and the listed retired register"
 
 # Faulty copies of the final netlist and chain file, on which the checks above must fail.
 # Copies with two spare flops and one register retired from its chain must pass the scan
@@ -867,3 +881,123 @@ exceptions_bad_inputs:
 	@echo "exceptions_bad_inputs: both cases failed as expected"
 
 .PHONY: exceptions_report exceptions_bad_inputs
+
+# Metal-only change of the release's routed database. eco/NAME holds the edit list for
+# flow/eco_metal.tcl, the patches that make the RTL and the bench of the change from a
+# copy of the release's, and the change's own settings; build/NAME holds the copy, its
+# synthesis and the changed layout. The rehearsal is never released.
+ECO_NAME := rehearsal
+ECO_DIR := eco/$(ECO_NAME)
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_THREADS ?= 4
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_SETTINGS := $(ECO_DIR)/settings.tcl
+ECO_RESULTS := $(abspath $(ECO_BUILD))
+
+# the RTL and bench copied and patched, with a design.json that names the copy
+$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) -B -c 'import json, sys; source = sys.argv[1]; design = json.load(open("design.json")); \
+	  design["files"] = [f"{source}/{name}" for name in design["files"]]; \
+	  design["bench"]["files"] = [f"{source}/{name}" for name in design["bench"]["files"]]; \
+	  model = design["model"]; design["model"] = f"{source}/{model}"; \
+	  json.dump(design, open(f"{source}/design.json.part", "w"), indent=2)' $(ECO_SRC)
+	mv $@.part $@
+
+# resynthesis of the copy, as the release's synthesis
+$(ECO_BUILD)/synth/hpe.v: SYNTH_DIR := $(ECO_BUILD)/synth
+$(ECO_BUILD)/synth/hpe.v: RTL_FILES := $(ECO_RTL)
+$(ECO_BUILD)/synth/hpe.v: $(ECO_SRC)/design.json $(SDC_INPUTS) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	$(SYNTH)
+
+# the edits on the release's finished layout, then the GDS
+$(ECO_BUILD)/finish.odb: $(RESULTS_DIR)/finish.odb $(ECO_DIR)/edits.txt $(ECO_SETTINGS) flow/eco_metal.tcl \
+  flow/merge_gds.py $(SETTINGS) $(SDC_INPUTS)
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "$(ECO_NAME): $(PNR) flow/eco_metal.tcl, log in $(ECO_BUILD)/logs/eco_metal.log"
+	@start=$$(date +%s); \
+	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports NUM_CORES=$(ECO_THREADS) \
+	  FLOW_SETTINGS=$(ECO_SETTINGS) ECO_BASE=$(RESULTS_DIR) ECO_EDITS=$(ECO_DIR)/edits.txt \
+	  $(PNR) $(PNR_ARGS) flow/eco_metal.tcl > $(ECO_BUILD)/logs/eco_metal.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco_metal.log; exit 1; }; \
+	  echo "$(ECO_NAME): $$(( $$(date +%s) - start )) s"
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(ECO_RESULTS)/finish.def -rd views=$(ECO_RESULTS)/finish_views.txt \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(ECO_RESULTS)/finish.gds -rd empty='fake.*' \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+rehearsal: $(ECO_BUILD)/synth/hpe.v $(ECO_BUILD)/finish.odb
+	@sed -n '1,/^$$/p' $(ECO_BUILD)/reports/eco_metal.rpt
+
+# Router violations and slack of the changed layout, equivalence of its netlist with the
+# patched RTL, the patched bench on its netlist, and its scan chains, each under its own
+# key in signoff/pending. Then the stage itself on bad edit lists.
+# The equivalence check pairs registers by name, and left a spare flop that had taken a
+# register's place without a partner and the proof open. It therefore reads a copy of the
+# netlist in which each spare in use and the register that it replaced swap names.
+ECO_GATE_RUNS ?= ring workload corereset ringreset
+ECO_RETIRED := $(shell sed -n 's/^set RETIRED_REGISTERS {\(.*\)}$$/\1/p' $(ECO_SETTINGS))
+ECO_IN_USE := $(shell sed -n 's/^set SPARES_IN_USE {\(.*\)}$$/\1/p' $(ECO_SETTINGS))
+
+rehearsal_checks: rehearsal
+	scripts/listed.sh rehearsal_flow $(PYTHON) -B scripts/check_flow.py --report $(ECO_BUILD)/reports/finish.rpt \
+	  --route-log $(ECO_BUILD)/logs/eco_metal.log --drc-report $(ECO_BUILD)/reports/eco_metal_drc.rpt --pending signoff/pending
+	$(PYTHON) -B scripts/eco_netlist.py --netlist $(ECO_BUILD)/finish.v --out $(ECO_BUILD)/equiv_netlist.v \
+	  --retired $(foreach name,$(ECO_RETIRED),'$(name)') --in-use $(foreach name,$(ECO_IN_USE),'$(name)')
+	scripts/listed.sh rehearsal_equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/equiv_netlist.v \
+	  SYNTH_DIR=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(ECO_RTL)"
+	scripts/listed.sh rehearsal_bench $(MAKE) --no-print-directory xcheck GATE_NETLIST=$(ECO_BUILD)/finish.v \
+	  GATES_DIR=$(ECO_BUILD)/gates BENCH_FILES="$(ECO_BENCH)" XCHECK_RUNS="$(ECO_GATE_RUNS)"
+	$(MAKE) --no-print-directory rehearsal_scan_view
+	scripts/listed.sh rehearsal_scan_check $(MAKE) --no-print-directory -o $(ECO_BUILD)/views/hpe.scan scan_check \
+	  DFT_NETLIST=$(ECO_BUILD)/finish.v SCAN_VIEW=$(ECO_BUILD)/views/hpe.scan DFT_DIR=$(ECO_BUILD)/dft \
+	  FLOW_SETTINGS=$(ECO_SETTINGS)
+	$(MAKE) --no-print-directory eco_metal_bad_inputs
+
+# the chains of the changed layout, with the change's retired registers set apart
+rehearsal_scan_view: $(ECO_BUILD)/finish.odb
+	@echo "$(ECO_NAME) scan: $(PNR) flow/scan_views.tcl, log in $(ECO_BUILD)/logs/views_scan.log"
+	@RESULTS_DIR=$(ECO_RESULTS) FLOW_SETTINGS=$(ECO_SETTINGS) $(PNR) $(PNR_ARGS) flow/scan_views.tcl \
+	  > $(ECO_BUILD)/logs/views_scan.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/views_scan.log; exit 1; }
+
+# Edit lists that name a missing instance, pin or net, that leave a net without a driver
+# or an input open, or that hold a line that is not an edit, each on the release's layout.
+# The stage must fail on each for its own reason. The netlist copy for equivalence must swap
+# the names of a spare in use and its register, and fail on a spare that the netlist lacks.
+ECO_BAD_CASES := missing_instance:'no instance u_ao/u_metal_revision_9.u_tie_high, so the change would need a new cell' \
+  missing_pin:'has no signal pin A' missing_net:'no net metal_revision_high' \
+  no_driver:'has 1 loads and no driver' open_input:'is left open, so the change would need a tie cell' \
+  not_understood:'not understood: move'
+
+eco_metal_bad_inputs: $(RESULTS_DIR)/finish.odb
+	@mkdir -p build/eco_metal_bad/reports
+	@for entry in $(ECO_BAD_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; log=build/eco_metal_bad/$$name.log; \
+	  if RESULTS_DIR=$(abspath build/eco_metal_bad) REPORTS_DIR=$(abspath build/eco_metal_bad)/reports \
+	    NUM_CORES=$(ECO_THREADS) ECO_BASE=$(RESULTS_DIR) ECO_EDITS=tests/cases/eco_$$name.txt \
+	    $(PNR) $(PNR_ARGS) flow/eco_metal.tcl > $$log 2>&1; then \
+	    echo "eco_metal_bad_inputs: FAIL, $$name was applied"; exit 1; fi; \
+	  grep -h 'eco metal:' $$log | tail -1; \
+	  grep -q "$$expected" $$log || { tail -5 $$log; echo "eco_metal_bad_inputs: FAIL, $$name not for its defect"; exit 1; }; \
+	done
+	@test ! -e build/eco_metal_bad/finish.odb || { echo "eco_metal_bad_inputs: FAIL, a database was written"; exit 1; }
+	@$(PYTHON) -B scripts/eco_netlist.py --netlist $(IN_USE_CASE).v --out build/eco_metal_bad/in_use.v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_0_flop \
+	  && grep -q '^ SDFHx1_ASAP7_75t_R spare_group_0_flop (.CLK(spare_group_0_low)' build/eco_metal_bad/in_use.v \
+	  || { echo "eco_metal_bad_inputs: FAIL, the names of the spare in use and its register were not swapped"; exit 1; }
+	@if $(PYTHON) -B scripts/eco_netlist.py --netlist $(IN_USE_CASE).v --out build/eco_metal_bad/in_use.v \
+	  --retired 'u_packer.count_q[1]$$_DFF_P_' --in-use spare_group_9_flop > build/eco_metal_bad/netlist.log; then \
+	  echo "eco_metal_bad_inputs: FAIL, a spare that the netlist lacks was taken"; exit 1; fi
+	@grep 'eco_netlist: FAIL, instance spare_group_9_flop found 0 times' build/eco_metal_bad/netlist.log \
+	  || { echo "eco_metal_bad_inputs: FAIL, not for the missing spare"; exit 1; }
+	@echo "eco_metal_bad_inputs: the stage and the netlist copy failed as expected"
+
+.PHONY: rehearsal rehearsal_checks rehearsal_scan_view eco_metal_bad_inputs
