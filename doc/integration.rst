@@ -328,3 +328,111 @@ Each access is a request packet with a hop count that reaches this stop (Interfa
 At ``core_clk`` 1.35 GHz the test holds ``cmd_ready`` low for 1.91 us, and at ``ring_clk`` 250 MHz ``BIST_CTRL`` reads as running for 1.94 us from the ring cycle of the write. The cycle counts behind these times are derived from the march and the macro depths in the Interface specification, BIST. At these clocks a test program can therefore wait 2 us after the write of step 3 and then read ``BIST_CTRL`` once. Steps 3 to 5 then take about 2.1 us at the stop, since each packet holds it for ten ring cycles, plus the ring's own transit.
 
 ``make bist_time`` runs the bench's ``bist`` run on the RTL with a timer bound into it (``tests/bist/hpe_bist_timer.sv``). In that run, on the RTL of the change that judges a BIST two ring cycles after its acknowledge falls, each of the three marches gave exactly the counts that the Interface specification gives under BIST: 2,577 core cycles busy, 2,560 march cycles with 1,280 reads and 1,280 writes, and ``cmd_ready`` low for the same 2,577 cycles. ``BIST_CTRL`` read as running for 486 ring cycles around each of the two marches that were answered. The third march was cut from the ring side by a ring reset, as the run intends. The target fails unless every march gives these counts, and ``make bist_time_bad_inputs`` shows it failing on a count one short. The bench itself checks only that a run lasts at least 1,500 core cycles, because its reads of ``BIST_CTRL`` see the run about 65 core cycles apart.
+
+Metal-only changes
+------------------
+
+A fault found after tapeout can be fixed in the metal layers alone, from the spare cell groups and the tie cells that every release carries in its base layers. ``flow/eco_metal.tcl`` applies such a change to the routed database of a release (``build/hpe/finish.odb``) and writes the changed layout as a build of its own. It places, moves, resizes and removes no cell, fillers and decaps included, and reroutes only the nets that the change touches. Only wires and vias change, so a new set of metal masks carries the change.
+
+A change named NAME is held in ``eco/NAME/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - content
+   * - ``edits.txt``
+     - the edit list, applied to the release's database in order
+   * - ``rtl.patch``
+     - the change of the RTL, for ``patch -p1`` on a copy of ``rtl/``
+   * - ``tb.patch``
+     - the change of the testbench, for ``patch -p1`` on a copy of ``tb/``
+   * - ``settings.tcl``
+     - the registers that the change retires (``RETIRED_REGISTERS``) and the spare flops that it puts on a chain (``SPARES_IN_USE``), read by the scan scripts and checks
+
+The edit list has one edit a line, and ``#`` starts a comment. Instances, pins and nets are named as in the release's netlist ``finish.v``, without its escapes (``g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - line
+     - effect
+   * - ``net NAME``
+     - creates a net that the release does not have
+   * - ``disconnect INSTANCE PIN``
+     - takes the pin off its net
+   * - ``connect INSTANCE PIN NET``
+     - puts a pin that is on no net onto the net
+
+Every edit is checked against the database before anything changes, and the stage stops on an instance, pin or net that the database lacks, because such a change would need a new cell. It also stops on a connect of a pin that is still on a net, on a touched net left with loads and no driver or with two drivers, and on an input of a touched cell left open, which would need a tie cell. The edits are then applied in an incremental session of the global router, the wires of every touched net are removed, and global and detailed routing route those nets again. Behind the router the stage compares every cell with the release (master, place, orientation and placement status) and the wire of every other net, shape for shape, and stops on any difference. No timing repair runs, since it would add or resize cells.
+
+The stage writes ``finish.odb``, ``finish.def``, ``finish.v``, ``finish.spef`` and ``finish.gds`` into ``build/NAME/``, and ``build/NAME/reports/eco_metal.rpt``. The report lists the touched nets, the time of the reroute, and the worst setup and hold slack at SS and FF through every pin that the edits name and every output of a touched cell, before and after the change. Because nothing is repaired, each of these figures must be judged before a change is taken.
+
+The Makefile builds the change that ``ECO_NAME`` names (``rehearsal``). ``make rehearsal`` copies ``rtl/`` and ``tb/`` into ``build/NAME/src/``, applies the patches, writes a ``design.json`` that names the copy, resynthesizes the copy as the release is synthesized, and runs the stage on the release's finished layout, which make brings up to date first. The release's own RTL, bench and scripts are not changed, so ``make`` still rebuilds the release. ``make rehearsal_checks`` then checks the change, each check under its own key in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - key
+     - check
+   * - ``rehearsal_flow``
+     - router violations and negative slack of the changed layout (``scripts/check_flow.py``)
+   * - ``rehearsal_equiv``
+     - equivalence of the changed netlist with the patched RTL, guided by its resynthesis (``make equiv``), on a copy in which each spare in use and the register that it replaced swap names (``scripts/eco_netlist.py``)
+   * - ``rehearsal_bench``
+     - the patched bench's ``ring``, ``workload``, ``corereset`` and ``ringreset`` runs on the changed netlist, from X (``make xcheck``)
+   * - ``rehearsal_scan_check``
+     - the scan hand-off file traced in the changed database with the change's settings, checked against its netlist, and a shift through every chain (``make scan_check``)
+
+The target ends with ``make eco_metal_bad_inputs``, which runs the stage on six faulty edit lists in ``tests/cases/`` and passes only when each fails for its own reason. A change has its own sign-off configuration, ``signoff/hpe_NAME.toml``, with the same limits as the release, its design and ``files.synth`` pointing at the copy and its resynthesis, and a ``[frozen]`` table that starts from the release's rebuilt ``finish.def`` and keeps the base layers, pins and outline. Its goals hold the cells added, removed, resized and moved at 0, and the nets rerouted at the number of touched nets that the stage reports.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Each bit N of the metal revision in ``REVISION`` (Interface specification, Registers) comes from ``u_ao/u_metal_revision_N``, which holds a ``TIEHIx1`` (``u_tie_high``) and a ``TIELOx1`` (``u_tie_low``). In a release every bit is 0: the one gate input that reads bit N is the only load of the net on ``u_tie_low/L``, and the net on ``u_tie_high/H`` has no load. A change that sets bit N moves that input to the tie-high net, and one that clears it moves it back:
+
+::
+
+    disconnect u_ao/_4277_ A
+    connect u_ao/_4277_ A u_ao/_1531_
+
+These are the edits of bit 0 in release 1.2, where ``u_ao/_1531_`` is the net of ``u_metal_revision_0.u_tie_high``. The gate and net names are those of the synthesis of each release, so a change reads them from that release's ``finish.v``. The change's ``rtl.patch`` sets the ``VALUE`` of ``u_metal_revision_N`` to match, and its ``tb.patch`` sets the bench's ``REVISION_VALUE``. A change flips the bits in which its metal revision differs from the one before it (Interface specification, Registers).
+
+Note that the layout does not keep the two tie cells of a bit side by side. In the layout of run 18 every ``u_tie_high`` lies at the south-east corner of the always-on strip, 57 to 91 um from its ``u_tie_low``, so the moved input gets a wire of that length. Bit 0 still had 3.2 ns of setup slack at SS on ``ring_clk`` in that rehearsal.
+
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+A gate is rebuilt from spare gates of the group nearest to it. Each spare input is taken off the group's tie net and put on the old gate's input nets, a new net joins the spare gates where the function needs two (an OR2 from a NOR2 and an inverter, say), and the last spare output takes the old gate's output net. The old gate stays where it is, with its output open and its inputs on the group's tie-low net.
+
+A register is moved onto a spare scan flop (``SDFHx1``) of the group nearest to it as follows, so that its chain keeps its length and order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - pin
+     - spare flop
+     - register left behind
+   * - ``D``
+     - the register's data net
+     - the group's tie-low net
+   * - ``SI``
+     - the register's scan input net, the output of its chain predecessor
+     - the group's tie-low net
+   * - ``SE``
+     - the register's scan enable net, from its domain's ``scan_en`` tree
+     - the group's tie-low net
+   * - ``CLK``
+     - the leaf net of the register's clock branch (the same clock gate, or the ungated tree) whose driver is nearest to the spare
+     - the group's tie-low net
+   * - ``QN``
+     - the register's output net, which also feeds its chain successor's scan input
+     - open
+
+The register left behind is named in ``RETIRED_REGISTERS`` and the spare in ``SPARES_IN_USE`` of the change's ``settings.tcl``, in the same order when a change moves several. The scan scripts and checks then hold the spare to a chain like any other scan flop, and leave the retired register off the chains as they leave the unused spares, because its clock comes from a tie cell. The scan hand-off file of the changed layout names the spare in the register's place, so a top must take its scan patterns from that file.
+
+The register's name stays on the retired register, so a check that pairs registers by name finds the function under the spare's name. The equivalence check of ``make rehearsal_checks`` therefore reads a copy of the netlist in which the two names are swapped. The sign-off's ``equiv`` check has no such step and fails at the moved register and the registers that read it, so a change that moves a register carries a pending row for it. Swapping the names in the database instead passes the base layers but counts both flops as moved in ``[frozen]``.
