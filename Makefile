@@ -879,9 +879,9 @@ exceptions_bad_inputs:
 .PHONY: exceptions_report exceptions_bad_inputs
 
 # Metal-only change of the release's routed database. eco/NAME holds the edit list for
-# flow/eco_metal.tcl, the patches that make the RTL and the bench of the change from a
-# copy of the release's, and the change's own settings; build/NAME holds the copy, its
-# synthesis and the changed layout. The rehearsal is never released.
+# flow/eco_metal.tcl, the patches that make the change's RTL and bench from a copy of the
+# release's, and the change's own settings. build/NAME holds the copy, its synthesis and
+# the changed layout. The rehearsal is never released.
 ECO_NAME := rehearsal
 ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(ECO_NAME)
@@ -958,7 +958,7 @@ rehearsal_checks: rehearsal
 	  FLOW_SETTINGS=$(ECO_SETTINGS)
 	$(MAKE) --no-print-directory eco_metal_bad_inputs
 
-# the chains of the changed layout, with the change's retired registers set apart
+# the chains of the changed layout, with the change's retired registers and spares in use
 rehearsal_scan_view: $(ECO_BUILD)/finish.odb
 	@echo "$(ECO_NAME) scan: $(PNR) flow/scan_views.tcl, log in $(ECO_BUILD)/logs/views_scan.log"
 	@RESULTS_DIR=$(ECO_RESULTS) FLOW_SETTINGS=$(ECO_SETTINGS) $(PNR) $(PNR_ARGS) flow/scan_views.tcl \

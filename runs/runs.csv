@@ -17,3 +17,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 15_exceptions,2026-12-21,ba50c3f,report,,,,,,,,,19 exceptions against their reasons on run 13's layout; three reasons narrower than their coverage mended; BIST enable case held on the multiplexer pins; three hold cuts inside one clock without an assertion (added later in the record)
 16_fetch_judgement,2026-12-21,f1b78f8,finish,4.0,0,9.3,137 edges over adjusted capacity (0 over tracks),0,18878.0,123672,63.81,always-on fetch judged two ring cycles after its acknowledge; frozen outline; change order repairs setup then hold and rebuffers bare ports; whole sign-off from a clean clone: every design check passed (setup +1.2 / hold +9.0 ps; port skew 8.6 ps; IR 2.26 / 2.08 / 0.16%); FAIL only on the stale port skew rows of signoff/pending; with them removed (6adf7d7) SIGNOFF PASS, 30 checks, record within 2%
 17_clock_tree_and_hold,2026-12-22,24aedeb,finish,12.8,0,7.7,185 edges over adjusted capacity (all with free tracks),0,18375.9,114762,62.83,"SLVT clock tree on M5 to M7, leaf slew aim 62.5 ps, clock gates in the middle of their registers, scan chains ordered after the tree, input buffers at their pins; core_clk 292.0 to 337.4 ps at SS; 6,528 hold cells and 2,857 port buffers; whole sign-off from a clean clone SIGNOFF PASS (setup +19.5 / hold +7.2 ps, 267.2 mW); --release at 88ac33c SIGNOFF PASS"
+18_rehearsal,2026-12-22,cc56b68,metal-only change (rehearsal),15.3,0,7.9,,0,18383.1,116122,62.84,"rehearsal on the spared layout of release 1.2 (8ca43e6), never released: metal revision bit 0 set, OR2 _106532_ rebuilt from a NOR2 and an inverter of spare_sw_15, hashed_key[10] of hash lane 1 moved onto spare_sw_47_sdfh_0; 34 edits, 13 nets rerouted in 8.7 s, no cell or other wire changed; make rehearsal_checks passed; sign-off frozen, drc, lvs, slack, electrical, layout, design, bench, structure, crossings passed, equiv failed on its pairing of registers by name (listed)"
