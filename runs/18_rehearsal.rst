@@ -7,7 +7,8 @@ a fix, ``flow/eco_metal.tcl``, on the spared layout of release 1.2 with a change
 never released (``eco/rehearsal``). The base is the finished layout built by ``make finish``
 from commit 8ca43e6, with 84 spare groups (2,268 cells, 279.2 um2), 116,122 standard cells
 and a worst slack of +15.3 ps of setup at SS and +7.9 ps of hold at FF. The rehearsal itself
-was built by ``make rehearsal`` at commit cc56b68.
+was built by ``make rehearsal`` at commit cc56b68. ``make rehearsal`` on a clean clone of
+commit c7bd817 rebuilt both with the same netlists and the same changed DEF, byte for byte.
 
 The change
 ----------
@@ -19,11 +20,11 @@ The change
    * - change
      - edits
    * - metal revision 0 to 1
-     - the read mux input ``u_ao/_4277_/A`` moves from the net of ``u_metal_revision_0.u_tie_low`` to that of ``u_tie_high``
+     - The read mux input ``u_ao/_4277_/A`` moves from the net of ``u_metal_revision_0.u_tie_low`` to that of ``u_tie_high``.
    * - a gate of ``PD_SW`` rebuilt
-     - the ``OR2x2`` gate ``_106532_`` becomes ``spare_sw_15_nor2_0`` and ``spare_sw_15_inv2_0`` of its nearest group, 5.5 um away, joined by the new net ``eco_rehearsal_or2_n``; the old gate stays with its output open and its inputs on ``spare_sw_15_tie_low``
+     - The ``OR2x2`` gate ``_106532_`` becomes ``spare_sw_15_nor2_0`` and ``spare_sw_15_inv2_0`` of its nearest group, 5.5 um away, joined by the new net ``eco_rehearsal_or2_n``. The old gate stays with its output open and its inputs on ``spare_sw_15_tie_low``.
    * - a register moved to a spare flop
-     - ``g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_`` moves onto ``spare_sw_47_sdfh_0``, 1.4 um away, which takes its data, scan input, scan enable and output nets and its clock from ``clknet_leaf_242_core_clk``, the leaf of the ungated ``core_clk`` tree nearest to the spare; the register is retired with its four inputs on ``spare_sw_47_tie_low``
+     - ``g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_`` moves onto ``spare_sw_47_sdfh_0``, 1.4 um away, which takes its data, scan input, scan enable and output nets and its clock from ``clknet_leaf_242_core_clk``, the leaf of the ungated ``core_clk`` tree nearest to the spare. The register is retired with its four inputs on ``spare_sw_47_tie_low``.
 
 The 34 edits touch 13 nets. The patches set ``VALUE`` of ``u_metal_revision_0`` to 1 in a
 copy of the RTL and the bench's ``REVISION_VALUE`` to 0x112_4850, and ``make rehearsal``
@@ -33,13 +34,12 @@ Reroute
 -------
 
 The stage routed the 13 nets again in 8.7 s at four threads, 0.7 s of it in the global
-router (6.3 to 8.9 s over four builds), and took 36 s with reading, checks and extraction.
+router (6.2 to 8.9 s over five builds), and took 36 s with reading, checks and extraction.
 Detailed routing ended with no violation and the antenna check with none. No pin was left
 without an access point, which can stop the detailed routing of a change on nets that it
-does not touch, so no other net had to be rerouted. No cell was added,
-moved, resized or removed, and the wire of every other net of the layout was the same as in
-the release, shape for shape. Two builds from the same inputs gave the same DEF and netlist,
-byte for byte.
+does not touch, so no other net had to be rerouted. No cell was added, moved, resized or
+removed, and the wire of every other net of the layout was the same as in the release,
+shape for shape.
 
 ::
 
@@ -117,7 +117,8 @@ at most.
 Checks
 ------
 
-``make rehearsal_checks`` passed:
+``make rehearsal_checks`` passed, on the working build and again on the clean clone of
+commit c7bd817:
 
 - ``scripts/check_flow.py``: no negative slack at either corner, 0 router violations.
 - Equivalence of the changed netlist with the patched RTL: proved in about 30 s on a copy
@@ -137,15 +138,16 @@ Checks
 - ``make eco_metal_bad_inputs``: the stage failed on each of the six bad edit lists for its
   own reason, and the netlist copy on a spare that the netlist lacks.
 
-The stage's two comparisons behind the router were each seen to fail once on copies of the
-script: with ``_047291_`` left out of the touched nets, ``the router rewired 1 nets that
-the change does not touch``; with ``_106532_`` moved by 54 nm before the reroute, ``cells
-were added, moved, resized or removed, such as _106532_``.
+The stage's two comparisons behind the router were each seen to fail once on a copy of the
+script. With ``_047291_`` left out of the touched nets it stopped with ``the router rewired
+1 nets that the change does not touch``, and with ``_106532_`` moved by 54 nm before the
+reroute with ``cells were added, moved, resized or removed, such as _106532_``.
 
 Sign-off
 --------
 
-``signoff run signoff/hpe_rehearsal.toml --only frozen,equiv,drc,lvs`` on the rehearsal:
+``signoff run signoff/hpe_rehearsal.toml --only frozen,equiv,drc,lvs`` on the rehearsal,
+with the pending rows below, ended with SIGNOFF PARTIAL, 3 passed and equiv open:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,7 @@ Sign-off
      - pass
      - base layers, pins and outline, 0 changes each; 0 cells added, removed, resized or moved, 13 nets rerouted
    * - equiv
-     - FAIL
+     - open
      - ``23 of 29677 registers' next states differ``, ``1 of 29677 registers' clocks and edges differ``, both at ``g_hash_lane[1].u_hash_lane.hashed_key[10]``; ``1 registers of the final netlist have no partner: spare_sw_47_sdfh_0``
    * - drc
      - pass
@@ -186,17 +188,21 @@ Further groups, each with its own ``--out`` folder:
    * - ``--only``
      - result
    * - ``slack,electrical,clocks``
-     - slack passed 54 of 54 items: setup +18.9 ps at SS in ``func`` and ``bist`` and +84.9 ps in ``shift``, hold +7.6 ps at FF and +19.3 ps at SS; electrical passed 19 of 19. The run was stopped in the clocks check's trace of every port, which takes over 100 minutes a mode, so clocks has no result.
+     - slack passed 54 of 54 items: setup +18.9 ps at SS in ``func`` and ``bist`` and +84.9 ps in ``shift``, hold +7.6 ps at FF and +19.3 ps at SS; electrical passed 19 of 19. The run was then stopped while it traced every port one at a time, which takes over 100 minutes a mode, so clocks has no result.
    * - ``placement,routing,antenna,grid``
      - placement 4 of 4, grid 9 of 9 and routing 6 of 6 passed; antenna not applicable (the kit has no antenna rules); cell area 18,383 um2, wire 1.0108e6 um
    * - ``design,bench,structure,crossings``
      - all passed: design 14 of 14 on the copy's ``design.json``, the patched bench 16 of 16 on the patched RTL (3.969 lines a cycle, chain latency 5 cycles), structure 7 of 7, crossings 23 of 23
+   * - ``gatesim,goals,frozen``
+     - gatesim passed 24 of 24 items, the patched bench's twelve runs on the resynthesis and on the changed netlist; frozen passed again; goals passed the rehearsal's five and could not judge the three locked goals, whose figures come from checks that this run left out (the bench and placement runs above meet them: 3.969 lines a cycle against at least 3.9, a chain latency of 5 cycles against at most 6, a die of 53,484 um2 against at most 53,500)
 
 Not run or open
 ---------------
 
-The whole sign-off of the rehearsal was not run, nor its function, layout, power and
-drop groups. The scan plan check (``make scan_plan_check``) was not run on the rehearsal,
+The whole sign-off of the rehearsal was not run. Of its checks, lock, coverage, mutants,
+size, rtl, macros, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions,
+rebuilt, levels, faults and record were not run on it, and goals was not run in one run
+with all the figures that it reads. The scan plan check (``make scan_plan_check``) was not run on the rehearsal,
 because the change keeps the release's chain file of the clock tree stage. The tie cells of a
 metal revision bit are not placed side by side: each ``u_tie_high`` lies at the south-east
 corner of the always-on strip, 57 to 91 um from its ``u_tie_low``.
