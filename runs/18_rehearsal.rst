@@ -193,6 +193,8 @@ Further groups, each with its own ``--out`` folder:
      - placement 4 of 4, grid 9 of 9 and routing 6 of 6 passed; antenna not applicable (the kit has no antenna rules); cell area 18,383 um2, wire 1.0108e6 um
    * - ``design,bench,structure,crossings``
      - all passed: design 14 of 14 on the copy's ``design.json``, the patched bench 16 of 16 on the patched RTL (3.969 lines a cycle, chain latency 5 cycles), structure 7 of 7, crossings 23 of 23
+   * - ``size,macros,power,ir``
+     - all passed: size 2 of 2 (92,854 cells in the resynthesis), macros 15 of 15, power 265.7 mW on the workload at TT, static drop 2.15% on ``VDD_SW``, 2.11% on ``VSS`` and 0.14% on ``VDD_AO`` against 2.4%
    * - ``gatesim,goals,frozen``
      - gatesim passed 24 of 24 items, the patched bench's twelve runs on the resynthesis and on the changed netlist; frozen passed again; goals passed the rehearsal's five and could not judge the three locked goals, whose figures come from checks that this run left out (the bench and placement runs above meet them: 3.969 lines a cycle against at least 3.9, a chain latency of 5 cycles against at most 6, a die of 53,484 um2 against at most 53,500)
 
@@ -200,9 +202,17 @@ Not run or open
 ---------------
 
 The whole sign-off of the rehearsal was not run. Of its checks, lock, coverage, mutants,
-size, rtl, macros, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions,
-rebuilt, levels, faults and record were not run on it, and goals was not run in one run
-with all the figures that it reads. The scan plan check (``make scan_plan_check``) was not run on the rehearsal,
-because the change keeps the release's chain file of the clock tree stage. The tie cells of a
-metal revision bit are not placed side by side: each ``u_tie_high`` lies at the south-east
-corner of the always-on strip, 57 to 91 um from its ``u_tie_low``.
+rtl, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, faults and
+record were not run on it, and goals was not run in one run with all the figures that it
+reads. The scan plan check (``make scan_plan_check``) was not run on the rehearsal,
+because the change keeps the release's chain file of the clock tree stage.
+
+The sign-off's equiv stays open for as long as a change moves a register and keeps its
+name on the retired flop. The tie cells of a metal revision bit are not placed side by
+side, as the RTL intends. Each ``u_tie_high`` lies at the south-east corner of the
+always-on strip, 57 to 91 um from its ``u_tie_low``, which the placement of the release
+must mend. The edit list names gates and nets of this release's synthesis and repair, so
+it must be written again for any other layout, on which the stage fails at the first name
+that it lacks. ``signoff/hpe_rehearsal.toml`` repeats the modes and crossings of
+``signoff/hpe.toml`` as they stand on this branch, and must follow them when the capture
+mode of release 1.2 is merged.
