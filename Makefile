@@ -338,6 +338,7 @@ ci:
 	scripts/listed.sh model_compare $(MAKE) model_compare
 	$(MAKE) model_compare_bad_inputs
 	$(MAKE) scan_bad_inputs
+	$(MAKE) eco_metal_bad_inputs
 	$(MAKE) clock_report
 	$(MAKE) clock_bad_inputs
 	$(MAKE) hold_report
