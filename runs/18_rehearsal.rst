@@ -134,7 +134,10 @@ commit c7bd817:
 - Scan: the hand-off file traced in the changed database lists 18 chains and 29,677 flops
   with ``spare_sw_47_sdfh_0`` in the register's place, and leaves out 168 spares and
   retired registers. ``check_scan_handoff: PASS, 18 chains``, and the shift simulation
-  gave ``scan shift PASS: 18 chains, 5347 shifts`` in 188 s.
+  gave ``scan shift PASS: 18 chains, 5347 shifts`` in 188 s. With the spare left out of
+  ``SPARES_IN_USE`` the views script stopped at ``chain 10 holds spare_sw_47_sdfh_0, which
+  is set apart from the chains``, and with a spare named that the layout lacks at ``spare
+  in use spare_sw_47_sdfh_9 is not a spare scan flop``.
 - ``make eco_metal_bad_inputs``: the stage failed on each of the six bad edit lists for its
   own reason, and the netlist copy on a spare that the netlist lacks.
 
