@@ -969,14 +969,16 @@ rehearsal_scan_view: $(ECO_BUILD)/finish.odb
 	@RESULTS_DIR=$(ECO_RESULTS) FLOW_SETTINGS=$(ECO_SETTINGS) $(PNR) $(PNR_ARGS) flow/scan_views.tcl \
 	  > $(ECO_BUILD)/logs/views_scan.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/views_scan.log; exit 1; }
 
-# Edit lists that name a missing instance, pin or net, that leave a net without a driver
-# or an input open, or that hold a line that is not an edit, each on the release's layout.
+# Edit lists that name a missing instance, pin or net, that take a pin off a net that it
+# is not on, that leave a net without a driver or an input open, or that hold a line that
+# is not an edit, each on the release's layout.
 # The stage must fail on each for its own reason. The netlist copy for equivalence must swap
 # the names of a spare in use and its register, and fail on a spare that the netlist lacks.
 ECO_BAD_CASES := missing_instance:'no instance u_ao/u_metal_revision_9.u_tie_high, so the change would need a new cell' \
   missing_pin:'has no signal pin A' missing_net:'no net metal_revision_high' \
-  no_driver:'has 1 loads and no driver' open_input:'is left open, so the change would need a tie cell' \
-  not_understood:'not understood: move'
+  wrong_net:'spare_sw_00_nand2_0/A is on spare_sw_00_tie_high, not spare_sw_00_tie_low' \
+  no_driver:'loads and no driver, so the change would need a new cell' \
+  open_input:'is left open, so the change would need a tie cell' not_understood:'not understood: move'
 
 eco_metal_bad_inputs: $(RESULTS_DIR)/finish.odb
 	@mkdir -p build/eco_metal_bad/reports

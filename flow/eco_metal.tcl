@@ -15,7 +15,7 @@ while {[gets $channel line] >= 0} {
   if {[llength $words] == 0} {
     continue
   }
-  if {[list [lindex $words 0] [llength $words]] ni {{net 2} {connect 4} {disconnect 3}}} {
+  if {[list [lindex $words 0] [llength $words]] ni {{net 2} {connect 4} {disconnect 4}}} {
     error "eco metal: $edit_file:$number: not understood: [string trim $line]"
   }
   lappend edits [list "$edit_file:$number" {*}$words]
@@ -47,7 +47,9 @@ proc find_pin {place name pin} {
 }
 
 # Every edit is checked against the database before anything changes. A pin's net is
-# followed through the list, so a connect must come after the pin was freed.
+# followed through the list, so a connect must come after the pin was freed, and a
+# disconnect names the net that the pin leaves, so that a list written for another layout
+# stops here.
 set new_nets {}
 set touched_nets {}
 set touched_insts {}
@@ -70,8 +72,8 @@ foreach edit $edits {
     lappend touched_nets $pin_net($key)
   }
   if {$kind eq "disconnect"} {
-    if {$pin_net($key) eq ""} {
-      error "eco metal: $place: $key is on no net"
+    if {$pin_net($key) ne $net_name} {
+      error "eco metal: $place: $key is on [expr {$pin_net($key) eq "" ? "no net" : $pin_net($key)}], not $net_name"
     }
     set pin_net($key) ""
   } else {

@@ -53,7 +53,11 @@ sdc = ["constraints/hpe_shift.sdc"]
 name = "bist"
 sdc = ["constraints/hpe_bist.sdc"]
 
-# ports the locked budgets leave out: scan pins, shift mode, drivers of the control inputs
+[[mode]]
+name = "capture"
+sdc = ["constraints/hpe_capture.sdc"]
+
+# ports the locked budgets leave out: scan pins, shift and capture modes, drivers of the control inputs
 # scan pins, every mode: chains 0 to 15 on core_clk at 333 ps, 16 and 17 on ring_clk at 1.6 ns
 [[timing.port]]
 name = "scan_in*"
@@ -66,10 +70,10 @@ name = "scan_out*"
 output_ns = [0.0, 0.333]
 load_ff = 10
 
-# shift: every pin against the 10 ns shift clocks, with the functional figures
+# shift and capture: every pin against the 10 ns shift clocks, with the functional figures
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.296]
 driver = "BUFx2_ASAP7_75t_R"
@@ -114,13 +118,13 @@ reason = "iso_en forces the clamps into the always-on domain to 0 without a cloc
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "core reset into u_core_reset_sync, which synchronizes both edges because no scan flop has an asynchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "capture"]
 reason = "ring reset into u_ao/u_ring_reset_sync, which synchronizes both edges because no scan flop has an asynchronous reset"
 
 # sequencer controls, ring to core
