@@ -376,12 +376,12 @@ The edit list has one edit a line, and ``#`` starts a comment. Instances, pins a
      - effect
    * - ``net NAME``
      - creates a net that the release does not have
-   * - ``disconnect INSTANCE PIN``
-     - takes the pin off its net
+   * - ``disconnect INSTANCE PIN NET``
+     - takes the pin off the net, which must be the one that the pin is on
    * - ``connect INSTANCE PIN NET``
      - puts a pin that is on no net onto the net
 
-Every edit is checked against the database before anything changes, and the stage stops on an instance, pin or net that the database lacks, because such a change would need a new cell. It also stops on a connect of a pin that is still on a net, on a touched net left with loads and no driver or with two drivers, and on an input of a touched cell left open, which would need a tie cell. The edits are then applied in an incremental session of the global router, the wires of every touched net are removed, and global and detailed routing route those nets again. Behind the router the stage compares every cell with the release (master, place, orientation and placement status) and the wire of every other net, shape for shape, and stops on any difference. No timing repair runs, since it would add or resize cells.
+Every edit is checked against the database before anything changes, and the stage stops on an instance, pin or net that the database lacks, because such a change would need a new cell. It also stops on a disconnect from a net that the pin is not on, on a connect of a pin that is still on a net, on a touched net left with loads and no driver or with two drivers, and on an input of a touched cell left open, which would need a tie cell. The nets named at each disconnect bind the list to the layout that it was written for: on another build of the same RTL the repair buffers, the scan order and the clock leaves can differ, and the stage then stops at the first pin that has moved. The edits are then applied in an incremental session of the global router, the wires of every touched net are removed, and global and detailed routing route those nets again. Behind the router the stage compares every cell with the release (master, place, orientation and placement status) and the wire of every other net, shape for shape, and stops on any difference. No timing repair runs, since it would add or resize cells.
 
 The stage writes ``finish.odb``, ``finish.def``, ``finish.v``, ``finish.spef`` and ``finish.gds`` into ``build/NAME/``, and ``build/NAME/reports/eco_metal.rpt``. The report lists the touched nets, the time of the reroute, and the worst setup and hold slack at SS and FF through every pin that the edits name and every output of a touched cell, before and after the change. Because nothing is repaired, each of these figures must be judged before a change is taken.
 
@@ -411,12 +411,12 @@ Each bit N of the metal revision in ``REVISION`` (Interface specification, Regis
 
 ::
 
-    disconnect u_ao/_4277_ A
+    disconnect u_ao/_4277_ A u_ao/_1717_
     connect u_ao/_4277_ A u_ao/_1531_
 
-These are the edits of bit 0 in release 1.2, where ``u_ao/_1531_`` is the net of ``u_metal_revision_0.u_tie_high``. The gate and net names are those of the synthesis of each release, so a change reads them from that release's ``finish.v``. The change's ``rtl.patch`` sets the ``VALUE`` of ``u_metal_revision_N`` to match, and its ``tb.patch`` sets the bench's ``REVISION_VALUE``. A change flips the bits in which its metal revision differs from the one before it (Interface specification, Registers).
+These are the edits of bit 0 in release 1.2, where ``u_ao/_1717_`` is the net of ``u_metal_revision_0.u_tie_low`` and ``u_ao/_1531_`` that of ``u_tie_high``. The gate and net names are those of the synthesis of each release, so a change reads them from that release's ``finish.v``. The change's ``rtl.patch`` sets the ``VALUE`` of ``u_metal_revision_N`` to match, and its ``tb.patch`` sets the bench's ``REVISION_VALUE``. A change flips the bits in which its metal revision differs from the one before it (Interface specification, Registers).
 
-Note that the layout does not keep the two tie cells of a bit side by side. In the layout of run 18 every ``u_tie_high`` lies at the south-east corner of the always-on strip, 57 to 91 um from its ``u_tie_low``, so the moved input gets a wire of that length. Bit 0 still had 3.2 ns of setup slack at SS on ``ring_clk`` in that rehearsal.
+The placement stands each ``u_tie_high`` beside its ``u_tie_low`` and fixes both, so the moved input gets a wire of a few microns. In the rehearsal (run 18) bit 0 then had 3.2 ns of setup slack at SS on ``ring_clk``.
 
 Spare cells in use
 ~~~~~~~~~~~~~~~~~~
