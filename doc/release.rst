@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 prepares the block for a fix in metal alone and times scan capture. Its layout is that of run 19 (run record "19 Spare cells, revision register and capture mode"), built from a clean clone of commit ccca780 with an empty build folder. The whole sign-off on that build (``make signoff SIGNOFF_FLAGS=--record``) passed 23 checks, with lock, frozen and antenna not applicable, before the session that ran it ended. The timing audit of the ``capture`` mode (the sdc, constrained, exceptions and clocks checks) and the goals and record checks had not reported, so ``runs/signoff.csv`` still holds release 1.1's record, and the release run (``signoff run signoff/hpe.toml --release``) has not been run. Release 1.2 is therefore not yet declared, and no commit is named as its release.
+
+What changed:
+
+- RTL: ``REVISION`` at ring address 0x19 in the always-on unit, with a block identifier, a base revision of 0x12 and a metal revision of four bits, each taken from a pair of tie cells (Interface specification, Registers). It is a functional change, made for this release's review, after the RTL freeze of release 1.0.
+- Bench: the ``ring`` run reads ``REVISION`` at reset and around two writes, and the ``power`` run reads it with the domain off, each against the value of the Interface specification. The check of unmapped addresses reads 0x1A where it read 0x19. Nothing was removed from ``tb/`` (``git diff 88ac33c -- tb/`` shows additions and the one changed address).
+- Layout: 84 groups of 27 spare cells (Specification, Spare cells), placed after the timing-driven global placement and fixed; the two tie cells of each metal revision bit side by side; the scan scripts and checks set the spare flops apart.
+- Constraints: the ``capture`` mode (Integration notes, SDC modes and Scan test), timed at SS and FF in the whole sign-off, with the reset crossings of ``core_rst_n`` and ``ring_rst_n`` named in it.
+- Metal-only change stage: ``flow/eco_metal.tcl`` applies an edit list to a release's routed database with wires alone, and ``make rehearsal`` rebuilds the rehearsal of ``eco/rehearsal`` (Integration notes, Metal-only changes).
+- Views: renewed from the layout of run 19 by ``make views``. The order of the scan chains changed with the new placement, so a top takes its patterns from the new ``hpe.scan``. The port list is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.1 (run 17)
+     - target of 1.2
+     - run 19
+   * - spare cell groups (``make spare_report``)
+     - none
+     - in both domains, every placed cell within 25 um of a group of its own domain
+     - 84 groups of 27 cells (8 in PD_AO, 76 in PD_SW), reach 12.60 um in PD_AO and 15.29 um in PD_SW
+   * - spare cell area (``make spare_report``, ``make cell_breakdown``)
+     - 0
+     - 1% to 3% of the standard-cell area, counted apart
+     - 279.2 um2, 1.49%; 2,268 cells in a row of their own
+   * - ``REVISION`` register
+     - none
+     - read over the ring, metal revision bits from tie cells
+     - 0x0000_0000_0012_4850, read in the ``ring`` and ``power`` runs on the RTL and both netlists; four bits, each a TIELO cell with a TIEHI cell beside it
+   * - metal-only change stage
+     - none
+     - scripted and qualified by a rehearsal that passes the whole sign-off with ``[frozen]``
+     - ``flow/eco_metal.tcl``; the rehearsal is run 20, whose whole sign-off has not been run (see below)
+   * - scan capture mode
+     - not timed
+     - timed at SS and FF, setup and hold, in the whole sign-off
+     - setup +87.8 ps at SS, hold +7.4 ps at FF and +18.0 ps at SS (sign-off slack); its audit had not reported
+   * - setup at SS, sign-off, func and bist
+     - +19.5 ps
+     - at least +10 ps
+     - +15.0 ps
+   * - hold cells, port buffers apart (``make hold_report``)
+     - 6,528
+     - at most 7,052
+     - 6,421 (input 3,467, scan 501, register 2,453), and 2,858 port buffers
+   * - core_clk insertion at SS, latest register, rise (``make clock_report``)
+     - 337.4 ps
+     - at most 350 ps
+     - 341.4 ps (296.1 to 341.4)
+   * - power at the workload, sign-off
+     - 267.2 mW
+     - at most 270.0 mW, spares in the split
+     - 266.3 mW from the sign-off's power table with its 80 mW for the memories; the spares take 0.3 uW, all leakage
+   * - placed standard cells (``scripts/utilization.py``)
+     - 114,762
+     - at most 118,230 (run 17's, the 2,268 spares and the register's logic, plus 1%)
+     - 117,013, of which 2,268 spares
+
+Every figure of run 19 is from the clean clone's sign-off or, for the project's own reports, from the working build of the same commit, whose synthesized netlist and final DEF are the same byte for byte. Hold slack is +7.4 ps at FF and +18.0 ps at SS in every mode, the static drop 2.26% on ``VDD_SW``, 2.07% on ``VSS`` and 0.16% on ``VDD_AO``, the SLVT share 7.79%, and the port registers of core_clk lie within 11.2 ps of their mean at SS (``make clock_report``). The bench ran 16 of 16 runs on the RTL and 24 of 24 on the netlists, with 3.969 lines a cycle and a chain step of 5 cycles; mutants 27 of 30 and 18 of 20, coverage 99.3% of lines and 98.5% of branches.
+
+The rehearsal (run record "20 Rehearsal of a metal-only change", never released) sets metal revision bit 0, rebuilds an ``OR2`` gate of the switched domain from a ``NOR2`` and an inverter of its nearest spare group, and moves a register of hash lane 1 onto a spare scan flop, keeping its place in its chain. ``make rehearsal`` applies ``eco/rehearsal`` to the release's routed database: the stage rerouted the 13 touched nets in seconds, and no cell was added, moved, resized or removed. ``make rehearsal_checks`` passed: equivalence of the changed netlist with the patched RTL (on a copy in which the spare flop and the retired register swap names), the patched bench on the changed netlist, and scan shift through its 18 chains. The sign-off's ``frozen``, ``drc`` and ``lvs`` checks passed on it. Its ``equiv`` check pairs registers by name, finds the moved register's function under the spare's name, and stays open in ``signoff/pending``. Its whole sign-off has not been run.
+
+What stays open: the whole sign-off of run 19 with ``--record`` to its end and the release run; the rehearsal's whole sign-off and its ``equiv`` rows; and the open items of release 1.1 below (the timing model comparison at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n``, and the ``ring_in`` drivers that a top must bring).
+
 Release 1.1
 -----------
 
