@@ -651,7 +651,7 @@ All spares are RVT. The scan flop is the kind that the design's chains are built
 
 Every input of a spare is tied to a tie cell of its own group, never to a rail, so that a metal change frees an input by cutting one wire. The inputs of the NAND, AOI, OAI and AO22 gates go to the tie-high cell. All others go to the tie-low cell, the clock, data, scan input and scan enable of the flops and the clock, enable and test enable of the clock gate included, so that neither can switch. This also shares the loads about evenly, 26 and 29 pins. Outputs are left open. The spares are fixed in place before the first legalization, which then moves only the placer's cells. The spare gates, the tie cells and the tie nets are marked dont_touch, so that repair neither uses nor resizes them. The spare flops are held by their fixed placement alone, because the clock tree builder stops on a flop marked dont_touch. A spare flop has its clock tied, so it is in no timing path, and the scan scripts leave every cell with the spare prefix off the chains (Scan).
 
-``make spare_report`` measures the groups of the finished layout and fails where the share, the reach, the mix of a group or the tie of a spare input breaks the rules above. The figures below are from the trial layout of release 1.2, commit fca5885.
+``make spare_report`` measures the groups of the finished layout and fails where the share, the reach, the mix of a group or the tie of a spare input breaks the rules above. The figures below are from run 19, the layout of release 1.2 (commit ccca780).
 
 .. list-table::
    :header-rows: 1
@@ -682,12 +682,12 @@ Every input of a spare is tied to a tie cell of its own group, never to a rail, 
      - 26.6 um2
      - 252.6 um2
 
-Together the spares take 279.2 um2, 1.50% of the 18,627.9 um2 of placed standard cells, spares and taps included. At the end of placement the worst ``core_clk`` setup slack at SS was +34.1 ps, against +29.5 ps for the same flow without spares (commit cfdab97), and the worst hold slack at FF before the tree was -5.4 ps against -5.6 ps.
+Together the spares take 279.2 um2, 1.49% of the 18,765.5 um2 of placed standard cells, spares and taps included. At the end of placement the worst ``core_clk`` setup slack at SS was +34.1 ps, against +29.5 ps for the same flow without spares (commit cfdab97), and the worst hold slack at FF before the tree was -5.4 ps against -5.6 ps.
 
 .. figure:: spares.png
    :width: 100%
 
-   Spare groups of the trial layout of release 1.2, commit fca5885 (``make pictures``). Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
+   Spare groups of run 19, the layout of release 1.2 (``make pictures``). Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
 
 Targets of release 1.1
 ----------------------

@@ -32,7 +32,7 @@ Figures come from run 19, the layout of release 1.2 at commit ccca780 (run recor
 | router DRC, antennas | none | 0, 0 | run 19, flow report |
 | DRC and LVS | clean | pass (stock-block markers only); DRC on 111 of 551 windows | run 19, sign-off drc, lvs |
 | equivalence of the final netlist with the RTL | proved | equivalent | run 19, sign-off equiv, rtl |
-| clamps on nets leaving the switched domain | every one | 719 of 719 | run 17, `make clamp_check` |
+| clamps on nets leaving the switched domain | every one | 719 of 719 | run 19, `make clamp_check` |
 | scan shift through every chain | every chain | 18 of 18 (16 chains of 1,760 or 1,761 flops, 2 of 756), 168 spare flops set apart | run 19, `make scan_check`, `make scan_plan_check` |
 | bench runs on the RTL and both netlists | pass | 16 of 16 on the RTL, 24 of 24 on the netlists | run 19, sign-off bench, gatesim |
 | `REVISION` register | read over the ring as the Interface specification gives | 0x0000_0000_0012_4850 at reset, after writes and with the domain off | run 19, sign-off bench `ring` and `power` |
@@ -41,7 +41,7 @@ Figures come from run 19, the layout of release 1.2 at commit ccca780 (run recor
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (survivors listed in Verification, Coverage and mutants) | run 19, sign-off mutants |
 | four-state simulations of the final netlist | pass | pass: no control output unknown after reset; with the domain off three times, outputs at their clamp values and the ring working, then batches matching the model | run 17, `make xcheck`, `make offcheck` |
 | metal-only change | a scripted stage, qualified by a rehearsal | the rehearsal (metal revision 1, a gate rebuilt from spares, a register moved onto a spare flop) rerouted 13 nets and moved no cell; its equivalence, bench, scan and frozen checks are in run record 20 | run 20, `make rehearsal`, `make rehearsal_checks` |
-| hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file | run 17, `make views`, `make scan_check` |
+| hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file, renewed from run 19 | run 19, `make views`, `make scan_check` |
 | timing models against flat timing at every signal port | model slack at most 1 ps above flat | within 1 ps at every synchronous signal port in run 17; fails only at the setup of `core_rst_n`, `pwr_good` and `ring_rst_n`, whose bounds a model cannot carry; listed in `signoff/pending` | run 17, `make model_compare` |
 | flat timing across a hierarchy | | does not apply: the block is one level | |
 
