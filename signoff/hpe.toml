@@ -29,6 +29,14 @@ sdc = ["constraints/hpe_bist.sdc"]
 name = "capture"
 sdc = ["constraints/hpe_capture.sdc"]
 
+# The locked clocks name func, bist and shift. Capture runs both clock ports at the 10 ns
+# shift clock, with the uncertainty that the requirements give for every mode.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
 # ports the locked budgets leave out: scan pins, shift and capture modes, drivers of the control inputs
 # scan pins, every mode: chains 0 to 15 on core_clk at 333 ps, 16 and 17 on ring_clk at 1.6 ns
 [[timing.port]]
