@@ -199,12 +199,18 @@ spare_report`` PASS (above), ``make scan_plan_check`` PASS (29,677 flops on 18 c
 spare flops set apart), ``make scan_check`` PASS, ``make clamp_check`` PASS (719 of 719
 nets clamped), ``make views`` PASS (9 views), ``make check_floorplan`` PASS, ``make
 clock_report`` PASS, ``make hold_report`` and ``make cell_breakdown`` (figures above),
-``scripts/slvt_share.py`` 7.79%, ``make xcheck`` XCHECK_RESULT and ``make offcheck``
-OFFCHECK_RESULT.
+``scripts/slvt_share.py`` 7.79%, ``make xcheck`` PASS (``ring``, ``corereset``, ``ringreset``) and ``make offcheck`` PASS
+(the domain off three times, 28,694 state cells and 20 memories lost each time, outputs at
+their clamp values and the ring working).
 
 Not run or open
 ---------------
 
+- The configuration of ccca780 had no ``[[timing.clock]]`` entry for the ``capture`` mode,
+  and the locked clocks name func, bist and shift only, so the sdc check fails on that
+  mode's uncertainty (``no [[timing.clock]] gives uncertainty_ns``), as the early sign-off
+  of a CI dry run showed on the same layout. Commit 5297132 adds the entry (10 ns, 8 and
+  22 ps), and the early sign-off of the placed layout then passed, sdc 39 of 39 items.
 - The sdc, constrained, exceptions and clocks checks (the timing audit and the clock
   trees' figures, port skew among them), goals, levels, faults and record had not reported
   when the run ended, so run 19 has no verdict and ``runs/signoff.csv`` keeps run 17's
