@@ -198,7 +198,8 @@ Further groups on this rehearsal, each with its own ``--out`` folder:
      - placement 4 of 4, grid 9 of 9 and routing 6 of 6 passed; antenna not applicable (the kit has no antenna rules); cell area 18,521 um2, wire 1.0053e6 um
    * - ``design,bench,structure,crossings,gatesim,size,macros,placement,frozen,goals``
      - all ten passed: design 14 of 14 on the copy's ``design.json``, the patched bench 16 of 16 on the patched RTL (3.969 lines a cycle, chain latency 5 cycles), gatesim 24 of 24 (the patched bench's twelve runs on the resynthesis and on the changed netlist), structure 7 of 7, crossings 25 of 25 in all four modes, size 2 of 2 (92,854 cells), macros 15 of 15, and goals 8 of 8, the rehearsal's five and the three locked ones (die 53,484 um2)
-TIMING_ROWS
+   * - ``slack,electrical`` and ``power,ir``
+     - not run on this rehearsal: the runs were stopped from outside while the release's whole sign-off ran. On the rehearsal of 8ca43e6 slack passed 54 of 54 items (setup +18.9 ps at SS in ``func`` and ``bist``, hold +7.6 ps at FF), electrical 19 of 19, power 265.7 mW and static drop 2.15% on ``VDD_SW``
 
 Not run or open
 ---------------
