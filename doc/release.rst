@@ -68,7 +68,7 @@ Every figure of run 19 is from the clean clone's sign-off or, for the project's 
 
 The rehearsal (run record "20 Rehearsal of a metal-only change", never released) sets metal revision bit 0, rebuilds an ``OR2`` gate of the switched domain from a ``NOR2`` and an inverter of its nearest spare group, and moves a register of hash lane 1 onto a spare scan flop, keeping its place in its chain. ``make rehearsal`` applies ``eco/rehearsal`` to the release's routed database: the stage rerouted the 13 touched nets in seconds, and no cell was added, moved, resized or removed. ``make rehearsal_checks`` passed: equivalence of the changed netlist with the patched RTL (on a copy in which the spare flop and the retired register swap names), the patched bench on the changed netlist, and scan shift through its 18 chains. The sign-off's ``frozen``, ``drc`` and ``lvs`` checks passed on it. Its ``equiv`` check pairs registers by name, finds the moved register's function under the spare's name, and stays open in ``signoff/pending``. Its whole sign-off has not been run.
 
-What stays open: the whole sign-off of run 19 with ``--record`` to its end and the release run; the rehearsal's whole sign-off and its ``equiv`` rows; and the open items of release 1.1 below (the timing model comparison at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n``, and the ``ring_in`` drivers that a top must bring).
+What stays open: ``make model_compare`` on run 19 finds the timing models up to 1.11 ps optimistic at SS and 1.14 ps at FF at the setup of thirteen ``cmd_data`` inputs, where release 1.1 had every synchronous signal port within 1 ps, so the comparison's row in ``signoff/pending`` no longer covers the three asynchronous inputs only; the whole sign-off of run 19 with ``--record`` to its end and the release run; the rehearsal's whole sign-off and its ``equiv`` rows; and the open items of release 1.1 below (the timing model comparison at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n``, and the ``ring_in`` drivers that a top must bring).
 
 Release 1.1
 -----------

@@ -220,6 +220,12 @@ Not run or open
   106.2 mW is the memories' Liberty power and 2.75 mW leakage) and the 80 mW that
   ``power.macro_mw`` adds for the 20 memories; ``make power_split`` needs the sign-off's
   report and did not run.
-- ``make model_compare``, ``make async_checks`` and ``make bist_time`` were not run on
-  run 19.
+- ``make model_compare`` (in a CI dry run of commit 5297132, the same layout) finds the
+  timing models optimistic by more than 1 ps at the setup of ten ``cmd_data`` inputs at SS
+  (up to 1.11 ps, ``cmd_data[140]``) and thirteen at FF (up to 1.14 ps, ``cmd_data[86]``),
+  beside ``core_rst_n``, ``pwr_good`` and ``ring_rst_n``. In run 17 every synchronous
+  signal port agreed within 1 ps. The cause has not been read from the paths yet; the
+  spare groups along the strip stand among the command inputs' first buffers, which are
+  placed at their pins. The row of ``signoff/pending`` names the miss.
+- ``make async_checks`` and ``make bist_time`` passed in the same CI dry run.
 - Variant A of the hold repair was tried on run 17's placement only.

@@ -42,7 +42,7 @@ Figures come from run 19, the layout of release 1.2 at commit ccca780 (run recor
 | four-state simulations of the final netlist | pass | pass: no control output unknown after reset; with the domain off three times, outputs at their clamp values and the ring working, then batches matching the model | run 19, `make xcheck`, `make offcheck` |
 | metal-only change | a scripted stage, qualified by a rehearsal | the rehearsal (metal revision 1, a gate rebuilt from spares, a register moved onto a spare flop) rerouted 13 nets and moved no cell; its equivalence, bench, scan and frozen checks are in run record 20 | run 20, `make rehearsal`, `make rehearsal_checks` |
 | hand-off views | consistent | 9 views, every port in the LEF and both timing models, and the scan chain file, renewed from run 19 | run 19, `make views`, `make scan_check` |
-| timing models against flat timing at every signal port | model slack at most 1 ps above flat | within 1 ps at every synchronous signal port in run 17; fails only at the setup of `core_rst_n`, `pwr_good` and `ring_rst_n`, whose bounds a model cannot carry; listed in `signoff/pending` | run 17, `make model_compare` |
+| timing models against flat timing at every signal port | model slack at most 1 ps above flat | in run 17 within 1 ps at every synchronous signal port; in run 19 thirteen `cmd_data` inputs are up to 1.14 ps optimistic at setup (a miss of release 1.2, listed), besides the setup of `core_rst_n`, `pwr_good` and `ring_rst_n`, whose bounds a model cannot carry; listed in `signoff/pending` | run 19 and run 17, `make model_compare` |
 | flat timing across a hierarchy | | does not apply: the block is one level | |
 
 ## Status
@@ -51,7 +51,7 @@ Release 1.2 is in progress and not yet declared. Its layout is run 19 (commit cc
 
 Closed for 1.2 on run 19, against the targets of the release: spare groups in both domains with every placed cell within 25 um of a group of its own domain (12.60 and 15.29 um) and 1.49% of the standard-cell area, counted apart in `make cell_breakdown`; `REVISION` read over the ring against the Interface specification; the `capture` mode timed at SS and FF (hold +7.4 ps at FF); setup +15.0 ps at SS against at least +10; 6,421 hold cells against at most 7,052; core_clk insertion 341.4 ps against at most 350; 266.3 mW against at most 270.0; 117,013 placed standard cells against at most 118,230 (run 17's 114,762 with the 2,268 spares and the register's logic, plus 1%).
 
-Open for 1.2: the sign-off checks named above that had not reported on run 19, the release run, and the rehearsal's whole sign-off with `[frozen]` (run record 20 gives the checks that ran on it, with the equivalence check's pending rows for the moved register, which the check pairs by name). Release 1.1's open items below still apply.
+Open for 1.2: the timing models of run 19 are up to 1.14 ps optimistic at the setup of thirteen `cmd_data` inputs (`make model_compare`, listed in `signoff/pending`), where release 1.2 asks for every synchronous signal port within 1 ps; the sign-off checks named above that had not reported on run 19, the release run, and the rehearsal's whole sign-off with `[frozen]` (run record 20 gives the checks that ran on it, with the equivalence check's pending rows for the moved register, which the check pairs by name). Release 1.1's open items below still apply. CI (`.ci/run`) passed on a clean clone of commit 5297132 with an empty HOME in 992 s; later commits change documents, run records and `signoff/pending` only.
 
 Release 1.1 is commit 88ac33c, described in the [Release notes](doc/release.rst), Release 1.1. `signoff run signoff/hpe.toml --release` gave SIGNOFF PASS for `hpe` at that commit with 30 checks (frozen, antenna, levels and faults not applicable) and the record 20 of 20, in 4,422 s, on a copy of the build that `make signoff SIGNOFF_FLAGS=--record` had made from a clean clone of commit 24aedeb with an empty build folder (SIGNOFF PASS, 29 checks, record renewed). Commit 88ac33c differs from 24aedeb only in `runs/signoff.csv`, and the commits up to 1fa7210 change only documents and pictures. Release 1.1 is rebuilt from a clean checkout of 88ac33c with an empty build folder by `make signoff`. No repository tag marks either release.
 
