@@ -161,7 +161,7 @@ when the session that ran it ended, 100 minutes in:
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone had no lock folder beside it, so nothing was compared)
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      1 of 1 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
