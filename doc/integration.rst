@@ -409,7 +409,7 @@ The Makefile builds the change that ``ECO_NAME`` names (``rehearsal``). ``make r
    * - ``rehearsal_scan_check``
      - the scan hand-off file traced in the changed database with the change's settings, checked against its netlist, and a shift through every chain (``make scan_check``)
 
-The target ends with ``make eco_metal_bad_inputs``, which CI also runs. It runs the stage on six faulty edit lists in ``tests/cases/`` on the release's layout and passes only when each fails for its own reason. A change has its own sign-off configuration, ``signoff/hpe_NAME.toml``, with the same limits as the release, its design and ``files.synth`` pointing at the copy and its resynthesis, and a ``[frozen]`` table that starts from the release's rebuilt ``finish.def`` and keeps the base layers, pins and outline. Its goals hold the cells added, removed, resized and moved at 0, and the nets rerouted at the number of touched nets that the stage reports.
+The target ends with ``make eco_metal_bad_inputs``, which CI also runs. It runs the stage on seven faulty edit lists in ``tests/cases/`` on the release's layout and passes only when each fails for its own reason. A change has its own sign-off configuration, ``signoff/hpe_NAME.toml``, with the same limits as the release, its design and ``files.synth`` pointing at the copy and its resynthesis, and a ``[frozen]`` table that starts from the release's rebuilt ``finish.def`` and keeps the base layers, pins and outline. Its goals hold the cells added, removed, resized and moved at 0, and the nets rerouted at the number of touched nets that the stage reports.
 
 Metal revision
 ~~~~~~~~~~~~~~
