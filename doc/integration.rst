@@ -388,7 +388,7 @@ The edit list has one edit a line, and ``#`` starts a comment. Instances, pins a
    * - ``connect INSTANCE PIN NET``
      - puts a pin that is on no net onto the net
 
-Every edit is checked against the database before anything changes, and the stage stops on an instance, pin or net that the database lacks, because such a change would need a new cell. It also stops on a disconnect from a net that the pin is not on, on a connect of a pin that is still on a net, on a touched net left with loads and no driver or with two drivers, and on an input of a touched cell left open, which would need a tie cell. The nets named at each disconnect bind the list to the layout that it was written for: on another build of the same RTL the repair buffers, the scan order and the clock leaves can differ, and the stage then stops at the first pin that has moved. The edits are then applied in an incremental session of the global router, the wires of every touched net are removed, and global and detailed routing route those nets again. Behind the router the stage compares every cell with the release (master, place, orientation and placement status) and the wire of every other net, shape for shape, and stops on any difference. No timing repair runs, since it would add or resize cells.
+Every edit is checked against the database before anything changes, and the stage stops on an instance, pin or net that the database lacks, because such a change would need a new cell. It also stops on a disconnect from a net that the pin is not on, on a connect of a pin that is still on a net, on a touched net left with loads and no driver or with two drivers, and on an input of a touched cell left open, which would need a tie cell. The nets named at each disconnect bind the list to the layout that it was written for. On another build of the same RTL the repair buffers, the scan order and the clock leaves can differ, and the stage then stops at the first pin that has moved. The edits are then applied in an incremental session of the global router, the wires of every touched net are removed, and global and detailed routing route those nets again. Behind the router the stage compares every cell with the release (master, place, orientation and placement status) and the wire of every other net, shape for shape, and stops on any difference. No timing repair runs, since it would add or resize cells.
 
 The stage writes ``finish.odb``, ``finish.def``, ``finish.v``, ``finish.spef`` and ``finish.gds`` into ``build/NAME/``, and ``build/NAME/reports/eco_metal.rpt``. The report lists the touched nets, the time of the reroute, and the worst setup and hold slack at SS and FF through every pin that the edits name and every output of a touched cell, before and after the change. Because nothing is repaired, each of these figures must be judged before a change is taken.
 
