@@ -198,14 +198,18 @@ Further groups on this rehearsal, each with its own ``--out`` folder:
      - placement 4 of 4, grid 9 of 9 and routing 6 of 6 passed; antenna not applicable (the kit has no antenna rules); cell area 18,521 um2, wire 1.0053e6 um
    * - ``design,bench,structure,crossings,gatesim,size,macros,placement,frozen,goals``
      - all ten passed: design 14 of 14 on the copy's ``design.json``, the patched bench 16 of 16 on the patched RTL (3.969 lines a cycle, chain latency 5 cycles), gatesim 24 of 24 (the patched bench's twelve runs on the resynthesis and on the changed netlist), structure 7 of 7, crossings 25 of 25 in all four modes, size 2 of 2 (92,854 cells), macros 15 of 15, and goals 8 of 8, the rehearsal's five and the three locked ones (die 53,484 um2)
-   * - ``slack,electrical`` and ``power,ir``
-     - not run on this rehearsal: the runs were stopped from outside while the release's whole sign-off ran. On the rehearsal of 8ca43e6 slack passed 54 of 54 items (setup +18.9 ps at SS in ``func`` and ``bist``, hold +7.6 ps at FF), electrical 19 of 19, power 265.7 mW and static drop 2.15% on ``VDD_SW``
+   * - ``slack,electrical``
+     - slack passed 72 of 72 items in the four modes: setup +15.3 ps at SS in ``func`` and ``bist`` and +87.8 ps in ``shift`` and ``capture``, hold +7.4 ps at FF and +18.0 ps at SS; electrical passed 25 of 25
+   * - ``power,ir``
+     - power 266.3 mW on the workload at TT, static drop 2.26% on ``VDD_SW``, 2.07% on ``VSS`` and 0.16% on ``VDD_AO`` against 2.4%, all passed
 
 Not run or open
 ---------------
 
-The whole sign-off of the rehearsal was not run, and ``goals`` was judged only in a run
-that also measured every figure that it reads, as listed above. ``make scan_plan_check``
+The whole sign-off of the rehearsal was not run. Of its checks, lock, coverage, mutants,
+rtl, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, faults and
+record were not run on it. The timing and power runs waited for the release's whole
+sign-off to end, since runs of those checks beside it were stopped from outside. ``make scan_plan_check``
 was not run on the rehearsal, because the change keeps the release's chain file of the
 clock tree stage.
 
