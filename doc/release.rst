@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 prepares the block for a fix in metal alone and times scan capture. Its layout is that of run 19 (run record "19 Spare cells, revision register and capture mode"), built from a clean clone of commit ccca780 with an empty build folder. The whole sign-off on that build (``make signoff SIGNOFF_FLAGS=--record``) passed 23 checks, with lock, frozen and antenna not applicable, before the session that ran it ended. The timing audit of the ``capture`` mode (the sdc, constrained, exceptions and clocks checks) and the goals and record checks had not reported, so ``runs/signoff.csv`` still holds release 1.1's record, and the release run (``signoff run signoff/hpe.toml --release``) has not been run. The configuration of ccca780 lacked a clock entry for the ``capture`` mode, which commit 5297132 adds, so that run's sdc check would have failed on that mode. Release 1.2 is therefore not yet declared, and no commit is named as its release.
+Release 1.2 prepares the block for a fix in metal alone and times scan capture. Its layout is that of run 19 (run record "19 Spare cells, revision register and capture mode"), built from a clean clone of commit ccca780 with an empty build folder. The whole sign-off on that build (``make signoff SIGNOFF_FLAGS=--record``) passed 23 checks, with lock, frozen and antenna not applicable, before the session that ran it ended. The run ended after 11,000 s with SIGNOFF FAIL: 27 checks passed (constrained, exceptions, clocks and goals among them; port skew 14.2 ps, power 266.3 mW, die 53,484 um2), lock, frozen, antenna, levels, faults and record were not applicable, and sdc failed on two items only, ``period/capture`` and ``uncertainty/capture``, because the configuration of ccca780 had no clock entry for the ``capture`` mode. Commit 5297132 adds that entry, and the early sign-off then passed sdc 39 of 39. No record was written, so ``runs/signoff.csv`` still holds release 1.1's record. The release run (``signoff run signoff/hpe.toml --release``) has not been run. Release 1.2 is therefore not yet declared, and no commit is named as its release.
 
 What changed:
 

@@ -211,10 +211,11 @@ Not run or open
   mode's uncertainty (``no [[timing.clock]] gives uncertainty_ns``), as the early sign-off
   of a CI dry run showed on the same layout. Commit 5297132 adds the entry (10 ns, 8 and
   22 ps), and the early sign-off of the placed layout then passed, sdc 39 of 39 items.
-- The sdc, constrained, exceptions and clocks checks (the timing audit and the clock
-  trees' figures, port skew among them), goals, levels, faults and record had not reported
-  when the run ended, so run 19 has no verdict and ``runs/signoff.csv`` keeps run 17's
-  record. The whole sign-off is to be run again, with the audits of the four modes side by
+- The run went on after the checks above and ended after 11,000 s with ``SIGNOFF FAIL``:
+  exceptions 3 of 3, clocks 32 of 32 (port skew 14.2 ps), constrained 33 of 33 and goals
+  3 of 3 passed, 27 checks in all, and sdc failed 2 of 39 items, ``period/capture`` and
+  ``uncertainty/capture``, for the missing clock entry above. No record was written, and
+  ``runs/signoff.csv`` keeps run 17's record. The whole sign-off is to be run again, with the audits of the four modes side by
   side (``-j`` of at least 12 and no other sign-off on the machine).
 - The power figure, 266.3 mW, is the sum of the sign-off's power table (186.3 mW, of which
   106.2 mW is the memories' Liberty power and 2.75 mW leakage) and the 80 mW that

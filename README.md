@@ -47,7 +47,7 @@ Figures come from run 19, the layout of release 1.2 at commit ccca780 (run recor
 
 ## Status
 
-Release 1.2 is in progress and not yet declared. Its layout is run 19 (commit ccca780): spare cell groups over both domains, the `REVISION` register with a metal revision taken from tie cells, and the timed `capture` mode, with the metal-only change stage and its rehearsal (run 20) beside it (Release notes, Release 1.2). The whole sign-off of that layout, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of ccca780 with an empty build folder, passed 23 checks (placement, size, structure, design, grid, crossings, bench, equiv, coverage, lvs, parasitics, electrical, slack, corners, rtl, macros, gatesim, power, ir, drc, routing, mutants and rebuilt, with lock, frozen and antenna not applicable) before the session that ran it ended. The port-by-port timing audit of the fourth mode (sdc, constrained, exceptions and clocks) and the goals and record checks had not reported, so `runs/signoff.csv` still holds release 1.1's record. That run's sdc check must fail in any case: the configuration of ccca780 had no clock entry for the `capture` mode, whose uncertainty the locked clocks (func, bist and shift) do not give, as the early sign-off of CI showed; commit 5297132 adds the entry, and the early sign-off of the placed layout then passed 39 of 39 sdc items. The layout does not depend on the configuration. The whole sign-off with `--record`, the release run with `--release` and the rehearsal's whole sign-off are the next work.
+Release 1.2 is in progress and not yet declared. Its layout is run 19 (commit ccca780): spare cell groups over both domains, the `REVISION` register with a metal revision taken from tie cells, and the timed `capture` mode, with the metal-only change stage and its rehearsal (run 20) beside it (Release notes, Release 1.2). The whole sign-off of that layout, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of ccca780 with an empty build folder, ended with SIGNOFF FAIL after 27 passed checks (clocks with a port skew of 14.2 ps, constrained, exceptions and goals among them), with sdc failing only on `period/capture` and `uncertainty/capture`. No record was written, so `runs/signoff.csv` still holds release 1.1's record. The sdc items failed because the configuration of ccca780 had no clock entry for the `capture` mode, whose uncertainty the locked clocks (func, bist and shift) do not give, as the early sign-off of CI showed; commit 5297132 adds the entry, and the early sign-off of the placed layout then passed 39 of 39 sdc items. The layout does not depend on the configuration. The whole sign-off with `--record`, the release run with `--release` and the rehearsal's whole sign-off are the next work.
 
 Closed for 1.2 on run 19, against the targets of the release: spare groups in both domains with every placed cell within 25 um of a group of its own domain (12.60 and 15.29 um) and 1.49% of the standard-cell area, counted apart in `make cell_breakdown`; `REVISION` read over the ring against the Interface specification; the `capture` mode timed at SS and FF (hold +7.4 ps at FF); setup +15.0 ps at SS against at least +10; 6,421 hold cells against at most 7,052; core_clk insertion 341.4 ps against at most 350; 266.3 mW against at most 270.0; 117,013 placed standard cells against at most 118,230 (run 17's 114,762 with the 2,268 spares and the register's logic, plus 1%).
 
