@@ -33,9 +33,10 @@ if {[llength $revision_ties] != 8} {
   error "place: [expr {[llength $revision_ties] / 2}] metal revision bits found, 4 expected"
 }
 
-# Each input's buffer is placed at its pin, and its pin net is kept from repair, so that the
-# net stays short. A long pin net's wire delay grows with the input transition, which the
-# block's timing models cannot follow.
+# Each input's buffer is placed at its pin, and the buffer and its pin net are kept from
+# repair, so that the net stays short and lightly loaded. A long pin net's wire delay grows
+# with the input transition, which the block's timing models cannot follow, and an upsized
+# buffer is pushed away from its pin by legalization.
 set block [ord::get_db_block]
 set strip [lindex [[$block findRegion $AO_REGION] getBoundaries] 0]
 set core [$block getCoreArea]
@@ -70,6 +71,7 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 foreach buffer $pin_buffers {
   [[$buffer findITerm A] getNet] setDoNotTouch 1
+  $buffer setDoNotTouch 1
 }
 puts "place: [llength $pin_buffers] input buffers at their pins"
 foreach {low high} $revision_ties {
