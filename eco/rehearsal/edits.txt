@@ -22,21 +22,21 @@ connect _106532_ B spare_sw_15_tie_low
 # Register hashed_key[10] of hash lane 1 moves onto the scan flop spare_sw_47_sdfh_0 of its
 # nearest group. The spare takes the register's data, scan input (its chain predecessor's
 # output), scan enable and output net (the successor's scan input and the logic), so the
-# chain keeps its length and order, and its clock from clknet_leaf_299_core_clk, the leaf
+# chain keeps its length and order, and its clock from clknet_leaf_266_core_clk, the leaf
 # of the ungated core_clk tree nearest to it. The retired register is tied from the group.
 disconnect spare_sw_47_sdfh_0 CLK spare_sw_47_tie_low
 disconnect spare_sw_47_sdfh_0 D spare_sw_47_tie_low
 disconnect spare_sw_47_sdfh_0 SE spare_sw_47_tie_low
 disconnect spare_sw_47_sdfh_0 SI spare_sw_47_tie_low
-disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ CLK clknet_leaf_299_core_clk
+disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ CLK clknet_leaf_266_core_clk
 disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ D _050615_
-disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ SE net23519
-disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ SI _015570_
+disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ SE net1267
+disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ SI _017258_
 disconnect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ QN _015573_
-connect spare_sw_47_sdfh_0 CLK clknet_leaf_299_core_clk
+connect spare_sw_47_sdfh_0 CLK clknet_leaf_266_core_clk
 connect spare_sw_47_sdfh_0 D _050615_
-connect spare_sw_47_sdfh_0 SE net23519
-connect spare_sw_47_sdfh_0 SI _015570_
+connect spare_sw_47_sdfh_0 SE net1267
+connect spare_sw_47_sdfh_0 SI _017258_
 connect spare_sw_47_sdfh_0 QN _015573_
 connect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ CLK spare_sw_47_tie_low
 connect g_hash_lane[1].u_hash_lane.hashed_key[10]$_DFFE_PP_ D spare_sw_47_tie_low
