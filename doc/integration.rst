@@ -140,6 +140,8 @@ Each timing model is written in a session that loads only its own corner, becaus
 Timing models
 -------------
 
+Release 1.2 (run 21) moves the clock arcs of both models a little: the ``core_clk`` insertion delay at SS is 287.4 to 337.0 ps and at FF 170.3 to 203.8 ps, and ``ring_clk`` at SS 205.6 to 231.7 ps and at FF 116.4 to 136.6 ps (``make clock_report``, without derates). On run 21's views ``make model_compare`` finds every synchronous signal port within 1 ps of flat timing at both corners, the worst being the setup of ``cmd_data[38]`` (0.90 ps at SS, 0.93 ps at FF), because each input's first buffer is kept at its pin with its size as placed. ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ by 230.25, 139.72 and 138.84 ps at SS and 148.39, 88.73 and 88.15 ps at FF, for the reason given below. Timed without the closure's ``BUFx2`` drivers, ``scan_in[6]`` misses hold at SS by 8.53 ps, and at FF 22 ``bank3_rsp`` inputs miss it by up to 3.25 ps (``bank3_rsp_data[157]``), so the top must drive every input through at least a ``BUFx2``'s delay, as the sign-off's port entries do. With such a driver in place of the ideal 20 ps ramp, the models stay within 0.73 ps of flat timing at setup but are up to 1.85 ps optimistic at the hold of ``cmd_data`` inputs at SS (39 of them over 1 ps) and 1.48 ps at FF (5), because a model lumps the short wire from the pin to the first buffer into one pin capacitance. A top that closes hold at ``cmd_data`` on the models must keep 2 ps of hold margin there, or time those inputs flat with ``hpe.v`` and ``hpe.spef``.
+
 Release 1.1 (run 17) changes the clock arcs of both models: the ``core_clk`` insertion delay at SS falls from 455.1 to 513.3 ps to 292.0 to 337.4 ps, and at FF from 241.8 to 284.2 ps to 173.4 to 207.7 ps, and ``ring_clk`` at SS from 342.8 to 373.9 ps to 204.1 to 229.2 ps (``make clock_report``, without derates). A top closed on the 1.0 views must rebalance ``core_clk`` and ``ring_clk`` at this block from the 1.1 views. On run 17's views ``make model_compare`` finds every synchronous signal port within 1 ps of flat timing at both corners: each input's first buffer now sits at its pin, so the pin net is short. Only ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ, by 245.77, 143.89 and 144.23 ps at SS and 164.65, 89.65 and 90.53 ps at FF, for the reason given below, and they stay listed in ``signoff/pending``. Timed without the closure's ``BUFx2`` drivers, every input meets hold at SS (least +9.53 ps, ``ring_in[6]``), and at FF four ``ring_in`` bits miss it by 0.88 to 2.26 ps. The tables and figures that follow in this section are those of release 1.0 (run 16), kept for a top that still uses its views.
 
 The models carry the clock tree. Each clock pin has its insertion delay as clock tree arcs, and the setup and hold arcs of the inputs are measured at the clock pin, through the tree. The top must time the models with propagated clocks, because with an ideal clock the insertion delay is applied as a latency and the port checks move by that much.

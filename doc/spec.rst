@@ -326,7 +326,7 @@ The tree is built with a skew bound of 30 ps, and routing adds about half again 
 .. figure:: clock_tree.png
    :width: 100%
 
-   Clock trees of run 17, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 7 levels with 1,093 cells (792 buffers and 301 clock gates) and ``ring_clk`` has 6 levels with 273 cells (257 buffers and 16 clock gates), against 9 levels with 1,748 cells and 8 levels with 560 cells in run 16, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
+   Clock trees of run 21, the layout of release 1.2, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 7 levels with 1,216 cells (915 buffers and 301 clock gates) and ``ring_clk`` has 6 levels with 316 cells (300 buffers and 16 clock gates), against 7 levels with 1,093 cells and 6 levels with 273 cells in run 17 and 9 levels with 1,748 cells and 8 levels with 560 cells in run 16, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -495,17 +495,17 @@ The strip holds the two always-on chains (about 1,500 flops, about 440 um2), the
 .. figure:: placement.png
    :width: 100%
 
-   Placement of run 17, with each cell coloured by its unit (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
+   Placement of run 21, the layout of release 1.2, with each cell coloured by its unit and the 84 spare groups marked as squares (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
 
 .. figure:: routed.png
    :width: 100%
 
-   Signal wires of run 17 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
+   Signal wires of run 21 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
 
 .. figure:: congestion.png
    :width: 100%
 
-   Global-route congestion of run 17 after repair, from the router's congestion report (``make pictures``). The router reported 185 gcell edges (gcells 0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 196 tracks in all, and every one of them still has free tracks. Each is marked by a 3 um square.
+   Global-route congestion of run 21 after repair, from the router's congestion report (``make pictures``). The router reported 118 gcell edges (gcells 0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 120 tracks in all (185 edges and 196 tracks in run 17), and every one of them still has free tracks. Each is marked by a 3 um square.
 
 Pins
 ~~~~
@@ -585,17 +585,17 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop
 .. figure:: ir_vdd_sw.png
    :width: 100%
 
-   Static drop on ``VDD_SW`` in run 17 at the peak workload, from the ir check of the whole sign-off of commit 24aedeb (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 15.8 mV (2.26%) against 16.8 mV (2.4%).
+   Static drop on ``VDD_SW`` in run 21 at the peak workload, from the sign-off's ir check on the layout of commit bb020d0 (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 14.7 mV (2.10%) against 16.8 mV (2.4%).
 
 .. figure:: ir_vss.png
    :width: 100%
 
-   Static drop on ``VSS`` in run 17, drawn in the same way. The worst is 15.5 mV (2.22%).
+   Static drop on ``VSS`` in run 21, drawn in the same way. The worst is 15.3 mV (2.18%).
 
 .. figure:: ir_vdd_ao.png
    :width: 100%
 
-   Static drop on ``VDD_AO`` in run 17, drawn in the same way. The worst is 1.0 mV (0.15%).
+   Static drop on ``VDD_AO`` in run 21, drawn in the same way. The worst is 0.86 mV (0.12%).
 
 Spare cells
 -----------
@@ -651,7 +651,7 @@ All spares are RVT. The scan flop is the kind that the design's chains are built
 
 Every input of a spare is tied to a tie cell of its own group, never to a rail, so that a metal change frees an input by cutting one wire. The inputs of the NAND, AOI, OAI and AO22 gates go to the tie-high cell. All others go to the tie-low cell, the clock, data, scan input and scan enable of the flops and the clock, enable and test enable of the clock gate included, so that neither can switch. This also shares the loads about evenly, 26 and 29 pins. Outputs are left open. The spares are fixed in place before the first legalization, which then moves only the placer's cells. The spare gates, the tie cells and the tie nets are marked dont_touch, so that repair neither uses nor resizes them. The spare flops are held by their fixed placement alone, because the clock tree builder stops on a flop marked dont_touch. A spare flop has its clock tied, so it is in no timing path, and the scan scripts leave every cell with the spare prefix off the chains (Scan).
 
-``make spare_report`` measures the groups of the finished layout and fails where the share, the reach, the mix of a group or the tie of a spare input breaks the rules above. The figures below are from run 19, the layout of release 1.2 (commit ccca780).
+``make spare_report`` measures the groups of the finished layout and fails where the share, the reach, the mix of a group or the tie of a spare input breaks the rules above. The figures below are from run 19 (commit ccca780). Run 21, the layout of release 1.2 (commit bb020d0), places the same groups and gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -682,17 +682,17 @@ Every input of a spare is tied to a tie cell of its own group, never to a rail, 
      - 26.6 um2
      - 252.6 um2
 
-Together the spares take 279.2 um2, 1.49% of the 18,765.5 um2 of placed standard cells, spares and taps included. At the end of placement the worst ``core_clk`` setup slack at SS was +34.1 ps, against +29.5 ps for the same flow without spares (commit cfdab97), and the worst hold slack at FF before the tree was -5.4 ps against -5.6 ps.
+Together the spares take 279.2 um2, 1.49% of the 18,765.5 um2 of placed standard cells in run 19, spares and taps included (1.49% of 18,693.5 um2 in run 21). At the end of placement the worst ``core_clk`` setup slack at SS was +34.1 ps, against +29.5 ps for the same flow without spares (commit cfdab97), and the worst hold slack at FF before the tree was -5.4 ps against -5.6 ps.
 
 .. figure:: spares.png
    :width: 100%
 
-   Spare groups of run 19, the layout of release 1.2 (``make pictures``). Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
+   Spare groups of run 21, the layout of release 1.2 (``make pictures``). The groups stand where they stood in run 19. Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
 
 Targets of release 1.1
 ----------------------
 
-These are the project's own targets for release 1.1, beside the locked limits, which all still apply. Run 16 is release 1.0; run 17 is release 1.1 (Release notes, Release 1.1).
+These are the project's own targets for release 1.1, beside the locked limits, which all still apply. Run 16 is release 1.0; run 17 is release 1.1 (Release notes, Release 1.1). The targets of release 1.2 and the figures of its layout, run 21, are given in the Release notes, Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -772,9 +772,9 @@ Sizing
 
 Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced.
 
-The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of runs 16 and 17 has 93,551 cells, the 20 memories included (the sign-off counts 93,531 without them). Placement, the clock trees, timing repair and hold repair bring the layout of run 17 to 114,762 standard cells, with 8,396 taps and the 20 memories beside them (123,178 placed instances before fillers and decaps). Run 16 had 123,672 standard cells, of which 14,105 were hold cells. The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition (6,528 in run 17): the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``, which counts the first buffer of each port as a port buffer whatever its master).
+The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of runs 16 and 17 has 93,551 cells, the 20 memories included (the sign-off counts 93,531 without them). Placement, the clock trees, timing repair and hold repair bring the layout of run 17 to 114,762 standard cells, with 8,396 taps and the 20 memories beside them (123,178 placed instances before fillers and decaps). Release 1.2 (run 21) has 117,601 standard cells, of which 2,268 are spare cells and 6,871 hold cells besides 2,858 port buffers. Run 16 had 123,672 standard cells, of which 14,105 were hold cells. The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition (6,528 in run 17): the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``, which counts the first buffer of each port as a port buffer whatever its master).
 
-The table gives the placed cells of run 17 by unit and kind, as ``make cell_breakdown`` writes it from the finished layout. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
+The table gives the placed cells of run 21, the layout of release 1.2, by unit and kind, as ``make cell_breakdown`` writes it from the finished layout (commit bb020d0). The 2,268 spare cells are counted in a row of their own. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
 
 .. list-table::
    :header-rows: 1
@@ -792,17 +792,17 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - no unit
      - all
    * - logic
-     - 16,558
-     - 273
-     - 9,622
-     - 16,126
-     - 2,832
-     - 8,993
-     - 3,216
-     - 4,589
+     - 16,374
+     - 272
+     - 9,563
+     - 15,894
+     - 2,779
+     - 9,078
+     - 3,226
+     - 4,579
      - 42
      - 0
-     - 62,251
+     - 61,807
    * - registers
      - 7,872
      - 2,112
@@ -828,53 +828,53 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - 0
      - 317
    * - clock tree buffers
-     - 179
-     - 17
-     - 1
-     - 69
-     - 15
-     - 184
-     - 257
-     - 95
-     - 232
+     - 218
+     - 16
      - 0
-     - 1,049
+     - 63
+     - 10
+     - 197
+     - 300
+     - 119
+     - 292
+     - 0
+     - 1,215
    * - hold cells
-     - 812
-     - 3,187
-     - 25
-     - 29
-     - 258
-     - 2,127
-     - 45
-     - 45
-     - 0
-     - 0
-     - 6,528
-   * - port buffers
+     - 630
+     - 4,589
      - 6
+     - 37
+     - 165
+     - 1,363
+     - 68
+     - 13
+     - 0
+     - 0
+     - 6,871
+   * - port buffers
+     - 0
      - 1,923
      - 0
-     - 5
-     - 0
-     - 3
-     - 648
-     - 272
-     - 0
-     - 0
-     - 2,857
-   * - other repair buffers
-     - 2,252
-     - 203
-     - 344
-     - 2,341
-     - 1,246
-     - 2,222
-     - 1,690
-     - 1,180
      - 7
      - 0
-     - 11,485
+     - 4
+     - 647
+     - 275
+     - 2
+     - 0
+     - 2,858
+   * - other repair buffers
+     - 2,363
+     - 218
+     - 328
+     - 2,665
+     - 1,305
+     - 2,091
+     - 737
+     - 1,343
+     - 932
+     - 0
+     - 11,982
    * - taps and tie cells
      - 572
      - 0
@@ -882,11 +882,23 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 19
-     - 1
+     - 9
      - 6
      - 0
      - 8,396
-     - 8,994
+     - 9,002
+   * - spare cells
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2,268
+     - 2,268
    * - memories
      - 8
      - 0
@@ -912,17 +924,17 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - 0
      - 0
    * - placed cells
-     - 28,523
-     - 7,715
-     - 10,744
-     - 27,170
-     - 5,479
-     - 18,629
-     - 7,385
-     - 8,856
-     - 281
-     - 8,396
-     - 123,178
+     - 28,301
+     - 9,130
+     - 10,649
+     - 27,266
+     - 5,387
+     - 17,833
+     - 6,515
+     - 9,004
+     - 1,268
+     - 10,664
+     - 126,017
    * - of which unit by name
      - 8,730
      - 2,112
@@ -930,11 +942,11 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - 8,600
      - 1,136
      - 5,104
-     - 5,125
+     - 5,147
      - 2,675
      - 0
      - 0
-     - 34,234
+     - 34,256
    * - fillers
      - 0
      - 0
@@ -945,8 +957,8 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 0
-     - 58,591
-     - 58,591
+     - 57,431
+     - 57,431
    * - decaps
      - 0
      - 0
@@ -957,8 +969,8 @@ The table gives the placed cells of run 17 by unit and kind, as ``make cell_brea
      - 0
      - 0
      - 0
-     - 76,977
-     - 76,977
+     - 77,015
+     - 77,015
 
 References
 ----------
