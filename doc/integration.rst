@@ -425,7 +425,7 @@ Each bit N of the metal revision in ``REVISION`` (Interface specification, Regis
 
 These are the edits of bit 0 in release 1.2, where ``u_ao/_1717_`` is the net of ``u_metal_revision_0.u_tie_low`` and ``u_ao/_1531_`` that of ``u_tie_high``. The gate and net names are those of the synthesis of each release, so a change reads them from that release's ``finish.v``. The change's ``rtl.patch`` sets the ``VALUE`` of ``u_metal_revision_N`` to match, and its ``tb.patch`` sets the bench's ``REVISION_VALUE``. A change flips the bits in which its metal revision differs from the one before it (Interface specification, Registers).
 
-The placement stands each ``u_tie_high`` beside its ``u_tie_low`` and fixes both, so the moved input gets a wire of a few microns. In the rehearsal (run 20) bit 0 then had 3.2 ns of setup slack at SS on ``ring_clk``.
+The placement stands each ``u_tie_high`` beside its ``u_tie_low`` and fixes both, so the moved input gets a wire of a few microns. In the rehearsals (runs 20 and 22) bit 0 then had 3.2 ns of setup slack at SS on ``ring_clk``.
 
 Spare cells in use
 ~~~~~~~~~~~~~~~~~~

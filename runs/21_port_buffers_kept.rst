@@ -125,6 +125,12 @@ buffers: 1,103 more on input paths, and the total stays under the target of 7,05
 at SS rose from +15.0 to +26.1 ps, within the spread of +10.8 to +35.9 ps that the trials
 of run 19 showed for small changes of the flow.
 
+Run record 19 reads from the paths why the register-path hold cells rose from 2,152 in
+run 16 to 3,063 in run 17: the repair pads endpoints that already meet its margin, and the
+new scan order and the clock gates' move to the middle of their registers (the gated
+branches' skew, not the SLVT tree) put that padding on register paths. Release 1.2 lowers
+the figure: 2,453 in run 19 and 1,929 in run 21, while the input paths take more.
+
 Timed without the closure's ``BUFx2`` drivers, the inputs miss hold at more ports than in
 run 19: at FF 22 inputs (up to 3.25 ps, ``bank3_rsp_data[157]``, all of them ``bank3_rsp``
 bits) where run 19 had three, and at SS ``scan_in[6]`` by 8.53 ps, where run 19 had none. The
