@@ -585,7 +585,7 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop
 .. figure:: ir_vdd_sw.png
    :width: 100%
 
-   Static drop on ``VDD_SW`` in run 21 at the peak workload, from the sign-off's ir check on the layout of commit bb020d0 (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 14.7 mV (2.10%) against 16.8 mV (2.4%).
+   Static drop on ``VDD_SW`` in run 21 at the peak workload, from the ir check of the whole sign-off of commit 0b6f413, whose layout is that of commit bb020d0 (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 14.7 mV (2.10%) against 16.8 mV (2.4%).
 
 .. figure:: ir_vss.png
    :width: 100%

@@ -42,10 +42,12 @@ the buffer keeps its size and place. The spare lattice is unchanged.
 Figures
 -------
 
-The layout was built by ``make signoff SIGNOFF_FLAGS="--record -j 14"`` from a clean clone
-of commit bb020d0 with an empty build folder, at eight threads. A working build of the same
-commit gave the same synthesized netlist and final DEF, byte for byte, and the project's own
-reports below come from it.
+The layout was first built by ``make signoff SIGNOFF_FLAGS="--record -j 14"`` from a clean
+clone of commit bb020d0 with an empty build folder, at eight threads; that sign-off ended
+with the session before its audits. The sign-off figures below are from the whole sign-off
+of a clean clone of commit 0b6f413 with an empty build folder, whose synthesized netlist and
+final DEF equal those of bb020d0 byte for byte (commit 0b6f413 changes documents only), and
+the project's own reports ran on that build or on a copy of it.
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +104,15 @@ reports below come from it.
    * - power at the workload, sign-off
      - 267.2 mW
      - 266.3 mW
-     - not yet measured (whole sign-off of this layout)
+     - 265.6 mW (clock tree 15.56, registers 43.49, logic 20.23, memories 103.62 and 80.00 added by the sign-off, spares 0.00, leakage 2.74; ``make power_split``)
    * - static IR drop at the peak: VDD_SW, VSS, VDD_AO
      - 2.26%, 2.22%, 0.15%
      - 2.26%, 2.07%, 0.16%
-     - not yet measured (whole sign-off of this layout)
+     - 2.10%, 2.18%, 0.12%
    * - port skew, sign-off
      - 17.1 ps
      - 14.2 ps
-     - not yet measured (whole sign-off of this layout)
+     - 16.2 ps (``core_clk``, SS)
    * - SLVT share
      - 7.19%
      - 7.79%
@@ -151,10 +153,27 @@ show, and it is listed in the Integration notes, Timing models.
 Sign-off
 --------
 
-The whole sign-off of this layout has not finished yet; a run of it was stopped before its
-audits, and its partial results are not taken as figures here.
+``make signoff SIGNOFF_FLAGS="--record -j 14"`` on the clean clone of 0b6f413 ended with
+``SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, levels, faults, record`` in
+4,811 s and renewed ``runs/signoff.csv`` (excerpt)::
 
-The project's own checks of the ``make signoff`` recipe have not run on this layout yet.
+    PASS  slack        72 of 72 items passed, 576 s
+    PASS  power        4 of 4 items passed, 657 s
+    PASS  ir           3 of 3 items passed, 948 s
+    PASS  exceptions   3 of 3 items passed, 4805 s
+    PASS  clocks       32 of 32 items passed, 4807 s
+    PASS  constrained  33 of 33 items passed, 4808 s
+    PASS  sdc          39 of 39 items passed, 4811 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup at SS is +26.1 ps in ``func`` and ``bist`` and +86.8 ps in ``shift`` and ``capture``;
+hold is +7.5 ps at FF and +17.4 ps at SS in every mode. The port skew is 16.2 ps at SS
+(``core_clk``, 2,841 port registers). Mutants 27 of 30 and 18 of 20, coverage 99.3% of
+lines and 98.5% of branches (the design's own bench), bench 16 of 16 (3.969 lines a cycle, chain step 5 cycles),
+gatesim 24 of 24.
+
+The project's own checks of the ``make signoff`` recipe on the same build: ``make power_split`` (265.642 mW, equal to the sign-off's figure), ``make bench`` (23 of 23 runs), ``make check_floorplan`` (57.83% at the start), ``make scan_plan_check`` (18 chains, 168 spare flops set apart), ``make scan_check`` (18 chains, 5,347 shifts), ``make clamp_check`` (719 of 719), ``scripts/slvt_share.py`` (7.29%), ``make spare_report``, ``make xcheck`` (``ring``, ``corereset``, ``ringreset``), ``make offcheck`` (the domain off three times, 28,694 state cells and 20 memories lost each time), ``make clock_report``, ``make async_checks`` and ``make async_fetch_at_iso`` (0 errors), ``make bist_time`` (a march keeps ``cmd_ready`` low for 2,577 core cycles), ``make exceptions_report`` (21 exceptions, each matching endpoints), ``scripts/utilization.py`` (62.97%) and ``make views`` (9 views) passed; ``make model_compare`` failed at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only (230.25, 139.72 and 138.84 ps at SS), as listed in ``signoff/pending``.
 
 Not run or open
 ---------------

@@ -20,3 +20,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 18_capture_mode,2026-12-22,4e120ca,report,83.4,0,7.2,,,,,,"capture mode judged on run 17's layout: slack 72 of 72 and crossings 25 of 25 pass; capture hold equals func hold at every endpoint (+7.2 ps at FF, +18.0 at SS), so hold repair in func covers it; no layout rebuilt"
 19_spares_revision_capture,2026-12-23,ccca780,finish,15.0,0,7.4,117 edges over adjusted capacity,0,18520.7,117013,63.11,"84 spare groups (2,268 cells, 1.49%, reach 12.60 / 15.29 um), REVISION with tie-cell metal revision bits, capture mode; 6,421 hold cells (register 2,453) and 2,858 port buffers; core_clk 296.1 to 341.4 ps at SS; whole sign-off from a clean clone: 23 checks passed (slack +15.0 / +7.4 ps, capture +87.8 / +7.4, IR 2.26 / 2.07 / 0.16%) before the session ended, audits, goals and record not reported"
 20_rehearsal,2026-12-22,afd3b2b,metal-only change (rehearsal),7.4,0,7.4,,0,18520.7,117013,63.11,"rehearsal on the layout of release 1.2 of run 19 at c8b4b11, never released: metal revision bit 0 set, OR2 _106532_ rebuilt from a NOR2 and an inverter of spare_sw_15, hashed_key[10] of hash lane 1 moved onto spare_sw_47_sdfh_0 in its place on chain; 34 edits, 13 nets rerouted in 8.9 s, no cell or other wire changed, block slack unchanged; make rehearsal_checks passed on a clean clone; sign-off in runs/20_rehearsal.rst"
+21_port_buffers_kept,2026-12-23,bb020d0,finish,26.1,0,7.5,118 edges over adjusted capacity,0,18448.7,117601,62.97,"each input's first buffer kept from repair with its pin net; timing models within 1 ps at every synchronous signal port (worst cmd_data[38] +0.90 / +0.93 ps); 6,871 hold cells (input 4,570, scan 372, register 1,929) and 2,858 port buffers; core_clk 287.4 to 337.0 ps at SS; whole sign-off with --record on a clean clone of 0b6f413 (same layout) SIGNOFF PASS, 29 checks, 4,811 s (setup +26.1 / hold +7.5 ps, capture +86.8 / +7.5, port skew 16.2 ps, 265.6 mW, IR 2.10 / 2.18 / 0.12%)"
