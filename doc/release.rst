@@ -4,25 +4,25 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 prepares the block for a fix in metal alone and times scan capture. Its layout is that of run 19 (run record "19 Spare cells, revision register and capture mode"), built from a clean clone of commit ccca780 with an empty build folder. The whole sign-off on that build (``make signoff SIGNOFF_FLAGS=--record``) passed 23 checks, with lock, frozen and antenna not applicable, before the session that ran it ended. The run ended after 11,000 s with SIGNOFF FAIL: 27 checks passed (constrained, exceptions, clocks and goals among them; port skew 14.2 ps, power 266.3 mW, die 53,484 um2), lock, frozen, antenna, levels, faults and record were not applicable, and sdc failed on two items only, ``period/capture`` and ``uncertainty/capture``, because the configuration of ccca780 had no clock entry for the ``capture`` mode. Commit 5297132 adds that entry, and the early sign-off then passed sdc 39 of 39. No record was written, so ``runs/signoff.csv`` still holds release 1.1's record. The release run (``signoff run signoff/hpe.toml --release``) has not been run. Release 1.2 is therefore not yet declared, and no commit is named as its release.
+Release 1.2 is commit 193e728. It prepares the block for a fix in metal alone and times scan capture. Its layout is that of run 21 (run record "21 Input buffers kept from repair"), built by ``make signoff SIGNOFF_FLAGS="--record -j 14"`` from a clean clone of commit 0b6f413 with an empty build folder, which gave SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not applicable) in 4,811 s and renewed ``runs/signoff.csv``. ``signoff run signoff/hpe.toml --release`` on a copy of that build at commit 193e728 gave SIGNOFF PASS with 30 checks (frozen, antenna, levels and faults not applicable) and the record 20 of 20, in 5,451 s. Commit 193e728 differs from 0b6f413 only in ``runs/signoff.csv`` and in documents, the later commits change documents, run records and the rehearsal's rows of ``signoff/pending`` and ``runs/signoff.csv`` only, and the layout of 0b6f413 is that of commit bb020d0: the commits between change documents, pictures, ``signoff/pending`` and the rehearsal's edit list only, and the synthesized netlist and final DEF of the two builds are the same byte for byte. Release 1.2 first took the layout of run 19 (commit ccca780), on which the timing models were up to 1.14 ps optimistic at the setup of thirteen ``cmd_data`` inputs; run 21 keeps each input's first buffer from repair and brings every synchronous signal port within 1 ps.
 
 What changed:
 
-- RTL: ``REVISION`` at ring address 0x19 in the always-on unit, with a block identifier, a base revision of 0x12 and a metal revision of four bits, each taken from a pair of tie cells (Interface specification, Registers). It is a functional change, made for this release's review, after the RTL freeze of release 1.0.
-- Bench: the ``ring`` run reads ``REVISION`` at reset and around two writes, and the ``power`` run reads it with the domain off, each against the value of the Interface specification. The check of unmapped addresses reads 0x1A where it read 0x19. Nothing was removed from ``tb/`` (``git diff 88ac33c -- tb/`` shows additions and the one changed address).
-- Layout: 84 groups of 27 spare cells (Specification, Spare cells), placed after the timing-driven global placement and fixed; the two tie cells of each metal revision bit side by side; the scan scripts and checks set the spare flops apart.
-- Constraints: the ``capture`` mode (Integration notes, SDC modes and Scan test), timed at SS and FF in the whole sign-off, with the reset crossings of ``core_rst_n`` and ``ring_rst_n`` named in it.
+- RTL: ``REVISION`` at ring address 0x19 in the always-on unit, with a block identifier, a base revision of 0x12 and a metal revision of four bits, each taken from a pair of tie cells (Interface specification, Registers). It is a functional change, made for this release's review (Design review, rows T4 and T5), after the RTL freeze of release 1.0.
+- Bench: ``git diff 88ac33c -- tb/`` gives 19 lines added and one changed. Added: the constants ``REG_REVISION`` (0x19) and ``REVISION_VALUE`` (0x0000_0000_0012_4850, metal revision 0 in bits 27:24); in the ``ring`` run, reads of ``REVISION`` at reset and after each of two writes (a random value and the complement of the expected one), each write answered with the register's value and no error flag; in the ``power`` run, a read of ``REVISION`` with the domain off. Changed: the unmapped-address check reads 0x1A where it read 0x19. No check was removed or weakened.
+- Layout: 84 groups of 27 spare cells (Specification, Spare cells), placed on a lattice planned from the floorplan after the timing-driven global placement and fixed; the two tie cells of each metal revision bit side by side; the scan scripts and checks set the spare flops and retired registers apart. Placement keeps each input's first buffer from repair as well as its pin net (run 21), so that the route stage no longer upsizes the command inputs' buffers and pushes them off their pins.
+- Constraints: the ``capture`` mode (Integration notes, SDC modes and Scan test), timed at SS and FF in the whole sign-off, with the reset crossings of ``core_rst_n`` and ``ring_rst_n`` named in it. Each capture cycle pulses one clock port only, which is why the hold cut between the domains stays in capture.
 - Metal-only change stage: ``flow/eco_metal.tcl`` applies an edit list to a release's routed database with wires alone, and ``make rehearsal`` rebuilds the rehearsal of ``eco/rehearsal`` (Integration notes, Metal-only changes).
-- Views: renewed from the layout of run 19 by ``make views``. The order of the scan chains changed with the new placement, so a top takes its patterns from the new ``hpe.scan``. The port list is unchanged.
+- Views: renewed from the layout of run 21 by ``make views``. The order of the scan chains changed with the new placement, so a top takes its patterns from the new ``hpe.scan``; the clock arcs of the timing models change by a few picoseconds (Integration notes, Timing models). The port list is unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 18 22 30
 
    * - figure
      - release 1.1 (run 17)
      - target of 1.2
-     - run 19
+     - release 1.2 (run 21)
    * - spare cell groups (``make spare_report``)
      - none
      - in both domains, every placed cell within 25 um of a group of its own domain
@@ -30,50 +30,50 @@ What changed:
    * - spare cell area (``make spare_report``, ``make cell_breakdown``)
      - 0
      - 1% to 3% of the standard-cell area, counted apart
-     - 279.2 um2, 1.49%; 2,268 cells in a row of their own
-   * - ``REVISION`` register
+     - 279.2 um2, 1.49% of 18,693.5 um2; 2,268 cells in a row of their own
+   * - ``REVISION`` register (sign-off bench and gatesim)
      - none
      - read over the ring, metal revision bits from tie cells
      - 0x0000_0000_0012_4850, read in the ``ring`` and ``power`` runs on the RTL and both netlists; four bits, each a TIELO cell with a TIEHI cell beside it
    * - metal-only change stage
      - none
      - scripted and qualified by a rehearsal that passes the whole sign-off with ``[frozen]``
-     - ``flow/eco_metal.tcl``; the rehearsal is run 20, whose whole sign-off has not been run (see below)
-   * - scan capture mode
+     - ``flow/eco_metal.tcl``; the rehearsal on this layout is run 22: 13 nets rerouted in 7.7 s, no cell changed; ``make rehearsal_checks`` passed; its whole sign-off with ``[frozen]`` gave SIGNOFF OPEN, 28 checks passed, with ``equiv`` and ``rtl`` open on the moved register (listed in ``signoff/pending``)
+   * - scan capture mode (sign-off slack)
      - not timed
      - timed at SS and FF, setup and hold, in the whole sign-off
-     - setup +87.8 ps at SS, hold +7.4 ps at FF and +18.0 ps at SS (sign-off slack); its audit had not reported
+     - setup +86.8 ps at SS, hold +7.5 ps at FF and +17.4 ps at SS
    * - setup at SS, sign-off, func and bist
      - +19.5 ps
      - at least +10 ps
-     - +15.0 ps
+     - +26.1 ps
    * - hold cells, port buffers apart (``make hold_report``)
      - 6,528
      - at most 7,052
-     - 6,421 (input 3,467, scan 501, register 2,453), and 2,858 port buffers
+     - 6,871 (input 4,570, scan 372, register 1,929), and 2,858 port buffers
    * - core_clk insertion at SS, latest register, rise (``make clock_report``)
      - 337.4 ps
      - at most 350 ps
-     - 341.4 ps (296.1 to 341.4)
+     - 337.0 ps (287.4 to 337.0)
    * - power at the workload, sign-off
      - 267.2 mW
      - at most 270.0 mW, spares in the split
-     - 266.3 mW from the sign-off's power table with its 80 mW for the memories; the spares take 0.3 uW, all leakage
+     - 265.6 mW from the sign-off's power table with its 80 mW for the memories; the spare cells take 0.00 mW of internal and switching power, their leakage counted in the leakage row (``make power_split``)
    * - placed standard cells (``scripts/utilization.py``)
      - 114,762
      - at most 118,230 (run 17's, the 2,268 spares and the register's logic, plus 1%)
-     - 117,013, of which 2,268 spares
+     - 117,601, of which 2,268 spares
 
-Every figure of run 19 is from the clean clone's sign-off or, for the project's own reports, from the working build of the same commit, whose synthesized netlist and final DEF are the same byte for byte. Hold slack is +7.4 ps at FF and +18.0 ps at SS in every mode, the static drop 2.26% on ``VDD_SW``, 2.07% on ``VSS`` and 0.16% on ``VDD_AO``, the SLVT share 7.79%, and the port registers of core_clk lie within 11.2 ps of their mean at SS (``make clock_report``). The bench ran 16 of 16 runs on the RTL and 24 of 24 on the netlists, with 3.969 lines a cycle and a chain step of 5 cycles; mutants 27 of 30 and 18 of 20, coverage 99.3% of lines and 98.5% of branches.
+Every figure of run 21 above comes from that sign-off or from the project's own reports on the same build. Hold slack is +7.5 ps at FF and +17.4 ps at SS in every mode, ``capture`` included; the port skew is 16.2 ps at SS against 37.04 ps; the static drop 2.10% on ``VDD_SW``, 2.18% on ``VSS`` and 0.12% on ``VDD_AO`` against 2.4%; the SLVT share 7.29%; the die outline 189.378 x 282.420 um, unchanged; the bench 16 of 16 on the RTL and 24 of 24 on the netlists, with 3.969 lines a cycle and a chain step of 5 cycles; mutants 27 of 30 and 18 of 20; coverage 99.3% of lines and 98.5% of branches. The timing models agree with flat timing within 1 ps at every synchronous signal port (worst ``cmd_data[38]``, +0.90 ps at SS and +0.93 ps at FF, ``make model_compare``). ``make power_split`` divides the 265.6 mW into the clock tree 15.56 mW, registers 43.49, logic 20.23 (hold cells 0.92 and port buffers 2.17 of it), spare cells 0.00, memories 103.62 from Liberty and 80.00 added by the sign-off, and leakage 2.74. The register-path hold cells, which rose from 2,152 in run 16 to 3,063 in run 17 (run record 19 gives the cause read from the paths: the gated branches' skew after the clock gates' move, and the scan order), fall to 1,929. The project's own checks of the ``make signoff`` recipe on the same build: ``make power_split`` (265.642 mW, equal to the sign-off's figure), ``make bench`` (23 of 23 runs), ``make check_floorplan`` (57.83% at the start), ``make scan_plan_check`` (18 chains, 168 spare flops set apart), ``make scan_check`` (18 chains, 5,347 shifts), ``make clamp_check`` (719 of 719), ``scripts/slvt_share.py`` (7.29%), ``make spare_report``, ``make xcheck`` (``ring``, ``corereset``, ``ringreset``), ``make offcheck`` (the domain off three times, 28,694 state cells and 20 memories lost each time), ``make clock_report``, ``make async_checks`` and ``make async_fetch_at_iso`` (0 errors), ``make bist_time`` (a march keeps ``cmd_ready`` low for 2,577 core cycles), ``make exceptions_report`` (21 exceptions, each matching endpoints), ``scripts/utilization.py`` (62.97%) and ``make views`` (9 views) passed; ``make model_compare`` failed at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only (230.25, 139.72 and 138.84 ps at SS), as listed in ``signoff/pending``.
 
-The rehearsal (run record "20 Rehearsal of a metal-only change", never released) sets metal revision bit 0, rebuilds an ``OR2`` gate of the switched domain from a ``NOR2`` and an inverter of its nearest spare group, and moves a register of hash lane 1 onto a spare scan flop, keeping its place in its chain. ``make rehearsal`` applies ``eco/rehearsal`` to the release's routed database: the stage rerouted the 13 touched nets in seconds, and no cell was added, moved, resized or removed. ``make rehearsal_checks`` passed: equivalence of the changed netlist with the patched RTL (on a copy in which the spare flop and the retired register swap names), the patched bench on the changed netlist, and scan shift through its 18 chains. The sign-off's ``frozen``, ``drc`` and ``lvs`` checks passed on it. Its ``equiv`` check pairs registers by name, finds the moved register's function under the spare's name, and stays open in ``signoff/pending``. Its whole sign-off has not been run.
+The rehearsal on this layout (run record "22 Rehearsal on the layout of release 1.2", never released) sets metal revision bit 0, rebuilds the ``OR2`` gate ``_106532_`` from a ``NOR2`` and an inverter of its nearest spare group, 5.8 um away, and moves ``hashed_key[10]`` of hash lane 1 onto the spare scan flop ``spare_sw_47_sdfh_0``, 1.4 um away, on the register's own clock leaf and in its place on chain. Its edit list was written again for this layout's names (commit b765379). ``make rehearsal`` rerouted the 13 touched nets in 7.7 s, of which 0.7 s in the global router, with no cell added, moved, resized or removed and no other net rewired; the block's worst slack in the stage's report stayed at 21.6, 167.8, 17.3 and 7.5 ps (setup at SS and FF, hold at SS and FF), and the rebuilt gate's path lost 58.7 ps of its 418.3 ps of setup at SS. ``make rehearsal_checks`` passed: no negative slack and no router violation, equivalence of the changed netlist with the patched RTL (on a copy in which the spare and the retired register swap names), the patched bench's ``ring``, ``workload``, ``corereset`` and ``ringreset`` runs on the changed netlist, scan shift through its 18 chains, and the stage on its seven bad edit lists. Its whole sign-off, ``signoff run signoff/hpe_rehearsal.toml --record`` at commit 83cfea6, ended in 4,962 s with SIGNOFF OPEN: 28 checks passed, ``frozen`` among them (base layers, pins and outline unchanged, 0 cells added, removed, resized or moved, 13 nets rerouted), slack with +26.0 ps of setup at SS and +7.5 ps of hold at FF, power 265.6 mW and the patched bench 16 of 16; ``equiv`` and ``rtl`` stay open on the four items that ``signoff/pending`` lists, because both checks pair registers by name and the moved register's name stays on the retired flop, while ``rehearsal_equiv`` proves the function with the two names swapped.
 
-What stays open: ``make model_compare`` on run 19 finds the timing models up to 1.11 ps optimistic at SS and 1.14 ps at FF at the setup of thirteen ``cmd_data`` inputs, where release 1.1 had every synchronous signal port within 1 ps, so the comparison's row in ``signoff/pending`` no longer covers the three asynchronous inputs only; the whole sign-off of run 19 with ``--record`` to its end and the release run; the rehearsal's whole sign-off and its ``equiv`` rows; and the open items of release 1.1 below (the timing model comparison at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n``, and the ``ring_in`` drivers that a top must bring).
+What stays open: ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only (230.25, 139.72 and 138.84 ps at SS; 148.39, 88.73 and 88.15 ps at FF), whose bounds inside the block ignore clock latency, which a model cannot carry; the top times them flat with ``hpe.v`` and ``hpe.spef`` (Integration notes, Timing models). Without the ``BUFx2`` drivers of the closure, 22 ``bank3_rsp`` inputs miss hold at FF by up to 3.25 ps and ``scan_in[6]`` misses it at SS by 8.53 ps, where release 1.1 had four ``ring_in`` bits up to 2.26 ps at FF: the first buffers are now kept from repair, so the padding behind them counts on the driver's delay, and the top must bring each input at least such a driver's delay. With a ``BUFx2`` driver in both sessions of the comparison, the models are up to 1.85 ps optimistic at the hold of ``cmd_data`` inputs at SS (39 over 1 ps) and 1.48 ps at FF (5 over 1 ps), a weakness that the comparison's ideal ramp does not show; the top keeps 2 ps of hold margin at ``cmd_data`` or times those inputs flat. The rehearsal does not pass its whole sign-off: ``equiv`` and ``rtl`` are open at the moved register, as above, and listed in ``signoff/pending``. The known limits of release 1.0 below still apply, except those that release 1.1 removed.
 
 Release 1.1
 -----------
 
-Release 1.1 is commit 88ac33c. It changes the flow only: the RTL and the bench are those of release 1.0, and the synthesized netlist is the same, byte for byte. Its layout is that of run 17 (run record "17 Clock tree and hold recovery"), built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 24aedeb with an empty build folder, which gave SIGNOFF PASS with 29 checks and renewed ``runs/signoff.csv``. ``signoff run signoff/hpe.toml --release`` on a copy of that build at commit 88ac33c gave SIGNOFF PASS with 30 checks (frozen, antenna, levels and faults not applicable) and the record 20 of 20, in 4,422 s. Commit 88ac33c differs from 24aedeb only in ``runs/signoff.csv``; the commits after 88ac33c change only documents and pictures.
+Release 1.1 is commit 88ac33c. It changes the flow only: the RTL and the bench are those of release 1.0, and the synthesized netlist is the same, byte for byte. Its layout is that of run 17 (run record "17 Clock tree and hold recovery"), built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 24aedeb with an empty build folder, which gave SIGNOFF PASS with 29 checks and renewed ``runs/signoff.csv``. ``signoff run signoff/hpe.toml --release`` on a copy of that build at commit 88ac33c gave SIGNOFF PASS with 30 checks (frozen, antenna, levels and faults not applicable) and the record 20 of 20, in 4,422 s. Commit 88ac33c differs from 24aedeb only in ``runs/signoff.csv``; the commits after 88ac33c up to 1fa7210 change only documents and pictures, and release 1.2 begins with commit 8bf4901.
 
 What changed in the flow:
 

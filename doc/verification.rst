@@ -62,7 +62,7 @@ With the four runs of ``[[extra_bench]]``, the coverage check of commit 9559a7b 
 
 The coverage check of commit 9dfbeba (``signoff run signoff/hpe.toml --only bench,coverage``) measured 99.2% of the RTL's lines and 98.5% of its branches, against 98.9% and 98.1% for commit e81d0fc and 98.7% and 97.8% in the sign-off run of commit bb298f8. The mutants checks of commits e81d0fc and 9dfbeba (``signoff run signoff/hpe.toml --only mutants``) each caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
 
-The whole sign-off of run 16 (commit f1b78f8) caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and its survivors are the same five, at the line numbers of the changed always-on unit. The mutants check of commit e076ea9, with the ``REVISION`` register and its checks (``signoff run signoff/hpe.toml --only mutants``), caught the same 27 of 30 and 18 of 20 in 595 s on four cores. No mutant was drawn in the ``REVISION`` logic, and the survivors are the same five, at the line numbers of the changed always-on unit given below. The five survivors are listed here. Each one was worked through against the RTL. None of them can change an outcome that the specification fixes, under the inputs that it allows, so no check of the bench can catch them.
+The whole sign-off of run 16 (commit f1b78f8) caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and its survivors are the same five, at the line numbers of the changed always-on unit. The mutants check of commit e076ea9, with the ``REVISION`` register and its checks (``signoff run signoff/hpe.toml --only mutants``), caught the same 27 of 30 and 18 of 20 in 595 s on four cores. No mutant was drawn in the ``REVISION`` logic, and the survivors are the same five, at the line numbers of the changed always-on unit given below. The whole sign-off of release 1.2 (commit 0b6f413, run 21) caught 27 of 30 and 18 of 20 with the same five survivors, and measured 99.3% of lines and 98.5% of branches with the design's own bench. The five survivors are listed here. Each one was worked through against the RTL. None of them can change an outcome that the specification fixes, under the inputs that it allows, so no check of the bench can catch them.
 
 .. list-table::
    :header-rows: 1
