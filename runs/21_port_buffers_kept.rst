@@ -43,8 +43,8 @@ Figures
 -------
 
 The layout was first built by ``make signoff SIGNOFF_FLAGS="--record -j 14"`` from a clean
-clone of commit bb020d0 with an empty build folder, at eight threads; that sign-off ended
-with the session before its audits. The sign-off figures below are from the whole sign-off
+clone of commit bb020d0 with an empty build folder, at eight threads; that sign-off stopped
+before its audits when the machine shut down. The sign-off figures below are from the whole sign-off
 of a clean clone of commit 0b6f413 with an empty build folder, whose synthesized netlist and
 final DEF equal those of bb020d0 byte for byte (commit 0b6f413 changes documents only), and
 the project's own reports ran on that build or on a copy of it.
