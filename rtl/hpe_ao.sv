@@ -758,16 +758,20 @@ module hpe_ao
       bist_value <= '0;
       bist_fresh <= 1'b0;
     end else begin
+      // A core reset clears the result with the acknowledge, and the synchronizer can still
+      // show the acknowledge after the result has gone. The result is therefore taken only
+      // while the core is seen ready, and a test whose core is seen not ready before the
+      // handshake ends is aborted.
       if (bist_req) begin
         bist_broken <= bist_broken | switched_down;
-        if (bist_ack_seen) begin
+        if (bist_ack_seen && core_ready_seen) begin
           bist_value <= fetched_bist;
           bist_req <= 1'b0;
           bist_drain <= 1'b1;
           bist_settle <= '0;
         end
       end else if (bist_drain) begin
-        bist_broken <= bist_broken | switched_down;
+        bist_broken <= bist_broken | switched_down | ~core_ready_seen;
 
         // judged two edges after the acknowledge falls, as for a status fetch
         if (bist_ack_seen) begin
@@ -777,7 +781,7 @@ module hpe_ao
         end else begin
           bist_drain <= 1'b0;
           bist_fresh <= 1'b1;
-          if (bist_broken || switched_down) begin
+          if (bist_broken || switched_down || !core_ready_seen) begin
             bist_value <= BIST_ABORTED;
           end
         end
