@@ -65,7 +65,7 @@ module hpe_ao
   localparam logic [7:0] ADDR_SCRATCH = 8'h18;
   localparam logic [7:0] ADDR_REVISION = 8'h19;
   localparam logic [15:0] BLOCK_ID = 16'h4850;
-  localparam logic [7:0] BASE_REVISION = 8'h12;
+  localparam logic [7:0] BASE_REVISION = 8'h13;
 
   localparam logic [63:0] TABLE_FIELDS = 64'h0000_007F_3FFF_3FFF;
   localparam logic [21:0] BIST_ABORTED = 22'h20_0000;
