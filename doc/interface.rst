@@ -351,10 +351,10 @@ All registers are 64 bits and live in the always-on domain.
    * - 0x19
      - ``REVISION``
      - read
-     - 0x0000_0000_0012_4850
-     - 15:0 block identifier 0x4850, 23:16 base revision 0x12, 27:24 metal revision 0
+     - 0x0000_0000_0013_4850
+     - 15:0 block identifier 0x4850, 23:16 base revision 0x13, 27:24 metal revision 0
 
-``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
+``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2, 0x13 release 1.3), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
 
 Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up, the two overlapping for at least the level time given under Resets. A ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. What the block does when the rule is broken is given in the Integration notes, Power sequence. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 
@@ -423,7 +423,7 @@ A write of 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all 20 macros at s
 
 The march runs on every macro at once, over one sequence of 256 addresses, the depth of the key batch memories. The 64-word macros skip the addresses above 63. Each address takes ten operations, one a core cycle, in six elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. The march therefore takes 2,560 core cycles, 1,280 of them reads. The engine is claimed for 8 cycles before it, 1 cycle clears the fail bits, and 8 cycles after it drain the read compare. ``cmd_ready`` is low for exactly these 2,577 core cycles.
 
-``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and seven ring cycles in which the acknowledge is synchronized, the result is taken, the handshake returns to idle and two more cycles pass in which an isolation that cut the test would be seen. At 1.35 GHz and 250 MHz this is 486 ring cycles (1,944 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 488 ring cycles. A read of ``BIST_RESULT`` has the error flag until then.
+``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and seven ring cycles in which the acknowledge is synchronized, the result is taken, the handshake returns to idle and two more cycles pass in which an isolation that cut the test would be seen. At 1.35 GHz and 250 MHz this is 486 ring cycles (1,944 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 488 ring cycles. A read of ``BIST_RESULT`` has the error flag until then. The result is taken only while the core is seen ready (``SEQ`` bit 4), because a core reset clears it in the engine. A test whose core is seen not ready before the handshake has returned to idle reads as aborted, even if its march had ended. A start written during the load after a core reset runs, and its result is taken once the load is done.
 
 .. list-table::
    :header-rows: 1
