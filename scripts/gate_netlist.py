@@ -16,7 +16,8 @@ def base_cell(master):
 
 
 def read_liberty(paths):
-    """Return {cell: {"pins": {pin: direction}, "functions": {pin: expr}, "sequential": bool}}."""
+    """Return {cell: {"pins": {pin: direction}, "functions": {pin: expr}, "sequential": bool}},
+    with "ff": (state, inverted state, next state) for a flop."""
     cells = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -28,6 +29,10 @@ def read_liberty(paths):
             body = text[match.end():end if end > 0 else len(text)]
             cell = {"pins": {}, "functions": {}, "sequential": False}
             cell["sequential"] = bool(re.search(r"^\s*(ff|latch|statetable|ff_bank|clock_gating_integrated_cell)\b", body, re.M))
+            flop = re.search(r"^\s*ff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", body, re.M)
+            if flop:
+                next_state = re.search(r"next_state\s*:\s*\"([^\"]*)\"", flop.group(3))
+                cell["ff"] = (flop.group(1), flop.group(2), next_state.group(1) if next_state else None)
             for pin in re.finditer(r"^\s*(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{(.*?)(?=^\s*(?:pin|bus)\s*\(|\Z)", body, re.M | re.S):
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin.group(3))
                 if not direction:
@@ -88,6 +93,7 @@ class Netlist:
         modules = re.findall(r"^\s*module\s+(\S+)", text, re.M)
         if len(modules) != 1:
             raise CheckError("%s: %d modules, a flat netlist has one" % (self.path, len(modules)))
+        self.name = modules[0]
         body = text[text.index(";", text.index("module")) + 1:]
         if not re.search(r"\bendmodule\s*$", body):
             raise CheckError("%s: no endmodule at the end" % self.path)
@@ -250,43 +256,174 @@ def set_apart(netlist, scan_flops, spare_prefix, retired, in_use=()):
     return apart, faults
 
 
+UPF_SKIPPED = {"create_supply_port", "create_supply_net", "connect_supply_net", "set_domain_supply_net"}
+UPF_OPTIONS = {
+    "create_power_domain": {"-elements"},
+    "set_isolation": {"-domain", "-elements", "-applies_to", "-clamp_value", "-isolation_signal",
+                      "-isolation_sense", "-location", "-instance"},
+    "use_interface_cell": {"-domain", "-strategy", "-lib_cells"},
+}
+
+
+def upf_words(text, path, in_list=False):
+    """Commands of a Tcl script as lists of (line, words), braces kept around braced words.
+    Substitution is refused outside lists, because the checks would then read another file
+    than a tool does."""
+    commands = []
+    position, line = 0, 1
+    words, start = [], 1
+
+    def fail(message):
+        raise CheckError("%s:%d: %s" % (path, line, message))
+
+    while position < len(text):
+        char = text[position]
+        if char == "\\" and text.startswith("\\\n", position):
+            position += 2
+            line += 1
+            continue
+        if char in " \t":
+            position += 1
+            continue
+        if char in "\n;":
+            if words:
+                commands.append((start, words))
+                words = []
+            line += char == "\n"
+            position += 1
+            continue
+        if char == "#" and not words:
+            while position < len(text) and text[position] != "\n":
+                position += 1
+            continue
+        if not words:
+            start = line
+        if char == "{":
+            depth, end = 0, position
+            while True:
+                if end >= len(text):
+                    fail("unbalanced braces")
+                if text[end] == "\\":
+                    end += 2
+                    continue
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+                end += 1
+            word = text[position:end + 1]
+            if end + 1 < len(text) and text[end + 1] not in " \t\n;\\":
+                fail("characters after a closing brace")
+        else:
+            end = position
+            while end < len(text) and text[end] not in " \t\n;":
+                end += 1
+            word = text[position:end]
+            end -= 1
+            if re.search(r"[{}\"\\]" if in_list else r"[\[\]${}\"\\]", word):
+                fail("substitution or quoting not read: %s" % word)
+        words.append(word)
+        line += word.count("\n")
+        position = end + 1
+    if words:
+        commands.append((start, words))
+    return commands
+
+
+def upf_list(word, path, line):
+    """Items of a Tcl list word; an item in braces keeps them."""
+    body = word[1:-1] if word.startswith("{") else word
+    if "#" in body or ";" in body:
+        raise CheckError("%s:%d: list not understood: %s" % (path, line, word[:60]))
+    items = []
+    for _, words in upf_words(body.replace("\n", " "), "%s:%d" % (path, line), in_list=True):
+        items += words
+    return items
+
+
+def upf_name(word, path, line):
+    if not re.match(r"^[\w/.\[\]$]+$", word):
+        raise CheckError("%s:%d: name not understood: %s" % (path, line, word))
+    return word
+
+
 def read_upf(path):
-    """Return the power domains with their elements and the isolation strategies."""
+    """Return the power domains with their elements and the isolation strategies.
+    A strategy's elements are None where it has no -elements, and its instances are
+    (cell, port) pairs."""
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         raise CheckError("%s: %s" % (path, error))
-    text = re.sub(r"\\\n", " ", text)
     domains = {}
     strategies = {}
     cells = {}
-    for line in text.splitlines():
-        words = line.split("#")[0].split()
-        if not words:
+    pending = upf_words(text, path)
+    while pending:
+        line, words = pending.pop(0)
+        command = words[0]
+        if command == "if":
+            # the condition is not evaluated, and the body is read as if it always ran
+            if len(words) != 3 or not words[2].startswith("{"):
+                raise CheckError("%s:%d: if not understood" % (path, line))
+            pending = [(line + number - 1, inner) for number, inner in upf_words(words[2][1:-1], path)] + pending
             continue
+        if command in UPF_SKIPPED:
+            continue
+        if command not in UPF_OPTIONS:
+            raise CheckError("%s:%d: command not read: %s" % (path, line, command))
+        if len(words) < 2 or words[1].startswith("-"):
+            raise CheckError("%s:%d: %s without a name" % (path, line, command))
+        name = upf_name(words[1], path, line)
         options = {}
-        key = None
-        for word in words[1:]:
-            if word.startswith("-"):
-                key = word
-                options[key] = []
-            elif key:
-                options[key].append(word.strip("{}"))
-        if words[0] == "create_power_domain":
-            if len(words) < 2 or words[1].startswith("-"):
-                raise CheckError("%s: domain without a name: %s" % (path, line.strip()))
-            domains[words[1]] = [item for item in options.get("-elements", []) if item]
-        elif words[0] == "set_isolation":
+        rest = words[2:]
+        while rest:
+            key = rest.pop(0)
+            if key not in UPF_OPTIONS[command]:
+                raise CheckError("%s:%d: option not read: %s %s" % (path, line, command, key))
+            if key in options or not rest:
+                raise CheckError("%s:%d: %s given twice or without a value" % (path, line, key))
+            options[key] = rest.pop(0)
+
+        def names(key):
+            return [upf_name(item, path, line) for item in upf_list(options[key], path, line)]
+
+        def single(key):
+            if key not in options:
+                return None
+            values = names(key)
+            if len(values) != 1:
+                raise CheckError("%s:%d: %s takes one value" % (path, line, key))
+            return values[0]
+
+        if command == "create_power_domain":
+            if name in domains:
+                raise CheckError("%s:%d: domain %s declared twice" % (path, line, name))
+            domains[name] = names("-elements") if "-elements" in options else []
+        elif command == "set_isolation":
+            if name in strategies:
+                raise CheckError("%s:%d: strategy %s declared twice" % (path, line, name))
             if "-domain" not in options or "-isolation_signal" not in options:
-                raise CheckError("%s: isolation strategy without a domain or signal: %s" % (path, line.strip()))
-            strategies[words[1]] = {"domain": options["-domain"][0],
-                                    "signal": options["-isolation_signal"][0],
-                                    "sense": (options.get("-isolation_sense") or ["low"])[0],
-                                    "clamp": (options.get("-clamp_value") or ["0"])[0],
-                                    "applies_to": (options.get("-applies_to") or ["both"])[0]}
-        elif words[0] == "use_interface_cell":
-            cells[(options.get("-strategy") or [""])[0]] = [item for item in options.get("-lib_cells", []) if item]
+                raise CheckError("%s:%d: isolation strategy without a domain or signal" % (path, line))
+            pairs = []
+            if "-instance" in options:
+                for item in upf_list(options["-instance"], path, line):
+                    pair = upf_list(item, path, line) if item.startswith("{") else []
+                    if len(pair) != 2:
+                        raise CheckError("%s:%d: -instance pair not understood: %s" % (path, line, item))
+                    pairs.append((upf_name(pair[0], path, line), upf_name(pair[1], path, line)))
+            # IEEE 1801 takes a missing sense as high and a missing target as both
+            strategies[name] = {"domain": single("-domain"),
+                                "signal": single("-isolation_signal"),
+                                "sense": single("-isolation_sense") or "high",
+                                "clamp": single("-clamp_value"),
+                                "applies_to": single("-applies_to") or "both",
+                                "location": single("-location"),
+                                "elements": names("-elements") if "-elements" in options else None,
+                                "instances": pairs}
+        else:
+            for strategy in names("-strategy") if "-strategy" in options else [""]:
+                cells[strategy] = names("-lib_cells") if "-lib_cells" in options else []
     if not domains:
         raise CheckError("%s: no create_power_domain" % path)
     if not strategies:
