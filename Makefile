@@ -428,6 +428,10 @@ scan_check: $(DFT_NETLIST) $(SCAN_VIEW) tests/scan/hpe_scan_tb.sv
 	  echo "scan_check: $$(( $$(date +%s) - start )) s, log in $(DFT_DIR)/scan/shift.log"; \
 	  test $$status -eq 0 && grep -q '^scan shift PASS' $(DFT_DIR)/scan/shift.log
 
+# the power intent, written from the clamp instances of the RTL
+upf:
+	$(PYTHON) -B scripts/write_upf.py --out upf/$(DESIGN_NAME).upf
+
 # every net that leaves the switched domain passes a clamp
 clamp_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_UPF)
 	@mkdir -p $(DFT_DIR)
@@ -515,7 +519,7 @@ dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS) $(SCAN_VIEW)
 	  || { echo "dft_bad_inputs: FAIL, the views script did not end as expected on every case"; exit 1; }
 	@echo "dft_bad_inputs: the scan checks passed the spares and the listed retired register and failed on the rest"
 
-.PHONY: scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
+.PHONY: upf scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
 
 # four-state runs of the final netlist: control outputs after each reset, and the domain off
 GATES_DIR ?= build/gates
