@@ -432,11 +432,17 @@ scan_check: $(DFT_NETLIST) $(SCAN_VIEW) tests/scan/hpe_scan_tb.sv
 upf:
 	$(PYTHON) -B scripts/write_upf.py --out upf/$(DESIGN_NAME).upf
 
-# every net that leaves the switched domain passes a clamp
+# Every net that leaves the switched domain passes a clamp, and each clamp's control is the
+# isolation signal of the one strategy that names it. The committed UPF must be what make upf
+# writes from the RTL.
+CLAMP_CHECK = $(PYTHON) -B scripts/check_clamps.py --netlist $(DFT_NETLIST) --def $(DFT_DEF) \
+  --liberty $(DFT_LIBERTY) --rtl $(RTL_FILES)
+
 clamp_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_UPF)
 	@mkdir -p $(DFT_DIR)
-	@$(PYTHON) -B scripts/check_clamps.py --netlist $(DFT_NETLIST) --upf $(DFT_UPF) --def $(DFT_DEF) \
-	  --liberty $(DFT_LIBERTY) > $(DFT_DIR)/clamps.rpt; status=$$?; \
+	@$(PYTHON) -B scripts/write_upf.py --out $(DFT_DIR)/$(DESIGN_NAME).upf && cmp upf/$(DESIGN_NAME).upf \
+	  $(DFT_DIR)/$(DESIGN_NAME).upf || { echo "clamp_check: upf/$(DESIGN_NAME).upf is not what make upf writes"; exit 1; }
+	@$(CLAMP_CHECK) --upf $(DFT_UPF) > $(DFT_DIR)/clamps.rpt; status=$$?; \
 	  cat $(DFT_DIR)/clamps.rpt; exit $$status
 
 # chains against the netlist, the placement regions and the scan targets
