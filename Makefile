@@ -333,6 +333,7 @@ ci:
 	scripts/listed.sh scan_plan_check $(MAKE) scan_plan_check
 	scripts/listed.sh scan_check $(MAKE) scan_check
 	scripts/listed.sh clamp_check $(MAKE) clamp_check
+	$(MAKE) clamp_bad_inputs
 	scripts/listed.sh slvt_share $(PYTHON) scripts/slvt_share.py $(RESULTS_DIR)/finish.def
 	$(PYTHON) scripts/utilization.py $(RESULTS_DIR)/finish.def
 	$(MAKE) spare_report
@@ -445,6 +446,31 @@ clamp_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_UPF)
 	@$(CLAMP_CHECK) --upf $(DFT_UPF) > $(DFT_DIR)/clamps.rpt; status=$$?; \
 	  cat $(DFT_DIR)/clamps.rpt; exit $$status
 
+# UPF files on which the clamp check must fail for the reason given, as name:reason. The
+# first two are written by hand, the rest by scripts/upf_bad_inputs.py from upf/hpe.upf.
+CLAMP_BAD := $(DFT_DIR)/clamp_bad
+CLAMP_BAD_CASES := overlap:'iso_ports and iso_internal overlap: iso_ports has no -elements' \
+  unparsed:'-instance pair not understood' \
+  shared_element:'iso_ports and iso_internal overlap: element u_ao/sw_res_valid and u_ao/sw_res_valid' \
+  swapped:'iso_ports: the control of 622 of 622 clamps is not u_ao/internal_pass' \
+  unnamed:'clamp u_ao/u_clamp_status_data/g_bit[7]/u_and is named by no strategy' \
+  moved:'iso_ports pairs a cell with port u_ao/bist_result[0], which is not one of its elements' \
+  twice:'cell u_ao/u_clamp_bist_result/g_bit[0]/u_and is named by iso_internal and iso_ports' \
+  not_a_clamp:'u_ao/u_clamp_res_data/g_bit[512]/u_and is named by iso_ports but is not a clamp of the netlist'
+
+clamp_bad_inputs: $(DFT_NETLIST) $(DFT_DEF)
+	@$(PYTHON) -B scripts/upf_bad_inputs.py --upf upf/$(DESIGN_NAME).upf --out $(CLAMP_BAD)
+	@for entry in $(CLAMP_BAD_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; upf=tests/cases/clamp_$$name.upf; \
+	  test -f $$upf || upf=$(CLAMP_BAD)/clamp_$$name.upf; \
+	  if $(CLAMP_CHECK) --upf $$upf > $(CLAMP_BAD)/$$name.rpt; then \
+	    echo "clamp_bad_inputs: FAIL, $$name passed"; exit 1; fi; \
+	  grep -F -m 1 -- "$$expected" $(CLAMP_BAD)/$$name.rpt | sed "s/^/$$name: /"; \
+	  grep -q -F -- "$$expected" $(CLAMP_BAD)/$$name.rpt \
+	    || { tail -5 $(CLAMP_BAD)/$$name.rpt; echo "clamp_bad_inputs: FAIL, $$name not for its defect"; exit 1; }; \
+	done
+	@echo "clamp_bad_inputs: the check failed on every case for its own reason"
+
 # chains against the netlist, the placement regions and the scan targets
 scan_plan_check: $(DFT_NETLIST) $(DFT_DEF) $(DFT_CHAINS) $(DFT_UPF)
 	@mkdir -p $(DFT_DIR)
@@ -525,7 +551,7 @@ dft_bad_inputs: $(DFT_NETLIST) $(DFT_CHAINS) $(SCAN_VIEW)
 	  || { echo "dft_bad_inputs: FAIL, the views script did not end as expected on every case"; exit 1; }
 	@echo "dft_bad_inputs: the scan checks passed the spares and the listed retired register and failed on the rest"
 
-.PHONY: upf scan_check clamp_check scan_plan_check scan_bad_inputs dft_bad_inputs
+.PHONY: upf scan_check clamp_check clamp_bad_inputs scan_plan_check scan_bad_inputs dft_bad_inputs
 
 # four-state runs of the final netlist: control outputs after each reset, and the domain off
 GATES_DIR ?= build/gates
