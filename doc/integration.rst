@@ -125,8 +125,8 @@ Hand-off views
      - constraints of the ``func`` mode as the block was closed
      - ``write_sdc`` with both corners loaded
    * - ``hpe.upf``
-     - the two domains, the supply nets, and the isolation strategy mapped onto the clamp instances
-     - copy of ``upf/hpe.upf``
+     - the two domains, the supply nets, and two isolation strategies, each on its own input ports of ``u_ao`` and naming its own clamp instances (Specification, Power domains and clamps)
+     - copy of ``upf/hpe.upf``, which ``make upf`` writes from the RTL
    * - ``hpe.scan``
      - the 18 scan chains with their ports, clock, domain, length and flops in order (Scan test)
      - ``flow/scan_views.tcl``, traced in the finished database
@@ -134,6 +134,8 @@ Hand-off views
 The constraints are written from the finish stage's database with both corners loaded and the clock tree propagated, as the block was closed. Each port budget is therefore tied to the register that the closure took as the mean clock arrival (``-reference_pin``), and the file can be read without any script around it. The ``bist``, ``shift`` and ``capture`` modes are not written out, and their constraints stay in ``constraints/``.
 
 Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow corner's delays. The models are written from ``hpe.sdc`` less its ``set_driving_cell`` lines, because a model counts the driver of the clock port into every arc and the top brings its own drivers. The flow closes the block at SS and FF only, so there is no typical model.
+
+The isolation strategies and the supplies of ``hpe.upf`` sit in a block that OpenROAD's UPF reader skips, because it has no supply commands and no ``-elements`` or ``-instance`` on ``set_isolation``. That reader therefore takes the two domains alone, and the top's power-aware checks and implementation need a reader of IEEE 1801 that takes the whole file.
 
 ``scripts/check_views.py`` fails the target unless every port of the netlist is in the LEF and in each model with the same direction, the LEF size equals the die of the finished DEF, each model marks ``core_clk`` and ``ring_clk`` as clocks, and no view is empty. ``make views_bad_inputs`` runs it on a small inconsistent set in ``tests/cases/`` and passes only when it reports exactly the six faults listed there. The scan hand-off file is checked against the netlist by ``make scan_check`` (Scan test).
 

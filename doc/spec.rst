@@ -434,7 +434,26 @@ Power domains and clamps
 
 The package regulator switches ``VDD_SW``, so the block has no power switches. Both rails run at the same voltage, so no level shifters are needed. ``PD_AO`` is one rectangular region along the whole south edge.
 
-Clamps are ``hpe_clamp`` instances in ``u_ao`` on ``VDD_AO``. They force 0 on every net that leaves ``PD_SW``, to a port or into ``PD_AO``, ``scan_out[15:0]`` included. Port clamps pass while neither ``iso_en`` nor the port hold is active. The clamps on signals into ``PD_AO`` use the internal hold instead. Nets from ``PD_AO`` into ``PD_SW`` need no clamp. The UPF declares both domains and the three supply nets, and maps its isolation strategy onto these clamp instances, so no isolation cell is inferred. A project script shows from the netlist and the UPF that every net leaving ``PD_SW`` passes a clamp.
+Clamps are ``hpe_clamp`` instances in ``u_ao`` on ``VDD_AO``, one kit AND gate a bit. They force 0 on every net that leaves ``PD_SW``, to a port or into ``PD_AO``, ``scan_out[15:0]`` included. Port clamps pass while neither ``iso_en`` nor the port hold is active (``port_pass``). The clamps on signals into ``PD_AO`` use the internal hold instead (``internal_pass``). Nets from ``PD_AO`` into ``PD_SW`` need no clamp. Every net that leaves ``PD_SW`` enters ``u_ao`` at one of the input ports below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 54 14
+
+   * - strategy
+     - isolation signal
+     - elements (input ports of ``u_ao``)
+     - clamps
+   * - ``iso_ports``
+     - ``u_ao/port_pass``
+     - ``sw_req_valid``, ``sw_req_index``, ``sw_req_tag``, ``sw_cmd_ready``, ``sw_res_valid``, ``sw_res_data``, ``sw_scan_out``
+     - 622
+   * - ``iso_internal``
+     - ``u_ao/internal_pass``
+     - ``cfg_load_active``, ``cfg_word_req``, ``commit_ack``, ``status_ack``, ``bist_ack``, ``core_ready``, ``cfg_word_index``, ``status_data``, ``bist_result``
+     - 97
+
+The UPF declares both domains and the three supply nets. Both strategies are on ``PD_SW`` with ``-applies_to outputs``, clamp value 0, sense low and location fanout. Each applies only to its own elements and names its existing clamp cells with ``-instance``, one pair of cell and port a bit, so no isolation cell is inferred. ``scripts/write_upf.py`` writes the UPF from the clamp instances of the RTL (``make upf``). A project script (``make clamp_check``) shows from the netlist and the UPF that every net leaving ``PD_SW`` passes a clamp, that every clamp is named by exactly one strategy and the strategies share no element, and that each clamp's control, traced back through the netlist, is the function of ``iso_en``, ``test_mode`` and the hold register that the RTL assigns to its strategy's isolation signal.
 
 Scan
 ----
