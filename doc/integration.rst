@@ -14,7 +14,7 @@ Each bank N connects to ``bankN_*`` and is served by its own probe lane. The ban
 - A request is held on the pins, unchanged, until it is taken. ``bankN_req_ready`` may change in any cycle and need not wait for valid.
 - No line is returned for a request that was not taken. The engine would drop such a line and count it as a stale return.
 
-Each lane has 64 requests in flight, so the engine keeps one line a cycle on a bank while the round trip stays within 64 cycles, of which about five are the engine's own. A longer latency lowers the rate in proportion and is otherwise handled. A build with fewer than four lanes holds the requests of its unused banks at 0 and ignores their returns.
+Each lane has 64 requests in flight. The engine's own part of a round trip is seven cycles for a first-bucket probe and five for a chain step, so at the peak workload it keeps one line a cycle on a bank up to a bank latency of 57 cycles, from the take of a request to the return of its line. A longer latency lowers the rate in proportion and is otherwise handled. A build with fewer than four lanes holds the requests of its unused banks at 0 and ignores their returns.
 
 Table layout
 ------------

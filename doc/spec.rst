@@ -739,7 +739,7 @@ Budgets
      - plan
      - measured by
    * - throughput
-     - at least 3.9 lines a cycle
+     - at least 3.9 lines a cycle with four lanes (Sizing)
      - 4 at peak, at most 6 turnaround cycles at each 256-beat batch switch (4 x 256 / 262 = 3.91)
      - ``workload`` run, ``FIGURE lines_per_cycle``
    * - random-key throughput
@@ -768,7 +768,7 @@ The ``workload`` run sends keys whose hashes fall on the four banks in turn, so 
 Sizing
 ------
 
-``LANES`` sets the number of probe lanes, planned at 4. The requirements accept 2 to 5, but each lane owns one bank, so only 2 to 4 can be built in this architecture. A build with fewer lanes has ``LANES`` bank ports and 12 + 2 x ``LANES`` macros, takes the bank as ``h[15:14]`` modulo ``LANES``, holds the requests of its unused banks at 0 and ignores their returns. Its peak is ``LANES`` lines a cycle, and the throughput target stays as it is.
+``LANES`` sets the number of probe lanes, planned at 4. The requirements accept 2 to 5, but each lane owns one bank, so only 2 to 4 can be built in this architecture. A build with fewer lanes has ``LANES`` bank ports and 12 + 2 x ``LANES`` macros, takes the bank as ``h[15:14]`` modulo ``LANES``, holds the requests of its unused banks at 0 and ignores their returns. Its peak is ``LANES`` lines a cycle, and its throughput target is 3.9 x ``LANES`` / 4 lines a cycle, since the requirements let two lanes halve the throughput.
 
 Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced.
 
