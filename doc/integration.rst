@@ -52,7 +52,7 @@ Power-up:
 #. The controller restores ``VDD_SW``.
 #. Once the rail is up, the controller raises ``pwr_good``.
 #. The controller then lowers ``iso_en``. It may do so at any time after ``pwr_good`` has risen, because the engine loads its configuration only once ``iso_en`` is low (Interface specification, Power sequence).
-#. The sequencer releases the power-on reset after ``POWER`` ring cycles, and releases the port clamps once the engine has loaded its configuration. Commands are accepted from the first cycle in which ``cmd_ready`` is high.
+#. The sequencer releases the power-on reset once ``POWER`` has passed (Interface specification, Power sequence), and releases the port clamps once the engine has loaded its configuration. Commands are accepted from the first cycle in which ``cmd_ready`` is high.
 
 If ``pwr_good`` is already high during the first ring reset, the configuration registers, ``POWER``, the commit handshake and the sequencer keep the state they powered up in, and no ring reset with the rail up changes it. The ``coldstart`` run shows what the block then does, from the start states that ``make bench`` gives it.
 
