@@ -173,7 +173,7 @@ Each valid key starts one probe. The probe reads the first bucket, compares the 
 
 So a lookup gives one record, and a join gives zero or more, with at most one record for each bucket read.
 
-The records of different probes, and of different lanes, can appear in any order. The records of one join appear in chain order.
+The records of one join appear in chain order, and records of lines that return at one edge keep the order given under Ordering cases. Records of different probes can otherwise appear in any order.
 
 Match records
 -------------
@@ -244,8 +244,8 @@ Ordering cases
      - both read the bucket, independently; each gives its own records
    * - a chain step and a new probe on one bank in one cycle
      - the chain step is issued first; the new probe waits in the lane
-   * - records of several lanes in one cycle
-     - all enter the packer in that cycle, in lane order, then the batch-end record if any; the order within a line is otherwise free
+   * - lines that return at one edge on several banks
+     - their records leave on ``res_data`` in bank order, bank 0 first, followed by the batch-end record made in the same cycle, if any; any other order of records is free
    * - a return for a freed slot or an older epoch
      - dropped, counted as a stale return (status counter 4); no record
    * - a ring write to a configuration register during a load
@@ -281,7 +281,7 @@ The ring carries flits of 9 bits on ``ring_clk``: bit 8 is valid, bits 7:0 a byt
      - write data, byte 0 first (reads: ignored)
      - register value, byte 0 first
 
-Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. The stop takes flits from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset.
+Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. ``ring_rst_n`` is asynchronous, and the stop takes flits from the second rising edge of ``ring_clk`` after the first edge that samples it high, which is the third edge after a release that meets setup at the next edge. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset.
 
 A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing.
 

@@ -120,7 +120,7 @@ Not checked by the bench
 - The time from the write of ``COMMIT`` to the fall of ``cmd_ready``, which the specification does not bound.
 - The outcome of a cold start with ``pwr_good`` high, which the ``coldstart`` run prints but does not check, because it depends on the power-up state. Only the recovery is checked.
 - The four runs of ``[[extra_bench]]`` are not simulated on the netlists.
-- A first stage that catches the release of ``ring_rst_n`` one edge late (a setup violation) makes the stop take flits from the fourth edge, so an access at the third edge, which the Interface specification allows under Register ring, is lost. ``ringreset`` with late catches (``+async_skew=both``) fails this way with seeds 1 and 4. The third edge is exact only where the release meets setup at the first edge, as it does from a ``ring_clk`` register within the 4 ns bound. An early catch, which is what a hold violation gives, passes.
+- A first stage that catches the release of ``ring_rst_n`` one edge late (a setup violation) makes the stop take flits from the fourth edge, so an access at the third edge is lost. The Interface specification, Register ring, therefore counts from the edge that samples the release, but ``ringreset`` places its access at the third edge after the release and fails this way with late catches (``+async_skew=both``) and seeds 1 and 4. The third edge is exact only where the release meets setup at the first edge, as it does from a ``ring_clk`` register within the 4 ns bound. An early catch, which is what a hold violation gives, passes.
 - No run ends a BIST at an ``iso_en`` edge or powers down during a configuration load, which the idle flag does not exclude.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain, with the lengths and inversions of the scan hand-off file (``make scan_check``).
 - The ``bist`` run checks only that a BIST lasts at least 1,500 core cycles. The exact cycle counts that the Interface specification gives under BIST are held by a timer bound into the same run on the RTL (``make bist_time``), not by the bench.
