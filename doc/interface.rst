@@ -342,7 +342,7 @@ All registers are 64 bits and live in the always-on domain.
      - ``SEQ``
      - read
      - 0
-     - 0 synchronized ``pwr_good``, 1 synchronized ``iso_en``, 2 core reset held, 3 ports clamped, 4 core ready
+     - 0 synchronized ``pwr_good``, 1 synchronized ``iso_en``, 2 core reset held, 3 ports clamped, 4 core ready (set once the configuration has been loaded after the last core or power-on reset, and left set by a commit's load)
    * - 0x18
      - ``SCRATCH``
      - read, write
@@ -355,6 +355,8 @@ All registers are 64 bits and live in the always-on domain.
      - 15:0 block identifier 0x4850, 23:16 base revision 0x13, 27:24 metal revision 0
 
 ``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2, 0x13 release 1.3), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
+
+Bits outside the fields of ``TABLE``, ``POWER`` and ``STATUS_SEL`` are not stored and read 0 (all ones written to ``TABLE`` read back as 0x7F_3FFF_3FFF, and to ``STATUS_SEL`` as 7). A write to ``STATUS_DATA`` or ``BIST_RESULT`` changes nothing, and its response is free.
 
 Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up, the two overlapping for at least the level time given under Resets. A ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. What the block does when the rule is broken is given in the Integration notes, Power sequence. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 
