@@ -281,9 +281,9 @@ The ring carries flits of 9 bits on ``ring_clk``: bit 8 is valid, bits 7:0 a byt
      - write data, byte 0 first (reads: ignored)
      - register value, byte 0 first
 
-Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. ``ring_rst_n`` is asynchronous, and the stop takes flits from the second rising edge of ``ring_clk`` after the first edge that samples it high, which is the third edge after a release that meets setup at the next edge. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset.
+Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. ``ring_rst_n`` is asynchronous, and the stop takes flits from the second rising edge of ``ring_clk`` after the first edge that samples it high, which is the third edge after a release that meets setup at the next edge. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset. An idle flit that enters at the edge before the stop starts taking flits counts as that idle flit, so a packet may begin at the first edge at which the stop takes flits. A dropped flit leaves ``ring_out`` as an idle flit with data 0.
 
-A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing.
+A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing. A write takes effect as its last flit enters, so a write that a ring reset cuts before then changes nothing either.
 
 Registers
 ---------
