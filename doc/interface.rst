@@ -105,7 +105,7 @@ Clocks and ports
      - shift
      - scan chains 0 to 15 (switched domain, ``core_clk``) and 16 to 17 (always-on domain, ``ring_clk``)
 
-A transfer on a valid/ready pair takes place at a rising edge at which both are high. ``cmd_ready``, ``res_valid``, ``bankN_req_valid`` and every other output are driven from registers. ``bankN_req_ready`` and ``res_ready`` may change in any cycle and are not required to wait for valid.
+A transfer on a valid/ready pair takes place at a rising edge at which both are high. ``cmd_valid`` may fall and ``cmd_data`` may change before a beat is taken, and only a taken beat counts. ``cmd_ready``, ``res_valid``, ``bankN_req_valid`` and every other output are driven from registers. ``bankN_req_ready`` and ``res_ready`` may change in any cycle and are not required to wait for valid.
 
 Command beats
 -------------
@@ -169,7 +169,7 @@ Each valid key starts one probe. The probe reads the first bucket, compares the 
 
 - A lookup ends at the first bucket whose match mask is not zero (a hit), or at a bucket whose next-valid bit is 0 (a miss). It gives exactly one record: the record of the last bucket read.
 - A join gives one record for each bucket whose match mask is not zero, and ends at a bucket whose next-valid bit is 0.
-- The chain-depth limit ``DEPTH_LIMIT`` (1 to 127, default 64; 0 is taken as 1) bounds the buckets that one probe reads. When the probe reads its ``DEPTH_LIMIT``-th bucket and would otherwise go on, it ends there with the depth-limit flag set in the record of that bucket. That record is given even when its match mask is 0, so a join cut off by the limit always ends with a flagged record. A probe whose chain ends exactly at the limit ends normally.
+- The chain-depth limit ``DEPTH_LIMIT`` (1 to 127, default 64; 0 is taken as 1) bounds the buckets that one probe reads. The limit is reached at a bucket whose chain depth is ``DEPTH_LIMIT`` or more. A probe that reaches it and would otherwise go on ends there, with the depth-limit flag set in the record of that bucket. That record is given even when its match mask is 0, so a join cut off by the limit always ends with a flagged record. A probe whose chain ends exactly at the limit ends normally. A probe already deeper than a newly loaded limit therefore ends, with the flag, at the next bucket it reads, unless it would end there anyway.
 
 So a lookup gives one record, and a join gives zero or more, with at most one record for each bucket read.
 
@@ -223,14 +223,14 @@ A record of type 0 is empty padding, and is all zeros.
 Result lines
 ------------
 
-A result line holds records 0 to 7, record r in bits 64r+63:64r, filled from record 0 upwards. After the last probe of a batch has given all of its records, the batch-end record of that batch follows them, and the line that holds it is sent at once, with empty records after it. Batch-end records appear in the order in which the batches were accepted. A line can hold records of several batches. Records are never lost or duplicated, however long ``res_ready`` stays low: the lanes issue a request only while there is room in the result buffer for every record that the requests in flight and the open batches can still give.
+A result line holds records 0 to 7, record r in bits 64r+63:64r, filled from record 0 upwards. A line is sent only when it is full or when a batch-end record flushes it, and it is held on ``res_valid`` and ``res_data``, unchanged, until it is taken. After the last probe of a batch has given all of its records, the batch-end record of that batch follows them, and the line that holds it is sent at once, with empty records after it. Batch-end records appear in the order in which the batches were accepted. A line can hold records of several batches. Records are never lost or duplicated, however long ``res_ready`` stays low: the lanes issue a request only while there is room in the result buffer for every record that the requests in flight and the open batches can still give.
 
 Bank requests and returns
 -------------------------
 
 Each bank is served by its own probe lane, which offers at most one request a cycle. The tag is ``{epoch[1:0], slot[5:0]}``, where slot names one of the lane's 64 outstanding probes. Every request must be answered by exactly one line with its tag, after any latency and in any order. A request is held on the pins, unchanged, until it is taken.
 
-A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. After a core reset ends, a lane issues nothing until the count of the new epoch, left from requests of four resets earlier, has fallen to zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
+A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A ``core_rst_n`` held low across the release of the power-on reset ends with it as one release, at the later of the two. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. After a core reset ends, a lane issues nothing until the count of the new epoch, left from requests of four resets earlier, has fallen to zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
 
 Ordering cases
 --------------
