@@ -427,6 +427,8 @@ The march runs on every macro at once, over one sequence of 256 addresses, the d
 
 ``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and seven ring cycles in which the acknowledge is synchronized, the result is taken, the handshake returns to idle and two more cycles pass in which an isolation that cut the test would be seen. At 1.35 GHz and 250 MHz this is 486 ring cycles (1,944 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 488 ring cycles. A read of ``BIST_RESULT`` has the error flag until then. The result is taken only while the core is seen ready (``SEQ`` bit 4), because a core reset clears it in the engine. A test whose core is seen not ready before the handshake has returned to idle reads as aborted, even if its march had ended. A start written during the load after a core reset runs, and its result is taken once the load is done.
 
+A start written after a ring reset has cut a running test starts a new march once the cut one has ended in the engine, and ``BIST_CTRL`` reads 1 until the new result. A test cut by an isolation or a power-down reads as running in ``BIST_CTRL``, with the error flag on ``BIST_RESULT``, until the domain is powered up again and the engine has loaded its configuration, and then as aborted. An isolation that ends without a power-down gives the aborted result once the engine has ended the march.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
