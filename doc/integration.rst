@@ -14,7 +14,7 @@ Each bank N connects to ``bankN_*`` and is served by its own probe lane. The ban
 - A request is held on the pins, unchanged, until it is taken. ``bankN_req_ready`` may change in any cycle and need not wait for valid.
 - No line is returned for a request that was not taken. The engine would drop such a line and count it as a stale return.
 
-Each lane has 64 requests in flight, so the engine keeps one line a cycle on a bank while the round trip stays within 64 cycles, of which about five are the engine's own. A longer latency lowers the rate in proportion and is otherwise handled. A build with fewer than four lanes holds the requests of its unused banks at 0 and ignores their returns.
+Each lane has 64 requests in flight. The engine's own part of a round trip is seven cycles for a first-bucket probe and five for a chain step, so at the peak workload it keeps one line a cycle on a bank up to a bank latency of 57 cycles, from the take of a request to the return of its line. A longer latency lowers the rate in proportion and is otherwise handled. A build with fewer than four lanes holds the requests of its unused banks at 0 and ignores their returns.
 
 Table layout
 ------------
@@ -31,7 +31,7 @@ Software builds the tables in reserved ways of the slice, so that a 14-bit bucke
 Clocks and resets
 -----------------
 
-``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. In scan shift both clock ports carry the 100 MHz shift clock, and in scan capture only one of them is pulsed at a time (Scan test).
+``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. It may stop while the domain is powered and the engine is idle, and a status fetch, a commit or a BIST start written meanwhile waits until the clock runs again. In scan shift both clock ports carry the 100 MHz shift clock, and in scan capture only one of them is pulsed at a time (Scan test).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and both edges of each are synchronized to the domain's own clock. The shortest level of each reset, and of ``pwr_good``, is given in the Interface specification, Resets.
 
@@ -52,7 +52,7 @@ Power-up:
 #. The controller restores ``VDD_SW``.
 #. Once the rail is up, the controller raises ``pwr_good``.
 #. The controller then lowers ``iso_en``. It may do so at any time after ``pwr_good`` has risen, because the engine loads its configuration only once ``iso_en`` is low (Interface specification, Power sequence).
-#. The sequencer releases the power-on reset after ``POWER`` ring cycles, and releases the port clamps once the engine has loaded its configuration. Commands are accepted from the first cycle in which ``cmd_ready`` is high.
+#. The sequencer releases the power-on reset once ``POWER`` has passed (Interface specification, Power sequence), and releases the port clamps once the engine has loaded its configuration. Commands are accepted from the first cycle in which ``cmd_ready`` is high.
 
 If ``pwr_good`` is already high during the first ring reset, the configuration registers, ``POWER``, the commit handshake and the sequencer keep the state they powered up in, and no ring reset with the rail up changes it. The ``coldstart`` run shows what the block then does, from the start states that ``make bench`` gives it.
 

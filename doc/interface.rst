@@ -105,7 +105,7 @@ Clocks and ports
      - shift
      - scan chains 0 to 15 (switched domain, ``core_clk``) and 16 to 17 (always-on domain, ``ring_clk``)
 
-A transfer on a valid/ready pair takes place at a rising edge at which both are high. ``cmd_ready``, ``res_valid``, ``bankN_req_valid`` and every other output are driven from registers. ``bankN_req_ready`` and ``res_ready`` may change in any cycle and are not required to wait for valid.
+A transfer on a valid/ready pair takes place at a rising edge at which both are high. ``cmd_valid`` may fall and ``cmd_data`` may change before a beat is taken, and only a taken beat counts. ``cmd_ready``, ``res_valid``, ``bankN_req_valid`` and every other output are driven from registers. ``bankN_req_ready`` and ``res_ready`` may change in any cycle and are not required to wait for valid.
 
 Command beats
 -------------
@@ -169,11 +169,11 @@ Each valid key starts one probe. The probe reads the first bucket, compares the 
 
 - A lookup ends at the first bucket whose match mask is not zero (a hit), or at a bucket whose next-valid bit is 0 (a miss). It gives exactly one record: the record of the last bucket read.
 - A join gives one record for each bucket whose match mask is not zero, and ends at a bucket whose next-valid bit is 0.
-- The chain-depth limit ``DEPTH_LIMIT`` (1 to 127, default 64; 0 is taken as 1) bounds the buckets that one probe reads. When the probe reads its ``DEPTH_LIMIT``-th bucket and would otherwise go on, it ends there with the depth-limit flag set in the record of that bucket. That record is given even when its match mask is 0, so a join cut off by the limit always ends with a flagged record. A probe whose chain ends exactly at the limit ends normally.
+- The chain-depth limit ``DEPTH_LIMIT`` (1 to 127, default 64; 0 is taken as 1) bounds the buckets that one probe reads. The limit is reached at a bucket whose chain depth is ``DEPTH_LIMIT`` or more. A probe that reaches it and would otherwise go on ends there, with the depth-limit flag set in the record of that bucket. That record is given even when its match mask is 0, so a join cut off by the limit always ends with a flagged record. A probe whose chain ends exactly at the limit ends normally. A probe already deeper than a newly loaded limit therefore ends, with the flag, at the next bucket it reads, unless it would end there anyway.
 
 So a lookup gives one record, and a join gives zero or more, with at most one record for each bucket read.
 
-The records of different probes, and of different lanes, can appear in any order. The records of one join appear in chain order.
+The records of one join appear in chain order, and records of lines that return at one edge keep the order given under Ordering cases. Records of different probes can otherwise appear in any order.
 
 Match records
 -------------
@@ -223,14 +223,14 @@ A record of type 0 is empty padding, and is all zeros.
 Result lines
 ------------
 
-A result line holds records 0 to 7, record r in bits 64r+63:64r, filled from record 0 upwards. After the last probe of a batch has given all of its records, the batch-end record of that batch follows them, and the line that holds it is sent at once, with empty records after it. Batch-end records appear in the order in which the batches were accepted. A line can hold records of several batches. Records are never lost or duplicated, however long ``res_ready`` stays low: the lanes issue a request only while there is room in the result buffer for every record that the requests in flight and the open batches can still give.
+A result line holds records 0 to 7, record r in bits 64r+63:64r, filled from record 0 upwards. A line is sent only when it is full or when a batch-end record flushes it, and it is held on ``res_valid`` and ``res_data``, unchanged, until it is taken. After the last probe of a batch has given all of its records, the batch-end record of that batch follows them, and the line that holds it is sent at once, with empty records after it. Batch-end records appear in the order in which the batches were accepted. A line can hold records of several batches. Records are never lost or duplicated, however long ``res_ready`` stays low: the lanes issue a request only while there is room in the result buffer for every record that the requests in flight and the open batches can still give.
 
 Bank requests and returns
 -------------------------
 
 Each bank is served by its own probe lane, which offers at most one request a cycle. The tag is ``{epoch[1:0], slot[5:0]}``, where slot names one of the lane's 64 outstanding probes. Every request must be answered by exactly one line with its tag, after any latency and in any order. A request is held on the pins, unchanged, until it is taken.
 
-A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. After a core reset ends, a lane issues nothing until the count of the new epoch, left from requests of four resets earlier, has fallen to zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
+A returned line is dropped and counted as a stale return when its tag names a slot that has no request in flight, or an epoch other than the current one. The epoch advances by one at every release of a core reset. A ``core_rst_n`` held low across the release of the power-on reset ends with it as one release, at the later of the two. A lane keeps, for each epoch, the count of its requests that the bank has taken and not yet answered; the count rises when a request is taken at the pins and falls when its line returns, in reset or not. After a core reset ends, a lane issues nothing until the count of the new epoch, left from requests of four resets earlier, has fallen to zero. Returns during a core reset are dropped and still counted down, so a request issued before a core reset is always recognised when its line returns, even after four resets.
 
 Ordering cases
 --------------
@@ -244,8 +244,8 @@ Ordering cases
      - both read the bucket, independently; each gives its own records
    * - a chain step and a new probe on one bank in one cycle
      - the chain step is issued first; the new probe waits in the lane
-   * - records of several lanes in one cycle
-     - all enter the packer in that cycle, in lane order, then the batch-end record if any; the order within a line is otherwise free
+   * - lines that return at one edge on several banks
+     - their records leave on ``res_data`` in bank order, bank 0 first, followed by the batch-end record made in the same cycle, if any; any other order of records is free
    * - a return for a freed slot or an older epoch
      - dropped, counted as a stale return (status counter 4); no record
    * - a ring write to a configuration register during a load
@@ -281,9 +281,9 @@ The ring carries flits of 9 bits on ``ring_clk``: bit 8 is valid, bits 7:0 a byt
      - write data, byte 0 first (reads: ignored)
      - register value, byte 0 first
 
-Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. The stop takes flits from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset.
+Every flit that enters ``ring_in`` leaves ``ring_out`` two cycles later, in the same order. A request with a hop count of 0 is taken by this stop and leaves as its response in the same flits: a read returns the register, and a write returns the register's value after the write. A request with a hop count above 0 leaves with the count lowered by one. Responses, kind 3 and idle flits (bit 8 low) pass unchanged. ``ring_rst_n`` is asynchronous, and the stop takes flits from the second rising edge of ``ring_clk`` after the first edge that samples it high, which is the third edge after a release that meets setup at the next edge. After a ring reset it drops valid flits until the first idle flit, so a packet cut by the reset is dropped whole, and the ring master must send at least one idle flit between packets after a reset. An idle flit that enters at the edge before the stop starts taking flits counts as that idle flit, so a packet may begin at the first edge at which the stop takes flits. A dropped flit leaves ``ring_out`` as an idle flit with data 0.
 
-A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing.
+A response has the error flag set, and its data is 0, when the address is not in the map, when a write to a configuration register is refused during a load, or when a status or BIST read has no fresh data (see below). A refused write changes nothing. A write takes effect as its last flit enters, so a write that a ring reset cuts before then changes nothing either.
 
 Registers
 ---------
@@ -312,7 +312,7 @@ All registers are 64 bits and live in the always-on domain.
      - ``POWER``
      - read, write
      - 16
-     - 15:0 ring cycles from ``pwr_good`` to the release of the core reset
+     - 15:0 power-up wait in ring cycles (Power sequence)
    * - 0x12
      - ``COMMIT``
      - write starts a commit; read
@@ -342,7 +342,7 @@ All registers are 64 bits and live in the always-on domain.
      - ``SEQ``
      - read
      - 0
-     - 0 synchronized ``pwr_good``, 1 synchronized ``iso_en``, 2 core reset held, 3 ports clamped, 4 core ready
+     - 0 synchronized ``pwr_good``, 1 synchronized ``iso_en``, 2 core reset held, 3 ports clamped, 4 core ready (set once the configuration has been loaded after the last core or power-on reset, and left set by a commit's load)
    * - 0x18
      - ``SCRATCH``
      - read, write
@@ -355,6 +355,8 @@ All registers are 64 bits and live in the always-on domain.
      - 15:0 block identifier 0x4850, 23:16 base revision 0x13, 27:24 metal revision 0
 
 ``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2, 0x13 release 1.3), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
+
+Bits outside the fields of ``TABLE``, ``POWER`` and ``STATUS_SEL`` are not stored and read 0 (all ones written to ``TABLE`` read back as 0x7F_3FFF_3FFF, and to ``STATUS_SEL`` as 7). A write to ``STATUS_DATA`` or ``BIST_RESULT`` changes nothing, and its response is free.
 
 Configuration registers (``HASH_COL``, ``TABLE``, ``POWER``) are cleared by a ring reset only while the synchronized ``pwr_good`` is low, so ``pwr_good`` must be low during the first ring reset after the always-on rail comes up, the two overlapping for at least the level time given under Resets. A ring reset with the rail up leaves them, the commit handshake and the sequencer as they are. What the block does when the rule is broken is given in the Integration notes, Power sequence. A write to ``HASH_COL`` or ``TABLE`` takes effect in the engine at the next load.
 
@@ -410,9 +412,9 @@ After the release of ``core_rst_n`` the first beat may be accepted in the first 
 Power sequence
 --------------
 
-Power-down: the engine must be idle, with no request at the banks (status counter 7 reads idle). No command is offered from then on. The power controller then raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
+Power-down: the engine must be idle (status counter 7, bit 0), and no command is offered from then on. Counter 7 does not count requests taken before a core reset, so it can read idle while such requests are still unanswered at the banks, and the banks must answer them before ``pwr_good`` rises again (Integration notes, Power sequence). The power controller then raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
 
-Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer waits ``POWER`` ring cycles, releases the power-on reset, waits until the engine has loaded its configuration, and then releases the clamps on the ports. Commands are accepted only after that. ``iso_en`` may fall at any time after ``pwr_good`` has risen. The configuration load crosses the clamps, so while ``iso_en`` is high the engine loads nothing, and ``SEQ`` shows the core reset released once ``POWER`` has passed but the core not ready. The load starts once ``iso_en`` has fallen, and ``cmd_ready`` rose 527 ns and 575 ns after it in the ``isolate`` run. The ring works throughout, and reads of status while the domain is off complete with the error flag.
+Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer releases the power-on reset ``POWER`` + 3 ring cycles after the first ring edge that samples ``pwr_good`` high, because of the synchronizer and the release state, and the engine leaves reset two to three ``core_clk`` edges later, which at the rated clocks is within the next ring cycle (43 to 44 ring cycles with ``POWER`` at 40). A ``POWER`` of 0 acts as 1. The sequencer then waits until the engine has loaded its configuration and releases the clamps on the ports. Commands are accepted only after that. ``iso_en`` may fall at any time after ``pwr_good`` has risen. The configuration load crosses the clamps, so while ``iso_en`` is high the engine loads nothing, and ``SEQ`` shows the core reset released once ``POWER`` has passed but the core not ready. The load starts once ``iso_en`` has fallen, and ``cmd_ready`` rose 527 ns and 575 ns after it in the ``isolate`` run. The ring works throughout, and reads of status while the domain is off complete with the error flag.
 
 In ``test_mode`` the sequencer's clamps are released, and only ``iso_en`` clamps.
 
@@ -424,6 +426,8 @@ A write of 1 to ``BIST_CTRL`` bit 0 starts a March C- test of all 20 macros at s
 The march runs on every macro at once, over one sequence of 256 addresses, the depth of the key batch memories. The 64-word macros skip the addresses above 63. Each address takes ten operations, one a core cycle, in six elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. The march therefore takes 2,560 core cycles, 1,280 of them reads. The engine is claimed for 8 cycles before it, 1 cycle clears the fail bits, and 8 cycles after it drain the read compare. ``cmd_ready`` is low for exactly these 2,577 core cycles.
 
 ``BIST_CTRL`` bit 0 reads 1 from the ring cycle of the write until the result is in ``BIST_RESULT``. That is one ring cycle to raise the start, 2,579 core cycles from the first core edge after it to the acknowledge (the synchronizer's second stage, one cycle to leave idle, and the 2,577 above), the wait for the next ring edge, and seven ring cycles in which the acknowledge is synchronized, the result is taken, the handshake returns to idle and two more cycles pass in which an isolation that cut the test would be seen. At 1.35 GHz and 250 MHz this is 486 ring cycles (1,944 ns) whatever the phase of the clocks. Each synchronizer that resolves late adds one cycle of its own clock, so at most 488 ring cycles. A read of ``BIST_RESULT`` has the error flag until then. The result is taken only while the core is seen ready (``SEQ`` bit 4), because a core reset clears it in the engine. A test whose core is seen not ready before the handshake has returned to idle reads as aborted, even if its march had ended. A start written during the load after a core reset runs, and its result is taken once the load is done.
+
+A start written after a ring reset has cut a running test starts a new march once the cut one has ended in the engine, and ``BIST_CTRL`` reads 1 until the new result. A test cut by an isolation or a power-down reads as running in ``BIST_CTRL``, with the error flag on ``BIST_RESULT``, until the domain is powered up again and the engine has loaded its configuration, and then as aborted. An isolation that ends without a power-down gives the aborted result once the engine has ended the march.
 
 .. list-table::
    :header-rows: 1
