@@ -23,6 +23,75 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# A register that global placement drew far from the others of its clock gate hangs alone
+# on a long leaf wire of the gated tree. Each register later than the latency limit is moved
+# onto the earliest other leaf of its own tree, beside that leaf's buffer, and the leaf
+# buffer left without a load is removed.
+unset_timing_derate
+set late {}
+set clock_arrival [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  set register [get_property $pin instance]
+  dict set clock_arrival [get_full_name $register] $arrival
+  if {$arrival ne "" && $arrival ne "INF" && $arrival > $ECO_CLOCK_LATENCY_LIMIT
+      && [regexp {^S?DFF|^SDFH} [get_property $register ref_name]]} {
+    lappend late [get_full_name $register]
+  }
+}
+set moved_sinks 0
+foreach name $late {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: register $name of the timer is not in the database"
+  }
+  set iterm [$inst findITerm CLK]
+  set leaf_net [$iterm getNet]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set tree_net [[$leaf_buffer findITerm A] getNet]
+  set best ""
+  set best_arrival ""
+  foreach branch [$tree_net getITerms] {
+    set other [$branch getInst]
+    if {$other eq $leaf_buffer || ![$branch isInputSignal] || [$other findITerm Y] eq "NULL"} {
+      continue
+    }
+    set other_net [[$other findITerm Y] getNet]
+    if {$other_net eq "NULL"} {
+      continue
+    }
+    foreach sink [$other_net getITerms] {
+      if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} {
+        set arrival [dict get $clock_arrival [[$sink getInst] getName]]
+        if {$best eq "" || $arrival < $best_arrival} {
+          set best $other
+          set best_arrival $arrival
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: $name is later than $ECO_CLOCK_LATENCY_LIMIT ps and its tree has no other leaf"
+  }
+  set old_name [$leaf_net getName]
+  set new_net [[$best findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  lassign [$best getLocation] x y
+  $inst setLocation $x $y
+  dict unset standing [$inst getName]
+  if {[llength [lmap sink [$leaf_net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]] == 0} {
+    [$leaf_buffer findITerm A] disconnect
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+  }
+  puts [format "eco: %s moved from %s to %s (leaf arrival %.1f ps)" $name $old_name [$new_net getName] $best_arrival]
+  incr moved_sinks
+}
+puts "eco: $moved_sinks registers later than $ECO_CLOCK_LATENCY_LIMIT ps moved to other leaves"
+read_constraints_behind_tree
+
 # The placement's setup repair can take out the buffer of a port and hang logic on the
 # port itself. Each port that meets logic gets a buffer again, ahead of the repairs.
 set port_buffers 0
