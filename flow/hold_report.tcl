@@ -40,18 +40,25 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  # Repair can split a port's net between buffers of its own. They are all port buffers
+  # unless one of them is a hold cell, which leaves the first buffer undecided.
   if {[llength $buffers] > 1} {
-    error "hold_report: port $port has [llength $buffers] buffers on its net ([join $buffers {, }]), so its first buffer is not decided"
+    foreach name $buffers {
+      if {[regexp {^HB[0-9]} [[[$block findInst $name] getMaster] getName]] || [regexp {^(hold|eco_hold)[0-9]*$} $name]} {
+        error "hold_report: port $port has [llength $buffers] buffers on its net ([join $buffers {, }]), so its first buffer is not decided"
+      }
+    }
   }
   if {[llength $buffers] == 0} {
     puts $ports "$port\t$direction\t-\t-\t$pins"
     continue
   }
-  set name [lindex $buffers 0]
-  set master [[[$block findInst $name] getMaster] getName]
-  puts $ports "$port\t$direction\t$name\t$master\t$pins"
-  if {![dict exists $port_buffers $name]} {
-    dict set port_buffers $name [expr {$direction eq "INPUT" ? "$port\t-" : "-\t$port"}]
+  foreach name $buffers {
+    set master [[[$block findInst $name] getMaster] getName]
+    puts $ports "$port\t$direction\t$name\t$master\t$pins"
+    if {![dict exists $port_buffers $name]} {
+      dict set port_buffers $name [expr {$direction eq "INPUT" ? "$port\t-" : "-\t$port"}]
+    }
   }
 }
 close $ports
