@@ -31,7 +31,7 @@ Software builds the tables in reserved ways of the slice, so that a 14-bit bucke
 Clocks and resets
 -----------------
 
-``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. It may stop while the domain is powered and the engine is idle, and a status fetch, a commit or a BIST start written meanwhile waits until the clock runs again. In scan shift both clock ports carry the 100 MHz shift clock, and in scan capture only one of them is pulsed at a time (Scan test).
+``core_clk`` (1.35 GHz) and ``ring_clk`` (250 MHz) are independent. ``ring_clk`` must run whenever ``VDD_AO`` is up, because the ring and the power sequencer use it. ``core_clk`` must run during power-up, because the power-on reset and the configuration load are synchronous to it. It may stop while the domain is powered and the engine is idle, and a status fetch, a commit or a BIST start written meanwhile waits until the clock runs again. Either clock may run below its rated frequency, at any ratio to the other down to ``ring_clk`` at one fifteenth of ``core_clk`` (the block works with ``core_clk`` from 100 MHz to 1.35 GHz against ``ring_clk`` at 250 MHz). The bound comes from a core reset that cuts a configuration word handshake, after which the engine waits 64 ``core_clk`` cycles before its next request, and those must cover up to four ``ring_clk`` cycles in which the always-on side can still answer the old one. Cycle counts hold, and times given in ns are those at the rated clocks. In scan shift both clock ports carry the 100 MHz shift clock, and in scan capture only one of them is pulsed at a time (Scan test).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and both edges of each are synchronized to the domain's own clock. The shortest level of each reset, and of ``pwr_good``, is given in the Interface specification, Resets.
 

@@ -414,7 +414,7 @@ Power sequence
 
 Power-down: the engine must be idle (status counter 7, bit 0), and no command is offered from then on. Counter 7 does not count requests taken before a core reset, so it can read idle while such requests are still unanswered at the banks, and the banks must answer them before ``pwr_good`` rises again (Integration notes, Power sequence). The power controller then raises ``iso_en``, removes the switched rail, and lowers ``pwr_good``. From ``iso_en`` high, every output of the switched domain is clamped to 0 without a clock: ``cmd_ready``, ``res_valid``, ``res_data``, every ``bankN_req_*``, and ``scan_out[15:0]``. Seeing ``pwr_good`` low, the sequencer holds the power-on reset and its own clamps.
 
-Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The sequencer releases the power-on reset ``POWER`` + 3 ring cycles after the first ring edge that samples ``pwr_good`` high, because of the synchronizer and the release state, and the engine leaves reset two to three ``core_clk`` edges later, which at the rated clocks is within the next ring cycle (43 to 44 ring cycles with ``POWER`` at 40). A ``POWER`` of 0 acts as 1. The sequencer then waits until the engine has loaded its configuration and releases the clamps on the ports. Commands are accepted only after that. ``iso_en`` may fall at any time after ``pwr_good`` has risen. The configuration load crosses the clamps, so while ``iso_en`` is high the engine loads nothing, and ``SEQ`` shows the core reset released once ``POWER`` has passed but the core not ready. The load starts once ``iso_en`` has fallen, and ``cmd_ready`` rose 527 ns and 575 ns after it in the ``isolate`` run. The ring works throughout, and reads of status while the domain is off complete with the error flag.
+Power-up: the power controller restores the rail, raises ``pwr_good`` and then lowers ``iso_en``. The power-on reset is released ``POWER`` + 3 to 4 ring cycles after the first ring edge that samples ``pwr_good`` high (43 to 44 with ``POWER`` at 40), because of the synchronizer and the release state. A ``POWER`` of 0 acts as 1. The sequencer then waits until the engine has loaded its configuration and releases the clamps on the ports. Commands are accepted only after that. ``iso_en`` may fall at any time after ``pwr_good`` has risen. The configuration load crosses the clamps, so while ``iso_en`` is high the engine loads nothing, and ``SEQ`` shows the core reset released once ``POWER`` has passed but the core not ready. The load starts once ``iso_en`` has fallen, and ``cmd_ready`` rose 527 ns and 575 ns after it in the ``isolate`` run. The ring works throughout, and reads of status while the domain is off complete with the error flag.
 
 In ``test_mode`` the sequencer's clamps are released, and only ``iso_en`` clamps.
 
