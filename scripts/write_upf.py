@@ -115,6 +115,10 @@ def main():
     if not block or not gate:
         raise WriteError("%s: no generate block with a kit gate" % CLAMP_FILE)
     lib_cell = gate.group(1)
+
+    # timing repair may swap a clamp to another threshold flavour of the same gate
+    flavours = re.match(r"^(\w+_ASAP7_75t_)R$", lib_cell)
+    lib_cells = [lib_cell] + ([flavours.group(1) + flavour for flavour in ("L", "SL")] if flavours else [])
     cell_path = "%s[%%d]/%s" % (block.group(1), gate.group(2))
 
     # clamp instances, their widths and the ports that feed them
@@ -183,7 +187,7 @@ def main():
         lines += ["      {%s %s}" % pair for pair in pairs[control]]
         lines += [
             "    }",
-            "  use_interface_cell %s -domain PD_SW -strategy %s -lib_cells %s" % (group, strategy, lib_cell),
+            "  use_interface_cell %s -domain PD_SW -strategy %s -lib_cells {%s}" % (group, strategy, " ".join(lib_cells)),
         ]
     lines += ["}"]
     with open(args.out, "w") as out:
