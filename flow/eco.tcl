@@ -62,7 +62,7 @@ foreach name $late {
     }
     foreach sink [$other_net getITerms] {
       if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} {
-        set arrival [dict get $clock_arrival [[$sink getInst] getName]]
+        set arrival [dict get $clock_arrival [string map {\\ {}} [[$sink getInst] getName]]]
         if {$best eq "" || $arrival < $best_arrival} {
           set best $other
           set best_arrival $arrival
