@@ -1432,6 +1432,181 @@ module hpe_tb;
     bist_idle_reads(2, "a ring reset during BIST");
   endtask
 
+  // BIST_RESULT after a core reset near the end of a march. Each step starts from the idle,
+  // loaded engine (SEQ bit 4), writes BIST_CTRL and lowers core_rst_n for six core cycles T ns
+  // after the ring edge at which the write's header flit enters ring_in, then reads BIST_CTRL
+  // until it reads 0 and reads BIST_RESULT once: done with the march's fail bits or aborted
+  // with bits 19:0 at 0, exactly one of the two, no error flag and no other bit. t = 0 is the
+  // rising edge that a ring_clk master would launch the header at, one ring cycle before the
+  // stop samples it (the bench drives it at the falling edge between), so the stop samples the
+  // write's last flit at t = 10 ring cycles and the write takes effect at 11. BIST then reads
+  // running until the result is in, 486 to 488 ring cycles later (Interface specification,
+  // BIST), and the acknowledge comes at least 1 ring cycle and 2,579 core cycles after the
+  // write and at most eight ring cycles before the result. T goes in steps of 2 ns from twelve
+  // ring cycles before the earliest result, ahead of the acknowledge, to 21 ring cycles after
+  // the latest, so that the sweep crosses the end of the march and must see both outcomes. A
+  // reset that reaches the engine before the earliest acknowledge must read aborted, and one
+  // after the latest result done.
+  localparam int BIST_RESULT_RING_CYCLES = 486;
+  localparam int BIST_RESULT_LATEST_RING_CYCLES = 488;
+  localparam int BIST_START_TO_ACK_CORE_CYCLES = 2579;
+
+  task automatic test_bistreset();
+    hpe_config cfg;
+    bit [63:0] stored[$];
+    hpe_ring_txn txn;
+    bit error;
+    bit [63:0] value;
+    bit faulty;
+    bit [19:0] fail_bits;
+    bit [63:0] done_value;
+    bit ready;
+    realtime t0;
+    real core_ns;
+    real write_ns;
+    real first_ns;
+    real last_ns;
+    real aborted_before_ns;
+    real done_after_ns;
+    int step_ns;
+    int reads;
+    int aborted;
+    int done;
+    int last_aborted;
+    int first_done;
+    int id;
+    string outcome;
+
+    // done carries the fail bits of the macros that the build has: with +macro_fault, every one
+    faulty = $test$plusargs("macro_fault");
+    fail_bits = faulty ? 20'((64'd1 << (12 + 2 * LANES)) - 1) : 20'd0;
+    done_value = 64'h1_0000_0000 | 64'(fail_bits);
+    write_ns = 11.0 * ring_period_ns;
+    first_ns = write_ns + real'(BIST_RESULT_RING_CYCLES - 12) * ring_period_ns;
+    last_ns = write_ns + real'(BIST_RESULT_LATEST_RING_CYCLES + 21) * ring_period_ns;
+    bench.watchdog_cycles = 800000;
+
+    // the core period as simulated, which the time precision may round
+    @(posedge core_clk);
+    t0 = $realtime;
+    repeat (100) @(posedge core_clk);
+    core_ns = ($realtime - t0) / 100.0;
+    // A reset passes its synchronizer and reaches the logic within three core edges, so one
+    // that falls that far ahead of the earliest acknowledge cuts the march. One that falls
+    // after the latest result meets a result that is already in.
+    aborted_before_ns = write_ns + ring_period_ns +
+                        real'(BIST_START_TO_ACK_CORE_CYCLES - 3) * core_ns;
+    done_after_ns = write_ns + real'(BIST_RESULT_LATEST_RING_CYCLES) * ring_period_ns;
+
+    cfg = bench.random_config(14'h03ff, 32);
+    start_up(cfg);
+    bench.fill_table(cfg, 1000, stored);
+    bench.set_banks(2, 30, 1'b0, 90, 0, 1, 64);
+    bench.res_mode = RES_ALWAYS;
+    aborted = 0;
+    done = 0;
+    last_aborted = -1;
+    first_done = -1;
+    bench.note($sformatf("bistreset: T from %0.1f to %0.1f ns in steps of 2 ns, done %016h expected, aborted before %0.1f ns, done from %0.1f ns (core period %0.4f ns)",
+                         first_ns, last_ns, done_value, aborted_before_ns, done_after_ns, core_ns));
+    for (step_ns = int'(first_ns); real'(step_ns) <= last_ns; step_ns += 2) begin
+      // idle, powered and loaded after the last step's reset
+      ready = 1'b0;
+      for (int tries = 0; tries < 200 && !ready; tries++) begin
+        reg_access(1'b0, REG_SEQ, '0, error, value);
+        ready = !error && value[4];
+      end
+      if (!ready) begin
+        bench.fail($sformatf("bistreset T %0d ns: SEQ %02h, core never seen ready", step_ns, value));
+        bench.finish_run();
+      end
+
+      // the start, and t = 0 one ring cycle before the edge that samples its header flit
+      txn = bench.ring_queue_access(1'b1, REG_BIST_CTRL, 64'd1);
+      while (!txn.started) begin
+        @(posedge ring_clk);
+      end
+      t0 = $realtime - ring_period_ns;
+      ring_wait(txn);
+      if (txn.aborted || txn.error || txn.value != 64'd1) begin
+        bench.fail($sformatf("bistreset T %0d ns: write of BIST_CTRL answered %016h error %0b lost %0b",
+                             step_ns, txn.value, txn.error, txn.aborted));
+      end
+      reg_access(1'b0, REG_BIST_RESULT, '0, error, value);
+      if (!error || value != '0) begin
+        bench.fail($sformatf("bistreset T %0d ns: BIST_RESULT read %016h error %0b while BIST runs",
+                             step_ns, value, error));
+      end
+
+      // core_rst_n low at t = T for six core cycles
+      if (t0 + real'(step_ns) <= $realtime) begin
+        bench.fail($sformatf("bench: T %0d ns already past", step_ns));
+        bench.finish_run();
+      end
+      #(t0 + real'(step_ns) - $realtime);
+      core_rst_n = 1'b0;
+      #(6.0 * core_period_ns);
+      core_rst_n = 1'b1;
+
+      // BIST_CTRL until it reads 0, then BIST_RESULT
+      reads = 0;
+      value = 64'd1;
+      while (value != '0) begin
+        reg_access(1'b0, REG_BIST_CTRL, '0, error, value);
+        reads++;
+        if (error || value > 64'd1) begin
+          bench.fail($sformatf("bistreset T %0d ns: BIST_CTRL read %016h error %0b", step_ns,
+                               value, error));
+        end
+        if (reads > 300) begin
+          bench.fail($sformatf("bistreset T %0d ns: BIST still running after %0d reads", step_ns,
+                               reads));
+          bench.finish_run();
+        end
+      end
+      reg_access(1'b0, REG_BIST_RESULT, '0, error, value);
+      if (!error && value == done_value) begin
+        outcome = "done";
+        done++;
+        if (first_done < 0) begin
+          first_done = step_ns;
+        end
+        if (real'(step_ns) < aborted_before_ns) begin
+          bench.fail($sformatf("bistreset T %0d ns: done, but the reset reaches the engine before the earliest acknowledge at %0.1f ns",
+                               step_ns, aborted_before_ns + 3.0 * core_ns));
+        end
+      end else if (!error && value == 64'h2_0000_0000) begin
+        outcome = "aborted";
+        aborted++;
+        last_aborted = step_ns;
+        if (real'(step_ns) >= done_after_ns) begin
+          bench.fail($sformatf("bistreset T %0d ns: aborted, but the result is in by %0.1f ns",
+                               step_ns, done_after_ns));
+        end
+      end else begin
+        outcome = "WRONG";
+        bench.fail($sformatf("bistreset T %0d ns: BIST_RESULT read %016h error %0b, expected done %016h or aborted 0000000200000000",
+                             step_ns, value, error, done_value));
+      end
+      bench.note($sformatf("bistreset T %0d ns: %s, BIST_RESULT %016h error %0b, %0d reads of BIST_CTRL",
+                           step_ns, outcome, value, error, reads));
+    end
+    bench.note($sformatf("bistreset: %0d aborted (last at %0d ns), %0d done (first at %0d ns)",
+                         aborted, last_aborted, done, first_done));
+    if (aborted == 0 || done == 0) begin
+      bench.fail("bistreset: the sweep did not cross the end of the march (needs both aborted and done)");
+    end
+
+    // the engine serves batches after the resets and the marches (with faulty macros, it can't)
+    wait_cmd_ready(5000, "the last core reset of the sweep");
+    if (!faulty) begin
+      id = 0;
+      bench.queue_random_batches(6, 40, stored, 30, 5, 0, id);
+      wait_quiet(20000);
+    end
+    check_status();
+  endtask
+
   task automatic test_ring();
     hpe_config cfg;
     bit [63:0] stored[$];
@@ -2186,6 +2361,7 @@ module hpe_tb;
       "power": test_power();
       "bist": test_bist();
       "bistfault": test_bistfault();
+      "bistreset": test_bistreset();
       "ring": test_ring();
       "commit": test_commit();
       "coldstart": test_coldstart();
