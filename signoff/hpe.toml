@@ -216,13 +216,14 @@ names = ["bank*_rsp_data[470]", "bank*_rsp_data[471]", "bank*_rsp_data[472]",
   "cmd_data[271]"]
 reason = "bits 511:470 of a bucket line and 271:270 of a command beat are reserved and ignored (doc/interface.rst, Bucket line and Command beats)"
 
-# The bench check takes at most twelve runs, which design.json holds. These four run the
-# same bench and count for coverage and mutants; make bench runs all sixteen on the RTL.
+# The bench check takes at most twelve runs, which design.json holds. These five run the
+# same bench and count for coverage and mutants; make bench runs all seventeen on the RTL.
 [[extra_bench]]
 top = "hpe_tb"
 files = ["tb/hpe_ref_model.sv", "tb/hpe_scoreboard.sv", "tb/hpe_bank_model.sv", "tb/hpe_ring_txn.sv",
   "tb/hpe_bench.sv", "tb/hpe_tb.sv"]
-plusargs = ["+test=commit", "+test=coldstart", "+test=isolate", "+test=resethold"]
+plusargs = ["+test=commit", "+test=coldstart", "+test=isolate", "+test=resethold",
+  "+test=bistreset"]
 timescale = "1ns/1ps"
 
 [[macro]]
