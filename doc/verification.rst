@@ -8,7 +8,7 @@ The bench drives four bank models (random latency, out-of-order returns, no back
 Runs
 ----
 
-The sign-off's bench check takes at most twelve runs, the ones that ``design.json`` lists, and runs them in Verilator on the RTL and on both netlists. All twelve together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. In the whole sign-off of run 16 (commit f1b78f8) the twelve runs passed on the synthesized netlist and on the final netlist of the layout (gatesim, 24 of 24 items). Four more runs of the same bench (``commit``, ``coldstart``, ``isolate`` and ``resethold``) are listed in ``signoff/hpe.toml`` as ``[[extra_bench]]``, so the coverage and mutant checks take them, but the bench check and the netlist simulations do not. ``make bench`` runs all sixteen on the RTL in the simulator, and ``coldstart`` again from all ones and from six random starts of the design, and CI runs it.
+The sign-off's bench check takes at most twelve runs, the ones that ``design.json`` lists, and runs them in Verilator on the RTL and on both netlists. All twelve together simulate about 133 us, which took about six seconds in the bench check of commit 9dfbeba. In the whole sign-off of run 16 (commit f1b78f8) the twelve runs passed on the synthesized netlist and on the final netlist of the layout (gatesim, 24 of 24 items). Five more runs of the same bench (``commit``, ``coldstart``, ``isolate``, ``resethold`` and ``bistreset``) are listed in ``signoff/hpe.toml`` as ``[[extra_bench]]``, so the coverage and mutant checks take them, but the bench check and the netlist simulations do not. ``make bench`` runs all seventeen on the RTL in the simulator, and ``coldstart`` again from all ones and from six random starts of the design, and CI runs it.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,8 @@ The sign-off's bench check takes at most twelve runs, the ones that ``design.jso
      - power cycles in which ``iso_en`` falls 40 and 400 ring cycles after ``pwr_good``, with commands offered meanwhile. The ports must stay clamped and nothing may be loaded while ``iso_en`` is high, the power-on reset must be released after ``POWER``, and every beat and request must be taken once.
    * - ``resethold``
      - ``core_rst_n`` low for exactly two core cycles in mid-traffic, and twice with two cycles high between. ``ring_rst_n`` low for exactly two ring cycles in mid-packet, and twice two ring cycles apart, each with an access in the first cycle in which the stop takes flits. ``pwr_good`` low for exactly two ring cycles in an idle power cycle.
+   * - ``bistreset``
+     - ``BIST_CTRL`` written on the idle engine, then ``core_rst_n`` low for six core cycles T = 1,940 to 2,080 ns (steps of 2 ns) after the ring edge that launches the write's header, across the end of the march. Once ``BIST_CTRL`` reads 0, ``BIST_RESULT`` must be done with the fail bits or aborted with bits 19:0 at 0, exactly one, with no error flag and no other bit; aborted where the reset reaches the engine before the earliest acknowledge, done after the latest result, and both seen in the sweep
    * - ``phases``
      - eight rounds of a core reset in mid-traffic, a ring reset while batches run and a power cycle, with ``core_rst_n``, ``ring_rst_n``, ``iso_en`` and ``pwr_good`` moved at random phases of their clocks (the resets in the first half of a cycle, where the bench samples them at the falling edge), every other power cycle behind a ``POWER`` of 2; ``+fetch_at_iso`` starts a fetch of counter 7 before each power-down and checks it after the power-up
 
@@ -119,7 +121,7 @@ Not checked by the bench
 - A commit load that changes ``DEPTH_LIMIT`` while probes are still following their chains (Interface specification, Registers, loads and commits). The ``commit`` run changes the mask and base of ``TABLE`` in mid-batch but keeps the limit, and the other runs change ``TABLE`` only while the engine is quiet.
 - The time from the write of ``COMMIT`` to the fall of ``cmd_ready``, which the specification does not bound.
 - The outcome of a cold start with ``pwr_good`` high, which the ``coldstart`` run prints but does not check, because it depends on the power-up state. Only the recovery is checked.
-- The four runs of ``[[extra_bench]]`` are not simulated on the netlists.
+- The five runs of ``[[extra_bench]]`` are not simulated on the netlists.
 - A first stage that catches the release of ``ring_rst_n`` one edge late (a setup violation) makes the stop take flits from the fourth edge, so an access at the third edge, which the Interface specification allows under Register ring, is lost. ``ringreset`` with late catches (``+async_skew=both``) fails this way with seeds 1 and 4. The third edge is exact only where the release meets setup at the first edge, as it does from a ``ring_clk`` register within the 4 ns bound. An early catch, which is what a hold violation gives, passes.
 - No run ends a BIST at an ``iso_en`` edge or powers down during a configuration load, which the idle flag does not exclude.
 - ``test_mode`` and scan are held at 0 in the bench. Scan is checked by a shift simulation of the final netlist through every chain, with the lengths and inversions of the scan hand-off file (``make scan_check``).
