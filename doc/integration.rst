@@ -92,7 +92,7 @@ Spare cells
 
 Every release carries 84 groups of spare cells, 8 in the always-on strip and 76 over the switched domain, so that a fault found after tapeout can be fixed in metal alone (Specification, Spare cells, which gives the plan, the mix of 27 cells in each group and the map). Every instance of a group is named ``spare_<domain>_<number>_<cell>_<index>`` (``spare_sw_15_nor2_0``), and ``spare_<domain>_<number>_tiehi`` and ``_tielo`` are its tie cells, which drive the nets ``spare_<domain>_<number>_tie_high`` and ``_tie_low``. Every input of a spare is on one of these two nets, its outputs are open, and each cell is placed fixed, so a spare joins no timing path and no scan chain until a metal-only change connects it. Every placed standard cell lies within 25 um of a group of its own domain. A group in the strip is powered from ``VDD_AO`` and may serve only always-on logic, and a group over the switched domain only switched logic. ``make spare_report`` lists the groups of a finished layout with their cells and reach.
 
-The ``REVISION`` register (Interface specification, Registers) holds a block identifier of 0x4850, the base revision (0x13 for release 1.3) and a metal revision of four bits, 0 in every release. A metal-only change raises the metal revision by moving the input that reads each changed bit from one tie cell to the other (Metal-only changes), so software can tell a fixed part from the release it was built on.
+The ``REVISION`` register (Interface specification, Registers) holds a block identifier of 0x4850, the base revision (0x13, the base layers that replaced release 1.2) and a metal revision of four bits, 0 in every release. A metal-only change raises the metal revision by moving the input that reads each changed bit from one tie cell to the other (Metal-only changes), so software can tell a fixed part from the release it was built on.
 
 Hand-off views
 --------------

@@ -354,7 +354,7 @@ All registers are 64 bits and live in the always-on domain.
      - 0x0000_0000_0013_4850
      - 15:0 block identifier 0x4850, 23:16 base revision 0x13, 27:24 metal revision 0
 
-``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2, 0x13 release 1.3), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
+``REVISION`` identifies the block and its revision. The base revision changes with the base layers (0x12 is release 1.2, and 0x13 the base layers that replaced it), and the metal revision counts the metal-only changes made on that base, from 0. Each metal revision bit is taken from a tie cell, so it is not reset and reads the same in every state of the block. A write to ``REVISION`` is answered as one to ``SEQ``: the response carries the register's value without the error flag, and nothing changes. Addresses 0x1A to 0xFF are not in the map.
 
 Bits outside the fields of ``TABLE``, ``POWER`` and ``STATUS_SEL`` are not stored and read 0 (all ones written to ``TABLE`` read back as 0x7F_3FFF_3FFF, and to ``STATUS_SEL`` as 7). A write to ``STATUS_DATA`` or ``BIST_RESULT`` changes nothing, and its response is free.
 
