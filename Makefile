@@ -922,7 +922,9 @@ exceptions_bad_inputs:
 # Metal-only change of the release's routed database. eco/NAME holds the edit list for
 # flow/eco_metal.tcl, the patches that make the change's RTL and bench from a copy of the
 # release's, and the change's own settings. build/NAME holds the copy, its synthesis and
-# the changed layout. The rehearsal is never released.
+# the changed layout. The rehearsal is never released. Its edit list names cells of release
+# 1.2's layout, so it runs at commit 83cfea6, where make finish rebuilds that layout, and
+# stays out of make ci and make signoff.
 ECO_NAME := rehearsal
 ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(ECO_NAME)
