@@ -76,11 +76,11 @@ The whole sign-off of run 16 (commit f1b78f8) caught 27 of 30 mutants over all m
    * - ``hpe_packer`` line 179, bit 33 of one OR of the packing rotator
      - Bit 33 is stuck at 0 on the input of the OR that adds packed position 3 to slot 6, the input that carries positions 0 to 2. The fill position is one-hot (reset to 1 and loaded with a shifted 1), so exactly one position drives a slot and that input is 0 whenever the OR passes a record. No output changes. The check's own proof did not decide it.
    * - ``hpe_ao`` line 789, the hold of ``bist_wanted``
-     - ``bist_wanted`` lasts one ring cycle, so a start is lost when the synchronized ``bist_ack`` is still high at the cycle after the write. With the ring side idle, ``bist_ack`` is high only in the few ring cycles after a ring reset cuts a start that the engine has answered. A ring reset lasts at least three ring cycles, the stop takes flits from the third edge after it and a write takes ten flits, so no start can reach ``BIST_CTRL`` in that window.
+     - ``bist_wanted`` lasts one ring cycle, so a start is lost when the synchronized ``bist_ack`` is still high at the cycle after the write. With the ring side idle, ``bist_ack`` is high only in the few ring cycles after a ring reset cuts a start that the engine has answered. A ring reset lasts at least two ring cycles, the stop takes flits from the second edge after the first that samples its release, and a write takes ten flits, so no start can reach ``BIST_CTRL`` in that window.
    * - ``hpe_ao`` line 691, ``status_broken`` inverted
      - The flag toggles every ring cycle of a fetch, so a fetch is repeated or not by the parity of its length. A fetch that the engine answered without action after a core reset or a power cycle always ends while the reload keeps the core's ready low, so it is repeated as before. Every value that is kept is a real capture of the selected counter between the write of ``STATUS_SEL`` and the read, and only the latency of the fetch changes.
    * - ``hpe_cfg_shadow`` line 117, the state term of ``table_load``
-     - The ``TABLE`` word is loaded in the cycles after the acknowledge of word 16 is seen instead of at it. The always-on side holds the same word until the next request, so the word loaded is the same, one core cycle later. Keys have been hashed before the load starts and ``cmd_ready`` is low, so only ``DEPTH_LIMIT`` for probes still following a chain during a commit load can differ, and the specification does not say which limit such a probe uses.
+     - The ``TABLE`` word is loaded in the cycles after the acknowledge of word 16 is seen instead of at it. The always-on side holds the same word until the next request, so the word loaded is the same, one core cycle later. Keys have been hashed before the load starts and ``cmd_ready`` is low, so only ``DEPTH_LIMIT`` for probes still following a chain during a commit load can differ, for one core cycle. The specification holds such a probe to the new limit from the load on and leaves the cycle of the load free.
 
 Asynchronous inputs
 -------------------
