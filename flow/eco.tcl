@@ -11,22 +11,11 @@ foreach corner {slow fast} {
 read_constraints_behind_tree
 report_stage eco_before
 
-# The route stage repairs timing on global-route estimates, and extraction moves the
-# short bank ready paths by up to 10 ps of hold and the mesh ready paths by up to 20 ps
-# of setup. Setup, then hold, are repaired here again on the extracted wires, which
-# need only small margins.
-set standing [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isFixed]} {
-    dict set standing [$inst getName] [[$inst getMaster] getName]
-  }
-}
-global_route -start_incremental
-
 # A register that global placement drew far from the others of its clock gate hangs alone
 # on a long leaf wire of the gated tree. Each register later than the latency limit is moved
 # onto the earliest other leaf of its own tree, beside that leaf's buffer, and the leaf
-# buffer left without a load is removed.
+# buffer left without a load is removed. The moved registers are routed and extracted
+# before the repairs below, which then see their new wires.
 unset_timing_derate
 set late {}
 set clock_arrival [dict create]
@@ -40,6 +29,10 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set moved_sinks 0
+set moved_registers {}
+if {[llength $late] > 0} {
+  global_route -start_incremental
+}
 foreach name $late {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -80,7 +73,7 @@ foreach name $late {
   $iterm connect $new_net
   lassign [$best getLocation] x y
   $inst setLocation $x $y
-  dict unset standing [$inst getName]
+  lappend moved_registers $inst
   if {[llength [lmap sink [$leaf_net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]] == 0} {
     [$leaf_buffer findITerm A] disconnect
     odb::dbInst_destroy $leaf_buffer
@@ -90,7 +83,42 @@ foreach name $late {
   incr moved_sinks
 }
 puts "eco: $moved_sinks registers later than $ECO_CLOCK_LATENCY_LIMIT ps moved to other leaves"
+
+if {$moved_sinks > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_registers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  keep_domains
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  global_route -end_incremental
+  detailed_route -droute_end_iter $DETAILED_ROUTE_END_ITERATION -verbose 0
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  write_spef $RESULTS_DIR/eco_moved.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $RESULTS_DIR/eco_moved.spef
+  }
+}
 read_constraints_behind_tree
+
+# The route stage repairs timing on global-route estimates, and extraction moves the
+# short bank ready paths by up to 10 ps of hold and the mesh ready paths by up to 20 ps
+# of setup. Slew and capacitance, setup, then hold, are repaired here again on the
+# extracted wires, which need only small margins.
+set standing [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
 
 # The placement's setup repair can take out the buffer of a port and hang logic on the
 # port itself. Each port that meets logic gets a buffer again, ahead of the repairs.
@@ -112,6 +140,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: $port_buffers ports given a buffer again"
+repair_electrical -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_cell_moves -skip_buffer_removal
 unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
