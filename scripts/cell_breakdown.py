@@ -32,6 +32,7 @@ APART = ["fillers", "decaps"]
 HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 PORT_NAME = re.compile(r"^(input|output|eco_port)\d+$")
 PORT_BUFFER_MASTER = re.compile(r"^(BUF|HB)")
+HOLD_CELL = re.compile(r"^HB[0-9]")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew)\d+$")
 # logic cones that timing repair rebuilt, inverters included
 REBUILT_NAME = re.compile(r"^remap\d+$")
@@ -303,11 +304,14 @@ def first_buffers(layout, masters):
                     raise ParseError(f"net {net['name']} connects pin {pin}, which {instance} does not have")
                 if PORT_BUFFER_MASTER.match(master) and masters[master]["pins"][pin]["direction"] == direction:
                     found.append(instance)
-            if len(found) > 1:
+            # repair can split a port's net between buffers of its own, which are all port
+            # buffers unless one of them is a hold cell
+            if len(found) > 1 and any(HOLD_CELL.match(components[instance]) or HOLD_NAME.match(instance)
+                                      for instance in found):
                 raise ParseError(f"port {port} has {len(found)} buffers on its net ({', '.join(found)}), "
                                  "so its first buffer is not decided")
-            if found:
-                buffers.setdefault(found[0], port)
+            for instance in found:
+                buffers.setdefault(instance, port)
     signal_ports = [port for port, pin in layout["pins"].items()
                     if pin["use"] not in ("POWER", "GROUND") and port not in clock_ports]
     if not signal_ports:
