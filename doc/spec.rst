@@ -326,7 +326,7 @@ The tree is built with a skew bound of 30 ps, and routing adds about half again 
 .. figure:: clock_tree.png
    :width: 100%
 
-   Clock trees of run 21, the layout of release 1.2, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 7 levels with 1,216 cells (915 buffers and 301 clock gates) and ``ring_clk`` has 6 levels with 316 cells (300 buffers and 16 clock gates), against 7 levels with 1,093 cells and 6 levels with 273 cells in run 17 and 9 levels with 1,748 cells and 8 levels with 560 cells in run 16, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
+   Clock trees of run 23, traced through the nets of the finished layout from the two clock ports (``make pictures``). Buffers and clock gates are coloured by their level, where level 1 is the buffer that the port drives, and the legend counts the cells of each level. ``core_clk`` has 7 levels with 1,313 cells (1,012 buffers and 301 clock gates) and ``ring_clk`` has 6 levels with 305 cells (289 buffers and 16 clock gates), against 7 levels with 1,216 and 6 levels with 316 cells in run 21, 7 levels with 1,093 cells and 6 levels with 273 cells in run 17 and 9 levels with 1,748 cells and 8 levels with 560 cells in run 16, and neither tree has an inverter. Registers are drawn as pale dots, grey on ``core_clk`` and orange on ``ring_clk``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -514,17 +514,17 @@ The strip holds the two always-on chains (about 1,500 flops, about 440 um2), the
 .. figure:: placement.png
    :width: 100%
 
-   Placement of run 21, the layout of release 1.2, with each cell coloured by its unit and the 84 spare groups marked as squares (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
+   Placement of run 23 with each cell coloured by its unit and the 84 spare groups marked as squares (``make pictures``). Synthesized logic and the buffers added by the layout steps carry no unit in their names. Each of these takes the unit of the cells it drives, or else of the cells that drive it, and is grey where they lie in several units. Fillers, decaps and taps are not drawn.
 
 .. figure:: routed.png
    :width: 100%
 
-   Signal wires of run 21 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
+   Signal wires of run 23 on M2 to M7 (``make pictures``). M1 carries no signal wire, and supply wires and cells are left out. The memories and the keep-out are outlined, and M5 to M7 pass over both.
 
 .. figure:: congestion.png
    :width: 100%
 
-   Global-route congestion of run 21 after repair, from the router's congestion report (``make pictures``). The router reported 118 gcell edges (gcells 0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 120 tracks in all (185 edges and 196 tracks in run 17), and every one of them still has free tracks. Each is marked by a 3 um square.
+   Global-route congestion of run 23 after repair, from the router's congestion report (``make pictures``). The router reported 114 gcell edges (gcells 0.57 um square) whose routes exceed the capacity left by the 25% layer adjustment, by 114 tracks in all (118 edges and 120 tracks in run 21, 185 edges and 196 tracks in run 17), and every one of them still has free tracks. Each is marked by a 3 um square.
 
 Pins
 ~~~~
@@ -604,17 +604,17 @@ The static IR-drop limit is 3% per rail at 1.25 times the peak load. Static drop
 .. figure:: ir_vdd_sw.png
    :width: 100%
 
-   Static drop on ``VDD_SW`` in run 21 at the peak workload, from the ir check of the whole sign-off of commit 0b6f413, whose layout is that of commit bb020d0 (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 14.7 mV (2.10%) against 16.8 mV (2.4%).
+   Static drop on ``VDD_SW`` in run 23 at the peak workload, from the ir check of the whole sign-off of commit 23aaf9f (``make pictures``). Each 1.5 um square shows the worst drop of the cells in it, on a scale from zero to the map's own worst, here 15.1 mV (2.15%) against 16.8 mV (2.4%).
 
 .. figure:: ir_vss.png
    :width: 100%
 
-   Static drop on ``VSS`` in run 21, drawn in the same way. The worst is 15.3 mV (2.18%).
+   Static drop on ``VSS`` in run 23, drawn in the same way. The worst is 14.7 mV (2.10%).
 
 .. figure:: ir_vdd_ao.png
    :width: 100%
 
-   Static drop on ``VDD_AO`` in run 21, drawn in the same way. The worst is 0.86 mV (0.12%).
+   Static drop on ``VDD_AO`` in run 23, drawn in the same way. The worst is 0.83 mV (0.12%).
 
 Spare cells
 -----------
@@ -706,7 +706,7 @@ Together the spares take 279.2 um2, 1.49% of the 18,765.5 um2 of placed standard
 .. figure:: spares.png
    :width: 100%
 
-   Spare groups of run 21, the layout of release 1.2 (``make pictures``). The groups stand where they stood in run 19. Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
+   Spare groups of run 23 (``make pictures``). The groups stand where they stood in runs 19 and 21. Each group is 4.16 by 0.81 um and is marked by a 5 um ring, magenta in ``PD_AO`` and black in ``PD_SW``. Placed cells are grey, and fillers and decaps are not drawn.
 
 Targets of release 1.1
 ----------------------
@@ -791,9 +791,9 @@ Sizing
 
 Two lanes cut the cells by about a third, so each lane accounts for about a sixth of the design. If the first synthesis at four lanes is above about 105,000 cells, which is near the largest design that sign-off runs in one level, ``LANES`` is reduced.
 
-The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of runs 16 and 17 has 93,551 cells, the 20 memories included (the sign-off counts 93,531 without them). Placement, the clock trees, timing repair and hold repair bring the layout of run 17 to 114,762 standard cells, with 8,396 taps and the 20 memories beside them (123,178 placed instances before fillers and decaps). Release 1.2 (run 21) has 117,601 standard cells, of which 2,268 are spare cells and 6,871 hold cells besides 2,858 port buffers. Run 16 had 123,672 standard cells, of which 14,105 were hold cells. The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition (6,528 in run 17): the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``, which counts the first buffer of each port as a port buffer whatever its master).
+The plan began from about 78,000 placed cells, an estimate made before any synthesis. ``LANES`` stays at 4, because it is the only count that gives the 20 memories of the requirements and four first-bucket probes a cycle. The first synthesis at four lanes gave 94,563 cells, below the 105,000 of the rule above, and the netlist of runs 16 and 17 has 93,551 cells, the 20 memories included (the sign-off counts 93,531 without them). Placement, the clock trees, timing repair and hold repair bring the layout of run 17 to 114,762 standard cells, with 8,396 taps and the 20 memories beside them (123,178 placed instances before fillers and decaps). Release 1.2 (run 21) has 117,601 standard cells, of which 2,268 are spare cells and 6,871 hold cells besides 2,858 port buffers. Run 23, laid out after the BIST fix, has 117,425, of which 2,268 are spare cells and 6,593 hold cells besides 2,858 port buffers. Run 16 had 123,672 standard cells, of which 14,105 were hold cells. The planned size is now the measured one. Nothing was added to reach it and no function was taken out. Hold cells are the largest addition (6,528 in run 17): the bank and mesh inputs have a minimum input delay of 0 against the mean clock arrival of their registers, and every scan input is timed for hold (``make hold_report``, which counts the first buffer of each port as a port buffer whatever its master).
 
-The table gives the placed cells of run 21, the layout of release 1.2, by unit and kind, as ``make cell_breakdown`` writes it from the finished layout (commit bb020d0). The 2,268 spare cells are counted in a row of their own. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
+The table gives the placed cells of run 23 by unit and kind, as ``make cell_breakdown`` writes it from the finished layout (commit 23aaf9f). The 2,268 spare cells are counted in a row of their own. Only about a quarter of the cells carry their unit in their name, because the netlist is flat; the others take the unit of the cells they drive, or else of those that drive them.
 
 .. list-table::
    :header-rows: 1
@@ -811,17 +811,17 @@ The table gives the placed cells of run 21, the layout of release 1.2, by unit a
      - no unit
      - all
    * - logic
-     - 16,374
-     - 272
-     - 9,563
-     - 15,894
-     - 2,779
-     - 9,078
-     - 3,226
-     - 4,579
-     - 42
+     - 16,454
+     - 278
+     - 9,508
+     - 15,976
+     - 2,787
+     - 9,057
+     - 3,288
+     - 4,523
+     - 43
      - 0
-     - 61,807
+     - 61,914
    * - registers
      - 7,872
      - 2,112
@@ -847,53 +847,53 @@ The table gives the placed cells of run 21, the layout of release 1.2, by unit a
      - 0
      - 317
    * - clock tree buffers
-     - 218
-     - 16
+     - 139
+     - 47
+     - 3
+     - 175
+     - 15
+     - 173
+     - 289
+     - 90
+     - 370
      - 0
-     - 63
-     - 10
-     - 197
-     - 300
-     - 119
-     - 292
-     - 0
-     - 1,215
+     - 1,301
    * - hold cells
-     - 630
-     - 4,589
-     - 6
-     - 37
-     - 165
-     - 1,363
-     - 68
-     - 13
+     - 285
+     - 4,173
+     - 8
+     - 43
+     - 41
+     - 1,952
+     - 63
+     - 28
      - 0
      - 0
-     - 6,871
+     - 6,593
    * - port buffers
+     - 3
+     - 1,922
      - 0
-     - 1,923
+     - 6
      - 0
-     - 7
-     - 0
-     - 4
-     - 647
+     - 3
+     - 648
      - 275
-     - 2
+     - 1
      - 0
      - 2,858
    * - other repair buffers
-     - 2,363
-     - 218
-     - 328
-     - 2,665
-     - 1,305
-     - 2,091
-     - 737
-     - 1,343
-     - 932
+     - 2,081
+     - 196
+     - 412
+     - 2,723
+     - 1,173
+     - 2,417
+     - 767
+     - 1,251
+     - 871
      - 0
-     - 11,982
+     - 11,891
    * - taps and tie cells
      - 572
      - 0
@@ -943,17 +943,17 @@ The table gives the placed cells of run 21, the layout of release 1.2, by unit a
      - 0
      - 0
    * - placed cells
-     - 28,301
-     - 9,130
-     - 10,649
-     - 27,266
-     - 5,387
-     - 17,833
-     - 6,515
-     - 9,004
-     - 1,268
+     - 27,678
+     - 8,728
+     - 10,683
+     - 27,523
+     - 5,144
+     - 18,702
+     - 6,592
+     - 8,842
+     - 1,285
      - 10,664
-     - 126,017
+     - 125,841
    * - of which unit by name
      - 8,730
      - 2,112
@@ -961,11 +961,11 @@ The table gives the placed cells of run 21, the layout of release 1.2, by unit a
      - 8,600
      - 1,136
      - 5,104
-     - 5,147
+     - 5,216
      - 2,675
      - 0
      - 0
-     - 34,256
+     - 34,325
    * - fillers
      - 0
      - 0
@@ -976,8 +976,8 @@ The table gives the placed cells of run 21, the layout of release 1.2, by unit a
      - 0
      - 0
      - 0
-     - 57,431
-     - 57,431
+     - 58,024
+     - 58,024
    * - decaps
      - 0
      - 0
@@ -988,8 +988,8 @@ The table gives the placed cells of run 21, the layout of release 1.2, by unit a
      - 0
      - 0
      - 0
-     - 77,015
-     - 77,015
+     - 76,850
+     - 76,850
 
 References
 ----------
