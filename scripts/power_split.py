@@ -41,7 +41,9 @@ def read_power_table(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 raise ParseError(f"{path}:{number}: line not understood: {line.strip()[:120]}") from None
-            if not all(math.isfinite(value) and value >= 0 for value in values):
+            # Liberty's internal power tables can go slightly below zero, so only the
+            # switching, leakage and total power must be positive
+            if not all(math.isfinite(value) for value in values) or min(values[1:]) < 0:
                 raise ParseError(f"{path}:{number}: negative or not finite power: {line.strip()[:120]}")
             if fields[0] in rows:
                 raise ParseError(f"{path}:{number}: {fields[0]} a second time")
