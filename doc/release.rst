@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Changes after release 1.2
+-------------------------
+
+Commit 23aaf9f lays the block out again (run record "23 BIST result at a core reset, and the isolation strategies") after two faults of release 1.2 that change what the top receives. ``make signoff SIGNOFF_FLAGS="--record -j 14"`` on a clean clone of that commit with an empty build folder gave SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not applicable) in 9,965 s and renewed ``runs/signoff.csv``. No release has taken this layout, and ``signoff run --release`` has not been run on it.
+
+- RTL: the always-on side takes the BIST result only while it sees the core ready, and a test whose core it sees not ready before the handshake ends reads as aborted (Interface specification, BIST). Before, a core reset in the last ring cycle or two before the acknowledge was taken left ``BIST_RESULT`` at 0 without done, aborted or the error flag. ``REVISION`` has the base revision 0x13, since the fix is laid out on new base layers, and reads 0x0000_0000_0013_4850.
+- Bench: the ``bistreset`` run (Verification, Runs), a fifth run of ``[[extra_bench]]``, which fails on the RTL before the fix, and ``REVISION_VALUE`` 0x0000_0000_0013_4850. No check was removed or weakened.
+- UPF: ``make upf`` writes ``upf/hpe.upf`` from the RTL. Its two strategies apply only to their own input ports of ``u_ao`` and name their clamps with ``-instance``, so they no longer overlap on every output of ``PD_SW`` and nothing is inferred (Specification, Power domains and clamps). The clamp check holds each clamp to its strategy, and ``make clamp_bad_inputs`` runs it on eight bad UPF files in CI.
+- Flow: the change order moves a register later than 350 ps at SS onto another leaf of its own tree and routes it before its repairs, and repairs slew and capacitance on the extracted wires. The hold report and the cell breakdown count every buffer on a port's net as a port buffer when none is a hold cell.
+- Views: renewed from run 23 with the UPF. The scan chain order and the clock arcs of the timing models change with the new placement; the port list is unchanged.
+- Documents: rules for ports and registers in 21 places of the Interface specification, the Specification and the Integration notes, among them the throughput target of a smaller build, the bank latency up to which the peak rate holds, the release of the power-on reset and of the ring stop, and the clock ratios that the block takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.2 (run 21)
+     - target of 1.2
+     - run 23
+   * - setup at SS, sign-off, func and bist
+     - +26.1 ps
+     - at least +10 ps
+     - +35.8 ps
+   * - setup at SS, shift and capture; hold at FF and SS
+     - +86.8 ps; +7.5 and +17.4 ps
+     - met
+     - +72.6 ps; +7.7 and +20.6 ps
+   * - hold cells, port buffers apart (``make hold_report``)
+     - 6,871 (input 4,570, scan 372, register 1,929)
+     - at most 7,052
+     - 6,593 (input 4,097, scan 440, register 2,056), and 2,858 port buffers
+   * - core_clk insertion at SS, latest register, rise (``make clock_report``)
+     - 337.0 ps (287.4 to 337.0)
+     - at most 350 ps
+     - 343.0 ps (293.2 to 343.0)
+   * - power at the workload, sign-off
+     - 265.6 mW
+     - at most 270.0 mW
+     - 266.4 mW
+   * - placed standard cells (``scripts/utilization.py``)
+     - 117,601, of which 2,268 spares
+     - at most 118,230
+     - 117,425, of which 2,268 spares
+   * - spare reach in PD_AO and PD_SW, spare area (``make spare_report``)
+     - 12.60 and 15.29 um, 1.49%
+     - within 25 um, 1% to 3%
+     - 12.60 and 15.29 um, 1.49%
+   * - timing models against flat timing, worst synchronous signal port (``make model_compare``)
+     - +0.90 ps at SS, +0.93 ps at FF
+     - within 1 ps
+     - +0.68 ps at SS, +0.71 ps at FF (``cmd_data[162]``)
+   * - static IR drop: VDD_SW, VSS, VDD_AO
+     - 2.10%, 2.18%, 0.12%
+     - at most 2.4%
+     - 2.15%, 2.10%, 0.12%
+   * - port skew, sign-off
+     - 16.2 ps
+     - at most 37.04 ps
+     - 16.7 ps
+   * - SLVT share
+     - 7.29%
+     - at most 28%
+     - 7.14%
+   * - mutants; coverage of lines and branches
+     - 27 of 30, 18 of 20; 99.3% and 98.5%
+     - 26 of 30, 14 of 20; 90%
+     - 28 of 30, 18 of 20; 99.3% and 98.5%
+
+What stays open: ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only, as in release 1.2. Without the ``BUFx2`` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (``bank2_rsp_data[366]``) and none at SS, where release 1.2 had 22 inputs up to 3.25 ps at FF and ``scan_in[6]`` by 8.53 ps at SS, so the rule for the top is unchanged. The models' hold optimism at ``cmd_data`` with such a driver in both sessions was not measured again. No rehearsal of a metal-only change has been built on this layout; the rehearsal of release 1.2 runs at commit 83cfea6. The UPF has been read by the project's own reader and clamp check only.
+
 Release 1.2
 -----------
 

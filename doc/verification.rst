@@ -64,7 +64,7 @@ With the four runs of ``[[extra_bench]]``, the coverage check of commit 9559a7b 
 
 The coverage check of commit 9dfbeba (``signoff run signoff/hpe.toml --only bench,coverage``) measured 99.2% of the RTL's lines and 98.5% of its branches, against 98.9% and 98.1% for commit e81d0fc and 98.7% and 97.8% in the sign-off run of commit bb298f8. The mutants checks of commits e81d0fc and 9dfbeba (``signoff run signoff/hpe.toml --only mutants``) each caught 27 of 30 mutants over all modules and 18 of 20 in control logic, where the same check of commit 547cb4c caught 26 and 17. The two mutants gained are bit 1 of the packer's count of completed requests, inverted, which the added ``resfull`` stimulus catches as lost and repeated records, and the lost reset of a way count of lane 0's queue in the dispatcher, which the added ``corereset`` stimulus catches as bucket requests that no accepted key explains.
 
-The whole sign-off of run 16 (commit f1b78f8) caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and its survivors are the same five, at the line numbers of the changed always-on unit. The mutants check of commit e076ea9, with the ``REVISION`` register and its checks (``signoff run signoff/hpe.toml --only mutants``), caught the same 27 of 30 and 18 of 20 in 595 s on four cores. No mutant was drawn in the ``REVISION`` logic, and the survivors are the same five, at the line numbers of the changed always-on unit given below. The whole sign-off of release 1.2 (commit 0b6f413, run 21) caught 27 of 30 and 18 of 20 with the same five survivors, and measured 99.3% of lines and 98.5% of branches with the design's own bench. The five survivors are listed here. Each one was worked through against the RTL. None of them can change an outcome that the specification fixes, under the inputs that it allows, so no check of the bench can catch them.
+The whole sign-off of run 16 (commit f1b78f8) caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and its survivors are the same five, at the line numbers of the changed always-on unit. The mutants check of commit e076ea9, with the ``REVISION`` register and its checks (``signoff run signoff/hpe.toml --only mutants``), caught the same 27 of 30 and 18 of 20 in 595 s on four cores. No mutant was drawn in the ``REVISION`` logic, and the survivors are the same five, at the line numbers of the changed always-on unit given below. The whole sign-off of release 1.2 (commit 0b6f413, run 21) caught 27 of 30 and 18 of 20 with the same five survivors, and measured 99.3% of lines and 98.5% of branches with the design's own bench. The whole sign-off of commit 23aaf9f (run 23), with the ``bistreset`` run, caught 28 of 30 and 18 of 20, and measured 99.3% of lines and 98.5% of branches with the design's own bench. The packer mutant at line 179 did not survive there, and the other four below did. The five survivors of release 1.2 are listed here. Each one was worked through against the RTL. None of them can change an outcome that the specification fixes, under the inputs that it allows, so no check of the bench can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The whole sign-off of run 16 (commit f1b78f8) caught 27 of 30 mutants over all m
      - A core reset during a commit load leaves ``commit_load`` set until the end of the reload. The ring side holds the commit request through the reset, so the commit is still answered without action after the reload, one core cycle sooner. In a power cycle with a ring reset in between, a commit written during the reload is acknowledged without a second load, which would read the same registers, because configuration writes are refused during a load. Only latency changes, which the specification leaves free. The ``corereset`` run resets the core during a commit load.
    * - ``hpe_packer`` line 179, bit 33 of one OR of the packing rotator
      - Bit 33 is stuck at 0 on the input of the OR that adds packed position 3 to slot 6, the input that carries positions 0 to 2. The fill position is one-hot (reset to 1 and loaded with a shifted 1), so exactly one position drives a slot and that input is 0 whenever the OR passes a record. No output changes. The check's own proof did not decide it.
-   * - ``hpe_ao`` line 789, the hold of ``bist_wanted``
+   * - ``hpe_ao`` line 793 (789 in release 1.2), the hold of ``bist_wanted``
      - ``bist_wanted`` lasts one ring cycle, so a start is lost when the synchronized ``bist_ack`` is still high at the cycle after the write. With the ring side idle, ``bist_ack`` is high only in the few ring cycles after a ring reset cuts a start that the engine has answered. A ring reset lasts at least two ring cycles, the stop takes flits from the second edge after the first that samples its release, and a write takes ten flits, so no start can reach ``BIST_CTRL`` in that window.
    * - ``hpe_ao`` line 691, ``status_broken`` inverted
      - The flag toggles every ring cycle of a fetch, so a fetch is repeated or not by the parity of its length. A fetch that the engine answered without action after a core reset or a power cycle always ends while the reload keeps the core's ready low, so it is repeated as before. Every value that is kept is a real capture of the selected counter between the write of ``STATUS_SEL`` and the read, and only the latency of the fetch changes.
