@@ -142,7 +142,7 @@ The isolation strategies and the supplies of ``hpe.upf`` sit in a block that Ope
 Timing models
 -------------
 
-Release 1.2 (run 21) moves the clock arcs of both models a little: the ``core_clk`` insertion delay at SS is 287.4 to 337.0 ps and at FF 170.3 to 203.8 ps, and ``ring_clk`` at SS 205.6 to 231.7 ps and at FF 116.4 to 136.6 ps (``make clock_report``, without derates). On run 21's views ``make model_compare`` finds every synchronous signal port within 1 ps of flat timing at both corners, the worst being the setup of ``cmd_data[38]`` (0.90 ps at SS, 0.93 ps at FF), because each input's first buffer is kept at its pin with its size as placed. ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ by 230.25, 139.72 and 138.84 ps at SS and 148.39, 88.73 and 88.15 ps at FF, for the reason given below. Timed without the closure's ``BUFx2`` drivers, ``scan_in[6]`` misses hold at SS by 8.53 ps, and at FF 22 ``bank3_rsp`` inputs miss it by up to 3.25 ps (``bank3_rsp_data[157]``), so the top must drive every input through at least a ``BUFx2``'s delay, as the sign-off's port entries do. With such a driver in place of the ideal 20 ps ramp, the models stay within 0.73 ps of flat timing at setup but are up to 1.85 ps optimistic at the hold of ``cmd_data`` inputs at SS (39 of them over 1 ps) and 1.48 ps at FF (5), because a model lumps the short wire from the pin to the first buffer into one pin capacitance. A top that closes hold at ``cmd_data`` on the models must keep 2 ps of hold margin there, or time those inputs flat with ``hpe.v`` and ``hpe.spef``.
+Run 23, laid out after release 1.2, gives ``core_clk`` an insertion delay of 293.2 to 343.0 ps at SS and 171.4 to 213.7 ps at FF, and ``ring_clk`` 206.9 to 235.5 ps at SS and 117.5 to 137.5 ps at FF, and its views are within 1 ps of flat timing at every synchronous signal port (worst the setup of ``cmd_data[162]``, 0.68 ps at SS and 0.71 ps at FF), so a top closed on the views of release 1.2 rebalances its clocks at this block from those of run 23. Release 1.2 (run 21) moves the clock arcs of both models a little: the ``core_clk`` insertion delay at SS is 287.4 to 337.0 ps and at FF 170.3 to 203.8 ps, and ``ring_clk`` at SS 205.6 to 231.7 ps and at FF 116.4 to 136.6 ps (``make clock_report``, without derates). On run 21's views ``make model_compare`` finds every synchronous signal port within 1 ps of flat timing at both corners, the worst being the setup of ``cmd_data[38]`` (0.90 ps at SS, 0.93 ps at FF), because each input's first buffer is kept at its pin with its size as placed. ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ by 230.25, 139.72 and 138.84 ps at SS and 148.39, 88.73 and 88.15 ps at FF, for the reason given below. Timed without the closure's ``BUFx2`` drivers, ``scan_in[6]`` misses hold at SS by 8.53 ps, and at FF 22 ``bank3_rsp`` inputs miss it by up to 3.25 ps (``bank3_rsp_data[157]``), so the top must drive every input through at least a ``BUFx2``'s delay, as the sign-off's port entries do. With such a driver in place of the ideal 20 ps ramp, the models stay within 0.73 ps of flat timing at setup but are up to 1.85 ps optimistic at the hold of ``cmd_data`` inputs at SS (39 of them over 1 ps) and 1.48 ps at FF (5), because a model lumps the short wire from the pin to the first buffer into one pin capacitance. A top that closes hold at ``cmd_data`` on the models must keep 2 ps of hold margin there, or time those inputs flat with ``hpe.v`` and ``hpe.spef``.
 
 Release 1.1 (run 17) changes the clock arcs of both models: the ``core_clk`` insertion delay at SS falls from 455.1 to 513.3 ps to 292.0 to 337.4 ps, and at FF from 241.8 to 284.2 ps to 173.4 to 207.7 ps, and ``ring_clk`` at SS from 342.8 to 373.9 ps to 204.1 to 229.2 ps (``make clock_report``, without derates). A top closed on the 1.0 views must rebalance ``core_clk`` and ``ring_clk`` at this block from the 1.1 views. On run 17's views ``make model_compare`` finds every synchronous signal port within 1 ps of flat timing at both corners: each input's first buffer now sits at its pin, so the pin net is short. Only ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` differ, by 245.77, 143.89 and 144.23 ps at SS and 164.65, 89.65 and 90.53 ps at FF, for the reason given below, and they stay listed in ``signoff/pending``. Timed without the closure's ``BUFx2`` drivers, every input meets hold at SS (least +9.53 ps, ``ring_in[6]``), and at FF four ``ring_in`` bits miss it by 0.88 to 2.26 ps. The tables and figures that follow in this section are those of release 1.0 (run 16), kept for a top that still uses its views.
 
@@ -211,7 +211,7 @@ The model is more optimistic by over 1 ps at 22 inputs at SS and 23 at FF, all o
 
 The setup arcs of ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` are measured at the clock pin through the tree, as every arc is, while their bounds inside the block ignore clock latency (Specification, Clocks and modes). Their model slack therefore exceeds the flat slack by about the insertion delay of the synchronizer's clock, and these bounds cannot be checked from the models. The top checks them by timing the block flat with ``hpe.v`` and ``hpe.spef``. ``iso_en`` agrees within 0.42 ps, because its worst path runs to the outputs.
 
-The block's inputs are closed with a ``BUFx2_ASAP7_75t_R`` driving each one and a minimum input delay of 0 against the mean clock arrival of the port registers, while the models are written without a driver. ``make model_compare`` also times the closed constraints without the drivers. At SS three inputs then miss hold: ``scan_in[2]`` by 17.14 ps, ``bank2_req_ready`` by 1.77 ps and ``ring_in[8]`` by 1.60 ps. At FF 58 inputs miss it: ``scan_in[2]`` by 8.31 ps, 54 bits of ``bank0_rsp_data`` and ``bank2_rsp_data`` by 1.54 to 5.58 ps, ``ring_in[8]`` by 2.98 ps, ``bank1_req_ready`` by 1.44 ps and ``bank0_req_ready`` by 0.91 ps. With the drivers every input meets hold, and the whole sign-off of run 16 gives a least hold slack of +9.0 ps. The top must therefore bring each input at least the delay of such a driver, which its own pin buffers normally give.
+The block's inputs are closed with a ``BUFx2_ASAP7_75t_R`` driving each one and a minimum input delay of 0 against the mean clock arrival of the port registers, while the models are written without a driver. ``make model_compare`` also times the closed constraints without the drivers. On run 23 no input then misses hold at SS, and at FF five do: ``bank2_rsp_data[366]`` by 5.93 ps, ``bank2_rsp_data[331]`` by 5.60 ps, ``bank3_req_ready`` by 3.06 ps, ``bank2_rsp_data[54]`` by 0.80 ps and ``bank2_rsp_data[181]`` by 0.54 ps. With the drivers every input meets hold, and the whole sign-off of run 23 gives a least hold slack of +7.7 ps. The top must therefore bring each input at least the delay of such a driver, which its own pin buffers normally give.
 
 The views leave out the following.
 
