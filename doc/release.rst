@@ -70,7 +70,7 @@ Commit 23aaf9f lays the block out again (run record "23 BIST result at a core re
      - 26 of 30, 14 of 20; 90%
      - 28 of 30, 18 of 20; 99.3% and 98.5%
 
-What stays open: ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only, as in release 1.2. Without the ``BUFx2`` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (``bank2_rsp_data[366]``) and none at SS, where release 1.2 had 22 inputs up to 3.25 ps at FF and ``scan_in[6]`` by 8.53 ps at SS, so the rule for the top is unchanged. The models' hold optimism at ``cmd_data`` with such a driver in both sessions was not measured again. No rehearsal of a metal-only change has been built on this layout; the rehearsal of release 1.2 runs at commit 83cfea6. The UPF has been read by the project's own reader and clamp check only.
+What stays open: ``make offcheck``, the four-state simulation with the domain off, ran out of its 2,400 s budget on a loaded machine and has not passed on this layout. ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only, as in release 1.2. Without the ``BUFx2`` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (``bank2_rsp_data[366]``) and none at SS, where release 1.2 had 22 inputs up to 3.25 ps at FF and ``scan_in[6]`` by 8.53 ps at SS, so the rule for the top is unchanged. The models' hold optimism at ``cmd_data`` with such a driver in both sessions was not measured again. No rehearsal of a metal-only change has been built on this layout; the rehearsal of release 1.2 runs at commit 83cfea6. The UPF has been read by the project's own reader and clamp check only.
 
 Release 1.2
 -----------

@@ -50,9 +50,9 @@ Figures come from run 23 (run record "23 BIST result at a core reset, and the is
 
 The block at commit 23aaf9f (run 23) is signed off: `make signoff SIGNOFF_FLAGS="--record -j 14"` on a clean clone with an empty build folder gave SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not applicable) in 9,965 s and renewed `runs/signoff.csv`, and the project's own checks of that recipe passed on the same layout (`make bench`, `make check_floorplan`, `make scan_plan_check`, `make scan_check`, `make clamp_check`, `scripts/slvt_share.py`, `make spare_report`, `make xcheck`, `make clock_report`, `make hold_report`, `make async_checks`, `make async_fetch_at_iso`, `make bist_time`, `make exceptions_report`, `make views`, `make power_split` once its reader took Liberty's slightly negative internal power, see run record 23), except `make model_compare`, which fails at the three asynchronous inputs only as listed in `signoff/pending`, and `make offcheck`, which ran out of its time budget on a loaded machine. It lays the block out again after two fixes to release 1.2, on new base layers (`REVISION` base revision 0x13): the always-on side takes a BIST result only while it sees the core ready, so a core reset near the end of a march no longer leaves `BIST_RESULT` at 0 without the error flag (Interface specification, BIST), and the UPF's two isolation strategies each apply to their own input ports of `u_ao` and name their own clamps, which the clamp check now holds them to (Specification, Power domains and clamps). No release has taken this layout, and `signoff run --release` has not been run on it. The commits after 23aaf9f change documents, run records, pictures, `runs/signoff.csv` and the project's cell breakdown script only. The Release notes, Changes after release 1.2, list what changed.
 
-Closed at 23aaf9f, against every target of release 1.2: setup +35.8 ps at SS in func and bist against at least +10; the `capture` mode timed (setup +72.6 ps, hold +7.7 ps at FF); 6,593 hold cells against at most 7,052; core_clk insertion 343.0 ps against at most 350, after the change order moved one packer register that placement had drawn 73 um from its clock gate's other registers onto another leaf (run record 23); 266.4 mW against at most 270.0; 117,425 placed standard cells against at most 118,230; spare groups in both domains within 25 um (12.60 and 15.29 um, 1.49% of the standard-cell area); `REVISION` read over the ring against the Interface specification; timing models within 1 ps at every synchronous signal port. Every check of release 1.1 still passes: hold in every mode, port skew, static drop 2.15%, 2.10% and 0.12% against 2.4%, SLVT 7.14%, 18 chains each within one domain and one clock, the die outline, the clamps (719 of 719, now against their strategies), both power-off checks, the views, bench throughput (3.969 lines a cycle) and chain latency (5 cycles).
+Closed at 23aaf9f, against every target of release 1.2: setup +35.8 ps at SS in func and bist against at least +10; the `capture` mode timed (setup +72.6 ps, hold +7.7 ps at FF); 6,593 hold cells against at most 7,052; core_clk insertion 343.0 ps against at most 350, after the change order moved one packer register that placement had drawn 73 um from its clock gate's other registers onto another leaf (run record 23); 266.4 mW against at most 270.0; 117,425 placed standard cells against at most 118,230; spare groups in both domains within 25 um (12.60 and 15.29 um, 1.49% of the standard-cell area); `REVISION` read over the ring against the Interface specification; timing models within 1 ps at every synchronous signal port. Every check of release 1.1 still passes: hold in every mode, port skew, static drop 2.15%, 2.10% and 0.12% against 2.4%, SLVT 7.14%, 18 chains each within one domain and one clock, the die outline, the clamps (719 of 719, now against their strategies), the four-state check after reset (`make xcheck`), the views, bench throughput (3.969 lines a cycle) and chain latency (5 cycles).
 
-Open: `make model_compare` fails at `core_rst_n`, `pwr_good` and `ring_rst_n` only (232.32, 139.25 and 147.58 ps at SS), whose bounds inside the block ignore clock latency, which no model arc carries; it is listed in `signoff/pending`, and the top times them flat (Integration notes, Timing models). Without the `BUFx2` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (`bank2_rsp_data[366]`, with `bank2_rsp_data[331]` and `bank3_req_ready`), and none at SS, so the top brings each input at least such a driver's delay. The models' optimism at the hold of `cmd_data` inputs with such a driver in both sessions of the comparison (up to 1.85 ps at SS on the layout of release 1.2) was not measured again on run 23, so the top keeps 2 ps of hold margin at `cmd_data` or times those inputs flat. The rehearsal of a metal-only change is built on the layout of release 1.2: its edit list names that layout's cells, so `make rehearsal` and `make rehearsal_checks` run at commit 83cfea6, outside `make ci` and `make signoff`, and no rehearsal has been built on run 23; its whole sign-off at 83cfea6 gave SIGNOFF OPEN with `equiv` and `rtl` open at the moved register (listed in `signoff/pending`). The UPF has been read by the project's own reader and clamp check only, since no tool here applies IEEE 1801 isolation. CI (`.ci/run`) passed on a clean clone of commit 24a05f6 with an empty HOME in 2,480 s, while the sign-off's audits shared the machine; the later commits change documents, run records, `runs/signoff.csv` and the power split's reader only. No item of the sign-off command is open for `hpe`, and no 'tool:' row is listed.
+Open: `make offcheck`, the four-state simulation with the domain off three times, ran out of its 2,400 s budget on run 23 while the sign-off's audits and a CI run shared the machine, so it has not passed on this layout (it passed on run 21). `make model_compare` fails at `core_rst_n`, `pwr_good` and `ring_rst_n` only (232.32, 139.25 and 147.58 ps at SS), whose bounds inside the block ignore clock latency, which no model arc carries; it is listed in `signoff/pending`, and the top times them flat (Integration notes, Timing models). Without the `BUFx2` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (`bank2_rsp_data[366]`, with `bank2_rsp_data[331]` and `bank3_req_ready`), and none at SS, so the top brings each input at least such a driver's delay. The models' optimism at the hold of `cmd_data` inputs with such a driver in both sessions of the comparison (up to 1.85 ps at SS on the layout of release 1.2) was not measured again on run 23, so the top keeps 2 ps of hold margin at `cmd_data` or times those inputs flat. The rehearsal of a metal-only change is built on the layout of release 1.2: its edit list names that layout's cells, so `make rehearsal` and `make rehearsal_checks` run at commit 83cfea6, outside `make ci` and `make signoff`, and no rehearsal has been built on run 23; its whole sign-off at 83cfea6 gave SIGNOFF OPEN with `equiv` and `rtl` open at the moved register (listed in `signoff/pending`). The UPF has been read by the project's own reader and clamp check only, since no tool here applies IEEE 1801 isolation. CI (`.ci/run`) passed on a clean clone of commit 24a05f6 with an empty HOME in 2,480 s, while the sign-off's audits shared the machine; the later commits change documents, run records, `runs/signoff.csv` and the power split's reader only. No item of the sign-off command is open for `hpe`, and no 'tool:' row is listed.
 
 Release 1.2 is commit 193e728 (the layout of run 21), described in the Release notes, Release 1.2. `make signoff SIGNOFF_FLAGS="--record -j 14"` on a clean clone of commit 0b6f413 gave SIGNOFF PASS with 29 checks, and `signoff run signoff/hpe.toml --release` on a copy of that build at commit 193e728 gave SIGNOFF PASS with 30 checks and the record 20 of 20. It is rebuilt from a clean checkout of 193e728 with an empty build folder by `make signoff`, and its rehearsal by `make rehearsal` at commit 83cfea6. Its open items are listed in the Release notes, Release 1.2.
 
