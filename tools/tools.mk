@@ -67,12 +67,14 @@ SCAN_SIM = $(SIM) sim -f $(SCAN_FILES) --top hpe_scan_tb -nospecify --threads 4 
 # Four-state run of a netlist with the kit's cell models, timing off and four threads, as
 # $(call gate_sim,TOP,FILES AND PLUSARGS,LOG). A time-out fails like any other error. Files
 # without a timescale get 10 fs, so that the bench's half period of 0.37035 ns is exact.
-# POPPY_OPT=0 runs Poppy without its optimizer, which stalled the power run with the domain
-# off at one time step ("known fault 799") and then restarted it slowly (README.rst,
-# Netlist simulation).
 GATE_SIM_SECONDS ?= 900
-gate_sim = POPPY_OPT=0 timeout $(GATE_SIM_SECONDS) $(SIM) sim --top $(1) -nospecify --threads 4 --build-threads 4 \
+gate_sim = timeout $(GATE_SIM_SECONDS) $(SIM) sim --top $(1) -nospecify --threads 4 --build-threads 4 \
   --timescale 1ns/10fs $(2) > $(3) 2>&1
+
+# The same without Poppy's optimizer (POPPY_OPT=0), for the power run with the domain off,
+# which the optimizer once stalled at one time step ("known fault 799") and then restarted
+# slowly (README.rst, Netlist simulation).
+gate_sim_plain = POPPY_OPT=0 $(gate_sim)
 
 # Bench run on the RTL with four threads, as $(call bench_sim,FILES AND PLUSARGS,LOG). A
 # time-out fails the run.
