@@ -588,13 +588,14 @@ xcheck: $(GATES_DIR)/cells.v $(GATE_NETLIST)
 	done
 
 # power run with the switched domain forced off while pwr_good is low: the start-up and two
-# power cycles, the second with a status fetch asked for while off
+# power cycles, the second with a status fetch asked for while off; it runs without the
+# simulator's optimizer, which once stood still in it (tools/README.rst, Netlist simulation)
 offcheck: $(GATES_DIR)/cells.v $(GATE_NETLIST) $(GATE_DEF)
 	@test -n "$(BENCH_FILES)" || { echo "offcheck: no bench files in design.json"; exit 1; }
 	$(PYTHON) -B scripts/gate_views.py --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(MACRO_MODELS) \
 	  --netlist $(GATE_NETLIST) --def $(GATE_DEF) --out $(GATES_DIR)/hpe_switched_cells.sv $(GATE_VIEW_ARGS)
 	@log=$(GATES_DIR)/offcheck_power.log; start=$$(date +%s); \
-	  $(call gate_sim,hpe_tb,$(GATE_BENCH) tests/gates/hpe_power_off.sv tests/gates/hpe_off_status.sv \
+	  $(call gate_sim_plain,hpe_tb,$(GATE_BENCH) tests/gates/hpe_power_off.sv tests/gates/hpe_off_status.sv \
 	    $(GATES_DIR)/hpe_switched_cells.sv $(GATE_DESIGN) +test=power +min_intervals=3,$$log); \
 	  status=$$?; \
 	  echo "offcheck power: exit $$status, $$(( $$(date +%s) - start )) s, log in $$log"; \
