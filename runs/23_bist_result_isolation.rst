@@ -191,6 +191,82 @@ and stands as not passed on run 23; it passed on run 21.
      - 27 of 30, 18 of 20; 99.3% and 98.5%
      - 28 of 30, 18 of 20; 99.3% and 98.5%
 
+Domain-off check
+----------------
+
+``make offcheck`` ran again on the final netlist and DEF of commit 23aaf9f (final DEF
+SHA-256 0aeed5b3ed1a...), alone on the machine and with a budget of 14,400 s. The simulator
+stood still at one time step, a rising core clock edge at 1,589.54 ns in mid-traffic with
+the domain on, reported after 120 s that its optimizer had met an internal fault, and
+started the run again at a far slower pace. After 66 minutes it had not reached the run's
+second power-up, and it was stopped. The same run without the optimizer, the setting that
+the simulator's note gives for finding loops without delay, found no such loop and passed in
+784 s. A second run with the optimizer, started beside it, did not stall and passed in
+1,478 s with the same output line for line. The stall is a fault of the simulator and not
+a loop in the netlist. It is the likely cause of the time-out during the sign-off of
+23aaf9f, but that run's log was not kept, so the cause there is not shown.
+
+Commit 32e3ab6 ran the netlist runs of ``make xcheck`` and ``make offcheck``, and the RTL
+runs of ``make bist_time``, ``make async_checks`` and ``make async_fetch_at_iso``, which
+share the same command, without the optimizer (tools/README.rst, Netlist simulation). No
+RTL, constraint, UPF or flow file changed, so the layout stands and ``REVISION`` keeps its
+value. ``make offcheck GATE_VIEW_ARGS=--every-output GATE_SIM_SECONDS=2400``, the command
+of the ``make signoff`` recipe, then passed in 925 s on the same netlist (excerpt)::
+
+    offcheck power: exit 0, 925 s
+    note: cycle 1927: power-up: cmd_ready 683.8 ns after pwr_good (POWER 16)
+    note: cycle 6403: power-up: cmd_ready 779.8 ns after pwr_good (POWER 48)
+    note: cycle 9498: power-up: cmd_ready 779.8 ns after pwr_good (POWER 48)
+    note: cycle 12652: run ended after 12652 core cycles
+    gate monitor: 12652 core samples, 4208 with iso_en high, 63 idle after reset, 335 beats, 158 result lines, 1212 bank requests
+    gate monitor: 2335 ring samples after reset, 1810 valid flits
+    domain off: 3 intervals, 138178 pins forced unknown, 28694 state cells and 20 memories lost each time
+
+The domain was off three times, before the start-up and in the run's two power cycles, one
+of them in mid-traffic and one with a status fetch asked for while off, which ended with the
+error flag. Each time 138,178 switched pins were forced unknown and 28,694 state cells and
+20 memories lost their contents, and no switched flop output was known when the rail
+returned. In each of the 4,208 core cycles with ``iso_en`` high, ``cmd_ready``, the result
+and bank request ports and the switched scan outputs were at their clamp value 0; the ring
+carried 1,810 valid flits, and the batches after each power-up matched the reference model
+(158 result lines). ``make bist_time`` (21 s), ``make async_checks`` (81 s), ``make
+async_fetch_at_iso`` (22 s), ``make bist_time_bad_inputs`` and ``make
+async_checks_bad_inputs`` passed without the optimizer on the same build. On the
+copy of that netlist that ``make gate_bad_inputs`` writes with the clamp of ``cmd_ready``
+made a buffer, ``make offcheck`` failed in 991 s, from the first core cycle on: ``control
+output unknown: cmd_ready x`` and ``switched output not clamped to 0 while iso_en is high``.
+
+Without the optimizer a run keeps about one core busy, and on a rebuild of the same layout
+the ``ring`` run of ``make xcheck`` (22,918 core cycles with the optimizer) ran out of its
+900 s at 32e3ab6. Commits 9582972 and 755a63f therefore run only ``make offcheck`` without
+the optimizer, and ``make xcheck``, ``make bist_time``, ``make async_checks`` and ``make
+async_fetch_at_iso`` with it, as at 23aaf9f.
+
+``make signoff SIGNOFF_FLAGS="--record -j 14"`` ran on a clean clone of commit 32e3ab6 with an
+empty build folder. It rebuilt the layout of 23aaf9f byte for byte (final DEF and netlist) and
+gave SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not applicable)
+in 9,780 s, with ``runs/signoff.csv`` the same as that of 23aaf9f, figure for figure (excerpt)::
+
+    PASS  slack        72 of 72 items passed, 1411 s
+    PASS  power        4 of 4 items passed, 1611 s
+    PASS  ir           3 of 3 items passed, 2412 s
+    PASS  sdc          39 of 39 items passed, 9780 s
+    SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its recipe then passed ``make power_split`` (266.440 mW, equal to the sign-off's figure),
+``make bench``, ``check_floorplan``, ``scan_plan_check``, ``scan_check``, ``clamp_check``,
+``scripts/slvt_share.py`` and ``spare_report``, and stopped at ``make xcheck``, whose
+``ring`` run without the optimizer ran out of its 900 s. On a build of commit 755a63f, whose
+final DEF and netlist are again those of 23aaf9f byte for byte, every check of the recipe
+but the power split passed: ``make bench`` (24 runs), ``check_floorplan`` (57.94% at the
+start), ``scan_plan_check``, ``scan_check`` (18 chains, 5,347 shifts), ``clamp_check``,
+``scripts/slvt_share.py`` (7.14%), ``spare_report``, ``xcheck`` (``ring``, ``corereset`` and
+``ringreset``, 5 to 7 s each), ``offcheck`` (899 s, with the figures above),
+``clock_report``, ``hold_report``, ``async_checks``, ``async_fetch_at_iso``, ``bist_time``,
+``exceptions_report``, ``scripts/utilization.py`` and ``views``; ``make model_compare``
+failed at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only, as ``signoff/pending``
+lists. Their figures are those of the tables above.
+
 Not checked
 -----------
 
@@ -199,8 +275,6 @@ Not checked
   ``-instance`` pairs of cell and port, as intended is not tried. The check does not tie each
   cell to its exact port bit, which the flat netlist does not keep, and rests on the writer
   reading the RTL for that pairing.
-- ``make offcheck``, the four-state simulation with the domain off, ran out of its 2,400 s
-  budget on a loaded machine and did not pass on run 23.
 - The ``bistreset`` run sweeps one reset length at the rated clocks. The bound of
   ``ring_clk`` at one fifteenth of ``core_clk`` (Integration notes, Clocks and resets) is
   derived from the RTL and not simulated.

@@ -22,4 +22,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 20_rehearsal,2026-12-22,afd3b2b,metal-only change (rehearsal),7.4,0,7.4,,0,18520.7,117013,63.11,"rehearsal on the layout of release 1.2 of run 19 at c8b4b11, never released: metal revision bit 0 set, OR2 _106532_ rebuilt from a NOR2 and an inverter of spare_sw_15, hashed_key[10] of hash lane 1 moved onto spare_sw_47_sdfh_0 in its place on chain; 34 edits, 13 nets rerouted in 8.9 s, no cell or other wire changed, block slack unchanged; make rehearsal_checks passed on a clean clone; sign-off in runs/20_rehearsal.rst"
 21_port_buffers_kept,2026-12-23,bb020d0,finish,26.1,0,7.5,118 edges over adjusted capacity,0,18448.7,117601,62.97,"each input's first buffer kept from repair with its pin net; timing models within 1 ps at every synchronous signal port (worst cmd_data[38] +0.90 / +0.93 ps); 6,871 hold cells (input 4,570, scan 372, register 1,929) and 2,858 port buffers; core_clk 287.4 to 337.0 ps at SS; whole sign-off with --record on a clean clone of 0b6f413 (same layout) SIGNOFF PASS, 29 checks, 4,811 s (setup +26.1 / hold +7.5 ps, capture +86.8 / +7.5, port skew 16.2 ps, 265.6 mW, IR 2.10 / 2.18 / 0.12%)"
 22_rehearsal_release12,2026-12-23,83cfea6,metal-only change (rehearsal),26.0,0,7.5,,0,18448.7,117601,62.97,"rehearsal on the layout of release 1.2 (run 21), never released: metal revision bit 0 set, OR2 _106532_ rebuilt from a NOR2 and an inverter of spare_sw_15, hashed_key[10] of hash lane 1 moved onto spare_sw_47_sdfh_0 on clknet_leaf_266_core_clk in its place on chain; 34 edits, 13 nets rerouted in 7.7 s, no cell changed; make rehearsal_checks passed; whole sign-off SIGNOFF OPEN, 28 passed, equiv and rtl open on the moved register (pairing by name, listed)"
-23_bist_result_isolation,2026-12-24,23aaf9f,finish,35.8,0,7.7,114 edges over adjusted capacity (all with free tracks),0,18475.6,117425,63.02,"BIST result taken only while the core is seen ready (bistreset: 3 steps read 0 without the error flag before the fix, none after), UPF strategies on their own ports naming their clamps, base revision 0x13; change order moves one packer register 73 um from its gate group onto another leaf (core_clk 293.2 to 343.0 ps at SS) and repairs slew on the extracted wires; 6,593 hold cells and 2,858 port buffers; first whole sign-off at 40649c9 FAIL on slew at the moved register; whole sign-off with --record on a clean clone of 23aaf9f SIGNOFF PASS, 29 checks, 9,965 s (setup +35.8 / hold +7.7 ps, 266.4 mW, IR 2.15 / 2.10 / 0.12%, port skew 16.7 ps)"
+23_bist_result_isolation,2026-12-24,23aaf9f,finish,35.8,0,7.7,114 edges over adjusted capacity (all with free tracks),0,18475.6,117425,63.02,"BIST result taken only while the core is seen ready (bistreset: 3 steps read 0 without the error flag before the fix, none after), UPF strategies on their own ports naming their clamps, base revision 0x13; change order moves one packer register 73 um from its gate group onto another leaf (core_clk 293.2 to 343.0 ps at SS) and repairs slew on the extracted wires; 6,593 hold cells and 2,858 port buffers; first whole sign-off at 40649c9 FAIL on slew at the moved register; whole sign-off with --record on a clean clone of 23aaf9f SIGNOFF PASS, 29 checks, 9,965 s (setup +35.8 / hold +7.7 ps, 266.4 mW, IR 2.15 / 2.10 / 0.12%, port skew 16.7 ps); make offcheck ran out of its budget there and stood still in the simulator's optimizer when run alone, and passed on the same netlist without the optimizer (899 to 925 s); whole sign-off with --record on a clean clone of 32e3ab6 rebuilt the layout byte for byte, SIGNOFF PASS, 29 checks, 9,780 s, the same figures; every own check of the recipe passed on a build of 755a63f (same layout) but model_compare (listed)"
