@@ -4,12 +4,13 @@ Release notes
 Changes after release 1.2
 -------------------------
 
-Commit 23aaf9f lays the block out again (run record "23 BIST result at a core reset, and the isolation strategies") after two faults of release 1.2 that change what the top receives. ``make signoff SIGNOFF_FLAGS="--record -j 14"`` on a clean clone of that commit with an empty build folder gave SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not applicable) in 9,965 s and renewed ``runs/signoff.csv``. No release has taken this layout, and ``signoff run --release`` has not been run on it.
+Commit 23aaf9f lays the block out again (run record "23 BIST result at a core reset, and the isolation strategies") after two faults of release 1.2 that change what the top receives. ``make signoff SIGNOFF_FLAGS="--record -j 14"`` on a clean clone of that commit with an empty build folder gave SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not applicable) in 9,965 s and renewed ``runs/signoff.csv``. ``make offcheck``, the four-state simulation with the domain off, did not finish within its budget there; run again alone, the simulator's optimizer stood still in it, and without the optimizer it passed on this layout (run record 23, Domain-off check). ``make signoff SIGNOFF_FLAGS="--record -j 14"`` on a clean clone of commit 32e3ab6 rebuilt the same layout byte for byte and gave SIGNOFF PASS with 29 checks in 9,780 s with the same figures, and renewed ``runs/signoff.csv``. On a build of commit 755a63f, the same layout again, every project check of the recipe passed, ``make offcheck`` among them, but ``make model_compare``, as listed in ``signoff/pending``. No release has taken this layout, and ``signoff run --release`` has not been run on it.
 
 - RTL: the always-on side takes the BIST result only while it sees the core ready, and a test whose core it sees not ready before the handshake ends reads as aborted (Interface specification, BIST). Before, a core reset in the last ring cycle or two before the acknowledge was taken left ``BIST_RESULT`` at 0 without done, aborted or the error flag. ``REVISION`` has the base revision 0x13, since the fix is laid out on new base layers, and reads 0x0000_0000_0013_4850.
 - Bench: the ``bistreset`` run (Verification, Runs), a fifth run of ``[[extra_bench]]``, which fails on the RTL before the fix, and ``REVISION_VALUE`` 0x0000_0000_0013_4850. No check was removed or weakened.
 - UPF: ``make upf`` writes ``upf/hpe.upf`` from the RTL. Its two strategies apply only to their own input ports of ``u_ao`` and name their clamps with ``-instance``, so they no longer overlap on every output of ``PD_SW`` and nothing is inferred (Specification, Power domains and clamps). The clamp check holds each clamp to its strategy, and ``make clamp_bad_inputs`` runs it on eight bad UPF files in CI.
 - Flow: the change order moves a register later than 350 ps at SS onto another leaf of its own tree and routes it before its repairs, and repairs slew and capacitance on the extracted wires. The hold report and the cell breakdown count every buffer on a port's net as a port buffer when none is a hold cell.
+- Tools: ``make offcheck`` runs the simulator without its optimizer, which once stood still at one time step in the power run with the domain off and then ran on too slowly to finish within its budget (tools/README.rst, Netlist simulation; run record 23, Domain-off check).
 - Views: renewed from run 23 with the UPF. The scan chain order and the clock arcs of the timing models change with the new placement; the port list is unchanged.
 - Documents: rules for ports and registers in 21 places of the Interface specification, the Specification and the Integration notes, among them the throughput target of a smaller build, the bank latency up to which the peak rate holds, the release of the power-on reset and of the ring stop, and the clock ratios that the block takes.
 
@@ -70,7 +71,7 @@ Commit 23aaf9f lays the block out again (run record "23 BIST result at a core re
      - 26 of 30, 14 of 20; 90%
      - 28 of 30, 18 of 20; 99.3% and 98.5%
 
-What stays open: ``make offcheck``, the four-state simulation with the domain off, ran out of its 2,400 s budget on a loaded machine and has not passed on this layout. ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only, as in release 1.2. Without the ``BUFx2`` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (``bank2_rsp_data[366]``) and none at SS, where release 1.2 had 22 inputs up to 3.25 ps at FF and ``scan_in[6]`` by 8.53 ps at SS, so the rule for the top is unchanged. The models' hold optimism at ``cmd_data`` with such a driver in both sessions was not measured again. No rehearsal of a metal-only change has been built on this layout; the rehearsal of release 1.2 runs at commit 83cfea6. The UPF has been read by the project's own reader and clamp check only.
+What stays open: ``make model_compare`` fails at ``core_rst_n``, ``pwr_good`` and ``ring_rst_n`` only, as in release 1.2. Without the ``BUFx2`` drivers of the closure, 5 inputs miss hold at FF by up to 5.93 ps (``bank2_rsp_data[366]``) and none at SS, where release 1.2 had 22 inputs up to 3.25 ps at FF and ``scan_in[6]`` by 8.53 ps at SS, so the rule for the top is unchanged. The models' hold optimism at ``cmd_data`` with such a driver in both sessions was not measured again. No rehearsal of a metal-only change has been built on this layout; the rehearsal of release 1.2 runs at commit 83cfea6. The UPF has been read by the project's own reader and clamp check only.
 
 Release 1.2
 -----------
